@@ -1,0 +1,460 @@
+Mudskipper-CPR specification
+============================
+
+Mudskipper-CPR is the carrier phase tracker of a DVB-S2X regenerative-payload
+demodulator. It holds ``LANES`` identical lanes (6 by default, 3 to 7 accepted)
+and one shared AHB-Lite register block. Each lane tracks one APSK carrier of up
+to 160 Mbaud and takes one 12-bit I/Q symbol per ``clk_core`` cycle, so six
+lanes carry 960 Msymbol/s. The block is built flat in IHP SG13G2 with 12 SRAMs,
+two per lane.
+
+This document is the specification that the RTL, the reference model
+(``model/cpr_model.py``) and the testbench are written from. The ports and the
+register map are in the interface description (``doc/interface.rst``). Where
+the two documents and the model disagree, this document is right and the others
+are corrected.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``clk_core``
+     - 6.25 ns (160 MHz)
+     - every lane, and the core side of the crossings
+   * - ``clk_fabric``
+     - 12.5 ns (80 MHz)
+     - the AHB-Lite slave ``cpr_regs``
+
+The two clocks are asynchronous. Every crossing uses the wrappers ``cpr_sync``
+(two-flop synchronizer) and ``cpr_reset_sync``.
+
+``rst_core_n`` is asserted asynchronously and released through
+``cpr_reset_sync`` in ``clk_core``. ``ahb_hresetn`` is the AHB reset, asserted
+asynchronously and released synchronously to ``clk_fabric`` by the system, so
+the register block uses it directly. The two resets are independent; the
+interface description states in a table what each one alone does.
+
+The functional mode ``func`` runs both clocks at speed. The test mode ``shift``
+runs both clocks at 25 MHz with ``scan_en`` and ``scan_mode`` high.
+``scan_mode`` bypasses the core reset synchronizer and holds the test enable of
+every clock gate.
+
+Number formats
+--------------
+
+Angles are unsigned 16-bit values with 65,536 LSB per turn unless stated
+otherwise. A table angle is an 18-bit signed value in the same unit, so it can
+step below zero or past one turn without wrapping (see `Angular decision`_).
+``signed16(x)`` means the low 16 bits of ``x`` read as two's complement.
+``x >>> k`` is an arithmetic shift right (floor division by 2^k). Every adder
+wraps at its stated width; no value saturates unless this document says so.
+
+Lane pipeline
+-------------
+
+A lane is a straight pipeline that advances in every cycle. ``sym_valid`` may be
+low in any cycle; such a bubble travels through the pipeline and changes no
+state. The stages are numbered by the clock edge that loads them, counted from
+the edge that loads the input register (stage 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Work
+   * - 0
+     - ``cpr_align_delay``
+     - input register at the west pins
+   * - 1 to 4
+     - ``cpr_align_delay``
+     - SRAM request, SRAM read, capture at the SRAM pins, output select and
+       event queue; stage 4 holds the symbol from 512 valid symbols earlier
+   * - 5
+     - ``cpr_align_delay``
+     - frame tracking: frame counter, symbol class, MODCOD slot look-up
+   * - 6
+     - ``cpr_rect_to_polar``
+     - pre-rotation
+   * - 7 to 12
+     - ``cpr_rect_to_polar``
+     - CORDIC iterations, two per stage; stage 12 holds radius and angle
+   * - 13 (D)
+     - ``cpr_phase_loop``
+     - derotation
+   * - 14 (C)
+     - ``cpr_centroid``
+     - decision, speculative update, pending write (loop 1)
+   * - 15 (F)
+     - ``cpr_phase_loop``
+     - proportional-integral filter; point label look-up
+   * - 16 (N)
+     - ``cpr_phase_loop``
+     - NCO update; ``dem_`` output registers at the east pins
+
+A symbol that enters stage 0 on edge ``k`` therefore leaves on the ``dem_``
+ports from edge ``k + 16`` on, as the symbol of index ``c - 512``, where ``c`` is
+the valid-symbol index of the symbol that entered. The frame tracking in stage
+5 drops every symbol that lies before the first frame start seen since reset or
+enable, so those leave no output.
+
+Alignment delay
+~~~~~~~~~~~~~~~
+
+The delay holds 512 symbols of I/Q in one 256x48 SRAM, two symbols a word
+(``{q, i}`` of the even symbol in bits 23:0, of the odd symbol in bits 47:24).
+A 10-bit counter ``wcnt`` counts valid input symbols. A symbol with an even
+``wcnt`` reads word ``wcnt[9:1]``, which holds symbols ``wcnt - 512`` and
+``wcnt - 511``; a symbol with an odd ``wcnt`` writes word ``wcnt[9:1]`` with
+itself and the even symbol before it. Each symbol therefore makes exactly one
+SRAM access. The delayed output of a symbol is the symbol ``wcnt - 512``, that
+is the even half of the read word for an even symbol and the held odd half for
+an odd symbol. Until 512 symbols have been written the delayed data is
+undefined, which is harmless because no frame start can reach the output
+before its own data.
+
+Frame starts, pilot flags and MODCOD tags travel beside the data in a queue of
+events held in flops. The queue has 8 entries of ``{position[9:0], kind[1:0]}``
+with these kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Pushed when a valid symbol enters with
+   * - frame start (0)
+     - ``sym_frame_start`` high
+   * - pilot on (1)
+     - ``sym_pilot`` high while the previous valid symbol had it low
+   * - pilot off (2)
+     - ``sym_pilot`` low while the previous valid symbol had it high
+
+One symbol can push a frame start and a pilot change; the frame start goes
+first. ``position`` is the symbol's ``wcnt``. An event is popped when the
+delayed symbol with index ``position`` leaves the delay, that is when a valid
+symbol enters with ``wcnt == position ^ 512``. Pops happen before pushes in the
+same cycle. An event that finds the queue full is dropped and the sticky
+``EVENT_OVERFLOW`` status bit is set. Ordinary traffic needs at most three
+entries in any 512 symbols (one frame start and one pilot block), so an
+overflow means that the frame-sync neighbour sends malformed framing.
+
+The pilot flag of a delayed symbol is the pilot state after the pilot events
+popped with it. The previous-pilot register behind the pilot-change events
+starts low after reset and enable.
+
+The MODCOD tag is held in a tag register with a valid bit. A frame start that
+enters the delay clears the valid bit; ``sym_modcod_valid`` then loads the tag
+and sets the bit (a tag in the same cycle as a frame start belongs to the new
+frame). The tag port is sampled in every cycle, whatever ``sym_valid`` is.
+
+Frame tracking (stage 5)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a frame start leaves the delay, the lane looks the tag up in the slot map
+(see the interface description): the frame learns in slot ``s`` if the tag's
+valid bit is set and slot ``s`` is the lowest valid slot whose MODCOD equals the
+tag. Otherwise the frame coasts: a tag that has not arrived by the time the
+frame's first symbol leaves the delay is late, and the frame is counted as
+coasted whether the tag was late or unmapped. The tag's valid bit is cleared
+when it is used.
+
+A frame counter counts the valid symbols of the frame from 0 at the frame
+start. Each in-frame symbol gets one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Condition
+     - Phase error
+   * - header
+     - frame counter below 90 (the PLHEADER)
+     - none; the NCO coasts
+   * - pilot
+     - pilot flag set, counter 90 or more
+     - ``signed16(theta_c - 8192)``, the known angle of a DVB-S2 pilot
+   * - data
+     - otherwise, in a learning frame
+     - against the decided point, with a table update
+   * - coast
+     - otherwise, in a coasting frame
+     - none; no decision and no update
+
+Every in-frame symbol is output. Symbols before the first frame start leave
+stage 5 as bubbles.
+
+Rectangular to polar (stages 6 to 12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The converter is an unrolled CORDIC in vectoring mode with 12 iterations.
+
+1. Pre-rotation: if ``i < 0`` then ``x = -i``, ``y = -q``, ``z = 32768``; else
+   ``x = i``, ``y = q``, ``z = 0``. Then ``X = 8 * x`` and ``Y = 8 * y`` as
+   18-bit signed values, and ``Z`` is 16 bits.
+2. Iteration ``n`` = 0 to 11: if ``Y >= 0`` then ``X += Y >>> n``,
+   ``Y -= X >>> n``, ``Z += ATAN[n]``; else ``X -= Y >>> n``, ``Y += X >>> n``,
+   ``Z -= ATAN[n]``. Both right-hand sides use the values from before the
+   iteration.
+3. The radius ``r`` is ``X[15:0]`` (at most 38,152, so it never wraps) and the
+   angle ``theta`` is ``Z``.
+
+``ATAN`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, which is
+``round(65536 * atan(2^-n) / (2 * pi))``. The radius carries the CORDIC gain of
+about 1.6468 and three fraction bits.
+
+Derotation (stage D)
+~~~~~~~~~~~~~~~~~~~~
+
+``theta_c = theta - phi[23:8]`` (16 bits), where ``phi`` is the 24-bit NCO
+phase register as it stands in that cycle.
+
+Decision and centroid learning (stage C, loop 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps a table of 32 entries for the frame. Entry ``k`` holds a radius
+``R[k]`` (16 bits, the unit of ``r``), an angle ``A[k]`` (18-bit signed) and a
+label ``LABEL[k]`` (5 bits). The table is divided into up to four decision
+rings by the slot's ring ends (multiples of 4 entries, see the slot map). Ring
+``j`` holds entries ``first(j)`` to ``last(j)`` and has a ring radius ``RR[j]``
+(16 bits). Within a ring the entries are kept in rising angle, so that
+``A[first] < A[first+1] < ... < A[last] < A[first] + 65536``. Entries past the
+last ring never win.
+
+Rings whose points interleave in angle are one decision ring. The DVB-S2X
+4+8+4+16APSK constellation, for example, is seeded as rings of 4, 12 and 16,
+with the middle 8 and 4 points in one ring of 12 in angular order, because a
+radius threshold between 2.6 and 3.0 would misdecide about a quarter of their
+symbols at 20 dB.
+
+The effective table
+^^^^^^^^^^^^^^^^^^^
+
+The update of symbol ``n`` is held in the pending-write register ``P`` for one
+cycle and written into the table at the end of the next cycle. The decision of
+the next symbol reads each entry and ring radius through a bypass: where ``P``
+holds a write for entry ``k`` (or ring ``j``), the effective value is the one in
+``P``. The effective table seen by symbol ``n + 1`` is therefore the table as
+updated by symbol ``n``, whatever the number of bubbles between them. This is
+the direct recurrence that the reference model states.
+
+Ring decision
+^^^^^^^^^^^^^
+
+For each pair of adjacent rings ``j`` and ``j + 1`` the symbol is above the
+threshold when ``2 * r >= RR[j] + RR[j+1]`` (17-bit compare, no wrap). The
+decided ring is the lowest ``j`` for which the symbol is not above threshold
+``j``, or the last ring.
+
+Angular decision
+^^^^^^^^^^^^^^^^
+
+Within ring ``j`` the lower boundary of entry ``k`` is the angular midpoint to
+its predecessor. For every entry but the first the compare value is
+
+``X[k] = 2 * theta_c - A[k-1] - A[k]``
+
+and for the first entry of the ring, which closes the ring with its last entry,
+
+``X[first] = 2 * theta_c - A[last] - A[first] + 65536``.
+
+All are 20-bit signed sums; no operand wraps. ``X[first]`` places the symbol in
+the ring's window, which starts at the closing boundary and is one turn wide:
+the symbol's copy in the window is ``theta_c + 65536 * m`` with ``m = +1`` if
+``X[first] < 0``, ``m = -1`` if ``X[first] >= 131072``, and ``m = 0`` otherwise.
+Entry ``k`` (not the first) is reached when ``X[k] + 2 * 65536 * m >= 0``; the
+first entry is always reached. The winner is the highest entry of the ring that
+is reached.
+
+The phase error of entry ``k`` is ``e[k] = signed16(theta_c - A[k][15:0])``. It
+equals the distance from the symbol's window copy to ``A[k]`` for the winner,
+whose sector lies within half a turn of its angle.
+
+Speculative update
+^^^^^^^^^^^^^^^^^^
+
+Every entry forms its update beside the compares, and the one-hot winner
+selects one into ``P``. With the learning shift ``L = LEARN + 4`` (4 to 11) and
+the rounding ``round(d) = (d >>> L) + d[L-1]`` (round half up):
+
+* ``R'[k] = R[k] + round(r - R[k])``, with ``r - R[k]`` as 17-bit signed;
+* ``A'[k] = A[k] + round(e[k])`` (18 bits) when angle learning is on for the
+  frame, else ``A[k]``;
+* ``RR'[j] = RR[j] + round(r - RR[j])`` for the decided ring.
+
+Angle learning is on from the first pilot symbol of a frame that reaches stage
+C until the next frame start. In a carrier without pilots the table therefore
+keeps the seeded angles (and learns radii only), because nothing else fixes the
+absolute phase: a table that learns angle against its own loop can turn with
+the loop without limit, at about 1/2048 LSB a symbol for a rounding bias of half
+an LSB, and ``dem_angle`` would drift by 10 degrees in 23 ms at 160 Mbaud.
+
+``P`` holds: write valid, winner index (5 bits), ``R'``, ``A'``, decided ring
+(2 bits), ``RR'`` of that ring, and the winner's phase error ``e[w]``. Only a
+data symbol of a learning frame sets the write valid bit.
+
+The winner's label ``LABEL[w]`` becomes ``dem_point``. Header, pilot and coast
+symbols give ``dem_point = 0``.
+
+Phase error and loop 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phase error ``e`` of a symbol is formed in stage C: ``e[w]`` for a data
+symbol, the pilot error for a pilot symbol, and 0 for header and coast symbols.
+Loop gains are powers of two from the lane's control register (``KP`` and
+``KI``, 0 to 15). With ``E = e * 256`` as a 24-bit value:
+
+* stage F, for every valid symbol: ``acc = acc + (E >>> KI)`` and
+  ``prop = E >>> KP`` (both 24 bits, wrapping);
+* stage N, for every valid symbol: ``phi = phi + acc + prop``, with ``acc`` as
+  just updated.
+
+``acc`` is the phase step per symbol in units of 1/256 LSB, so 2^24 is one turn
+and it wraps naturally. ``freq_estimate`` is ``acc[23:8]``, delayed by two
+registers (one halfway along the lane, one at the pin).
+
+The correction formed from symbol ``n`` in stage C changes ``phi`` on the third
+edge after it, so it reaches the derotation of symbol ``n + 4`` at full rate and
+of an earlier symbol when bubbles intervene. The limit is symbol ``n + 6``, so
+two cycles remain spare.
+
+Outputs
+~~~~~~~
+
+For each in-frame symbol the lane drives, on the edge that loads stage 16:
+``dem_valid = 1``, ``dem_radius = r[15:4]``, ``dem_angle = theta_c[15:4]`` and
+``dem_point``. With no symbol ``dem_valid`` is 0 and the other ``dem_`` outputs
+hold their last values. There is no backpressure.
+
+Statistics memory
+-----------------
+
+Each lane has a 256x64 SRAM with eight MODCOD slots of 32 words. Word
+``32 * s + k`` holds entry ``k`` of slot ``s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``R[k]``
+   * - 33:16
+     - ``A[k]`` (18-bit signed)
+   * - 38:34
+     - ``LABEL[k]``
+   * - 54:39
+     - ring radius of the ring that holds entry ``k``
+   * - 63:55
+     - reserved, written as 0
+
+When a frame start reaches stage C, the sequencer first writes the 32 words of
+the previous frame's slot from the table (only if that frame learned), then
+reads the 32 words of the new frame's slot (only if it learns) into the table.
+``RR[j]`` is loaded from the word of entry ``first(j)``. The write-back waits
+for ``P`` to reach the table, and the load ends within 68 cycles, inside the
+90-symbol PLHEADER, in which no decision is made. A frame start that arrives
+while the sequence still runs makes its frame coast.
+
+The SRAM's request registers are reset synchronously, by a reset whose
+assertion is also synchronized to ``clk_core``, and so are the sequencer and
+the table that feed them. A core reset then completes or never starts each
+write, and the statistics survive it.
+
+Lane enable
+-----------
+
+Clearing ``ENABLE`` clears, synchronously and before the lane's clock gate
+closes, every valid flag, the output registers, the delay's pointers and event
+queue, the frame state, ``phi`` and ``acc``; ``dem_valid`` goes low. The
+control receiver, the mailbox server and the statistics SRAM interface stay on
+the ungated clock. A lane that is enabled again starts as after reset and waits
+for the next frame start. The statistics SRAM keeps its contents; the table of
+an interrupted frame is not written back.
+
+Late change: centroid-update gate
+---------------------------------
+
+The base design keeps bits 27:24 of each lane's control register reserved
+(read as zero). The late change makes them the field ``GATE``. With
+``GATE != 0``, the pending write of a data symbol (table entry and ring radius,
+write and bypass alike) is cancelled unless ``(|e[w]| >> 8) < GATE``, where
+``|e[w]|`` is the magnitude of the winner's phase error held in ``P``
+(``|-32768|`` reads as 32767). A bound of 1 LSB of ``GATE`` is 256 angle LSB,
+about 1.4 degrees. ``GATE = 0`` keeps the base behaviour. The gate acts on the
+output of ``P``, one cycle after the decision, and does not change the phase
+error that the loop filter receives.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - west input budget
+     - 4.06 ns of 6.25 ns
+     - 65% input delay, so every ``sym_`` input lands in a flop at its pin
+   * - table flops a lane
+     - 32 x 39 + 4 x 16 = 1,312
+     - radius, angle, label and ring radii
+   * - PLHEADER margin
+     - 68 of 90 cycles
+     - 32 writes, 32 reads, SRAM and capture latency
+   * - loop 2
+     - n + 4 at full rate
+     - stages D, C, F, N; limit n + 6
+
+RTL structure
+-------------
+
+One module stands in each file of ``rtl/``, named as the module. Lane modules
+have fixed widths and no parameters; only the top has ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``mudskipper_cpr``
+     - top: ``LANES`` lanes, the register block, the reset synchronizers
+   * - ``cpr_regs``
+     - AHB-Lite slave on ``clk_fabric``; fabric side of every handshake
+   * - ``cpr_lane``
+     - one lane: the units below, the lane clock gate, the ``dem_`` and
+       ``freq_`` output registers
+   * - ``cpr_lane_ctrl``
+     - core side of the lane's handshakes, enable sequencing, on the ungated
+       clock
+   * - ``cpr_align_delay``
+     - stages 0 to 5 with the 256x48 SRAM
+   * - ``cpr_rect_to_polar``
+     - stages 6 to 12
+   * - ``cpr_phase_loop``
+     - stages D, F and N
+   * - ``cpr_centroid``
+     - stage C, the label stage 15, the table, the statistics SRAM interface
+       and mailbox server
+   * - ``cpr_sync``
+     - two-flop synchronizer
+   * - ``cpr_reset_sync``
+     - reset synchronizer; asynchronous or synchronized assertion by
+       parameter, bypassed by ``scan_mode``
+   * - ``cpr_clock_gate``
+     - ``sg13g2_slgcp_1`` with the test enable
+   * - ``cpr_sram_256x48``, ``cpr_sram_256x64``
+     - the kit's single-port SRAMs, with BIST inputs tied off and ``A_DLY``
+       tied high
+
+Each crossing handshake is cleared by its own domain's reset and, through a
+synchronizer with synchronized assertion, by the other domain's reset, so that
+its state changes only on its own clock's edges. ``CTRL`` and ``SLOT_MAP``
+are reset synchronously two ``clk_fabric`` edges after ``ahb_hresetn`` falls
+(and released as soon as it rises), which is later than the lanes take to see
+that reset, so the held data never changes under a capture.
