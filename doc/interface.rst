@@ -150,7 +150,9 @@ transfers get an OKAY response with no wait state. Any other size, an address
 that is not word-aligned or not in the map, and the cases marked ERROR below get
 the two-cycle ERROR response: one cycle with ``ahb_hreadyout`` low and
 ``ahb_hresp`` high, then one with both high. A write that ends with ERROR
-changes nothing. Unmapped bits read as zero and ignore writes.
+changes nothing. Unmapped bits read as zero and ignore writes, and a write to a
+read-only register ends OKAY and changes nothing. A write to ``MBOX_CMD`` takes
+one wait state, because its response depends on the data phase.
 
 While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 The first address phase after ``ahb_hresetn`` rises is accepted.
@@ -264,8 +266,8 @@ The mailbox reads or writes one word of one lane's statistics SRAM. You write
      - the word is written; ``DONE``
    * - write, enabled lane
      - nothing is written; ``DONE`` and ``ERROR``
-   * - ``LANE`` not below ``LANES``
-     - ERROR response to the ``MBOX_CMD`` write
+   * - ``MBOX_CMD`` write with ``LANE`` not below ``LANES``
+     - ERROR response, with or without ``GO``
    * - write to ``MBOX_CMD``, ``MBOX_WDATA0`` or ``MBOX_WDATA1`` while ``BUSY``
      - ERROR response, nothing changes
    * - ``MBOX_CMD`` write while the core is in reset
@@ -275,6 +277,9 @@ The mailbox reads or writes one word of one lane's statistics SRAM. You write
    * - command in flight when ``ahb_hresetn`` asserts
      - the mailbox returns to its reset state (not ``BUSY``); a write in the
        lane completes or never starts
+
+``MBOX_RDATA0`` and ``MBOX_RDATA1`` keep the word of the last read that ended
+without ``ERROR``.
 
 Where a frame boundary and a mailbox read meet on one lane's SRAM, the
 write-back and load go first. Two requests never meet on one mailbox, because
@@ -305,4 +310,9 @@ Resets
      - as for ``ahb_hresetn``
 
 A lane enabled after a core reset waits for its next frame start, as after an
-enable.
+enable. ``ahb_hresetn`` must stay low for at least two ``clk_fabric`` edges and
+``rst_core_n`` for at least three ``clk_fabric`` cycles. ``STATUS`` and
+``FRAMES`` keep their last snapshot through a core reset, so the first reads
+after it can return values from before it. The rule that held data never
+changes under a capture relies on ``clk_core`` being at least as fast as
+``clk_fabric``, as it is in both modes.

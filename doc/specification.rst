@@ -109,8 +109,8 @@ Alignment delay
 The delay holds 512 symbols of I/Q in one 256x48 SRAM, two symbols a word
 (``{q, i}`` of the even symbol in bits 23:0, of the odd symbol in bits 47:24).
 A 10-bit counter ``wcnt`` counts valid input symbols. A symbol with an even
-``wcnt`` reads word ``wcnt[9:1]``, which holds symbols ``wcnt - 512`` and
-``wcnt - 511``; a symbol with an odd ``wcnt`` writes word ``wcnt[9:1]`` with
+``wcnt`` reads word ``wcnt[8:1]``, which holds symbols ``wcnt - 512`` and
+``wcnt - 511``; a symbol with an odd ``wcnt`` writes word ``wcnt[8:1]`` with
 itself and the even symbol before it. Each symbol therefore makes exactly one
 SRAM access. The delayed output of a symbol is the symbol ``wcnt - 512``, that
 is the even half of the read word for an even symbol and the held odd half for
@@ -147,10 +147,14 @@ The pilot flag of a delayed symbol is the pilot state after the pilot events
 popped with it. The previous-pilot register behind the pilot-change events
 starts low after reset and enable.
 
-The MODCOD tag is held in a tag register with a valid bit. A frame start that
-enters the delay clears the valid bit; ``sym_modcod_valid`` then loads the tag
-and sets the bit (a tag in the same cycle as a frame start belongs to the new
-frame). The tag port is sampled in every cycle, whatever ``sym_valid`` is.
+The MODCOD tag is held in a tag register with a valid bit, loaded from the
+stage 0 copy of ``sym_modcod`` and ``sym_modcod_valid`` (so one edge after the
+port is sampled). A frame start in stage 0 clears the valid bit on that edge,
+and so does the use of the tag by the frame tracking, but a tag loaded on the
+same edge wins over both clears (a tag in the same cycle as a frame start
+belongs to the new frame). The look-up uses the register as it stands while
+the frame's first symbol is in stage 4. The tag port is sampled in every cycle,
+whatever ``sym_valid`` is.
 
 Frame tracking (stage 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +374,8 @@ Lane enable
 
 Clearing ``ENABLE`` clears, synchronously and before the lane's clock gate
 closes, every valid flag, the output registers, the delay's pointers and event
-queue, the frame state, ``phi`` and ``acc``; ``dem_valid`` goes low. The
+queue, the frame state, the frame counters, ``EVENT_OVERFLOW``, ``phi`` and
+``acc``; ``dem_valid`` goes low. The
 control receiver, the mailbox server and the statistics SRAM interface stay on
 the ungated clock. A lane that is enabled again starts as after reset and waits
 for the next frame start. The statistics SRAM keeps its contents; the table of
