@@ -204,7 +204,7 @@ The converter is an unrolled CORDIC in vectoring mode with 12 iterations.
    ``Y -= X >>> n``, ``Z += ATAN[n]``; else ``X -= Y >>> n``, ``Y += X >>> n``,
    ``Z -= ATAN[n]``. Both right-hand sides use the values from before the
    iteration.
-3. The radius ``r`` is ``X[15:0]`` (at most 38,152, so it never wraps) and the
+3. The radius ``r`` is ``X[15:0]`` (at most 38,156, so it never wraps) and the
    angle ``theta`` is ``Z``.
 
 ``ATAN`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, which is
@@ -293,9 +293,10 @@ the rounding ``round(d) = (d >>> L) + d[L-1]`` (round half up):
 Angle learning is on from the first pilot symbol of a frame that reaches stage
 C until the next frame start. In a carrier without pilots the table therefore
 keeps the seeded angles (and learns radii only), because nothing else fixes the
-absolute phase: a table that learns angle against its own loop can turn with
-the loop without limit, at about 1/2048 LSB a symbol for a rounding bias of half
-an LSB, and ``dem_angle`` would drift by 10 degrees in 23 ms at 160 Mbaud.
+absolute phase. A table that learns angle against its own loop turns with the
+loop without limit, driven by any rounding bias in the loop and the update, and
+``dem_angle`` drifts with it (the model shows about 1,600 LSB in 200,000
+pilotless QPSK symbols when angle learning is left on).
 
 ``P`` holds: write valid, winner index (5 bits), ``R'``, ``A'``, decided ring
 (2 bits), ``RR'`` of that ring, and the winner's phase error ``e[w]``. Only a
@@ -361,8 +362,9 @@ the previous frame's slot from the table (only if that frame learned), then
 reads the 32 words of the new frame's slot (only if it learns) into the table.
 ``RR[j]`` is loaded from the word of entry ``first(j)``. The write-back waits
 for ``P`` to reach the table, and the load ends within 68 cycles, inside the
-90-symbol PLHEADER, in which no decision is made. A frame start that arrives
-while the sequence still runs makes its frame coast.
+90-symbol PLHEADER, in which no decision is made. Every frame is longer than
+its header, so the sequence always ends before the next frame start; a shorter
+frame is malformed, and the table contents after it are undefined.
 
 The SRAM's request registers are reset synchronously, by a reset whose
 assertion is also synchronized to ``clk_core``, and so are the sequencer and
