@@ -353,7 +353,8 @@ Each lane has a 256x64 SRAM with eight MODCOD slots of 32 words. Word
    * - 38:34
      - ``LABEL[k]``
    * - 54:39
-     - ring radius of the ring that holds entry ``k``
+     - ring radius of the ring that holds entry ``k`` (of the last ring for
+       an entry past it)
    * - 63:55
      - reserved, written as 0
 
@@ -381,7 +382,8 @@ queue, the frame state, the frame counters, ``EVENT_OVERFLOW``, ``phi`` and
 control receiver, the mailbox server and the statistics SRAM interface stay on
 the ungated clock. A lane that is enabled again starts as after reset and waits
 for the next frame start. The statistics SRAM keeps its contents; the table of
-an interrupted frame is not written back.
+an interrupted frame is not written back, and a disable during a write-back
+stops it at a word boundary, so that slot is left partly written.
 
 Late change: centroid-update gate
 ---------------------------------

@@ -326,15 +326,15 @@ class Centroid:
 
     # Frame boundary
     def write_back(self, slot, rings):
-        # Entries past the last ring belong to no ring and store a ring radius of 0
+        # Entries past the last ring store the last ring's radius
         base = 32 * slot
-        ring_of = [None] * TABLE_ENTRIES
+        ring_of = [len(rings) - 1] * TABLE_ENTRIES
         for ring, (first, last) in enumerate(rings):
             for entry in range(first, last + 1):
                 ring_of[entry] = ring
         for entry in range(TABLE_ENTRIES):
             ring = ring_of[entry]
-            ring_radius = 0 if ring is None else self.ring_radius[ring]
+            ring_radius = self.ring_radius[ring]
             self.sram[base + entry] = statistics_word(
                 self.radius[entry], self.angle[entry], self.label[entry],
                 ring_radius)

@@ -356,7 +356,7 @@ def test_statistics_write_back_and_mailbox():
     assert all(w >> 55 == 0 for w in words)
     angles = [(w >> 16) & 0x3FFFF for w in words[:4]]
     assert angles == [8192 + 16384 * k for k in range(4)]
-    assert words[4:] == [0] * 28
+    assert words[4:] == [ring_radius << 39] * 28
 
 
 def test_disable_clears_and_enable_waits_for_frame_start():
