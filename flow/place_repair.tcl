@@ -1,0 +1,13 @@
+# Timing repair before legalization
+
+# Record setup at the slow corner before repair
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set slow [sta::find_scene slow]
+set channel [open $::env(REPORTS_DIR)/place_timing_unrepaired.rpt w]
+puts $channel [format "slow corner before repair: worst slack %.3f ns, total negative slack %.3f ns" \
+  [expr { [sta::worst_slack_scene $slow max] * 1e9 }] [expr { [sta::total_negative_slack_scene_cmd $slow max] * 1e9 }]]
+close $channel
+
+# Repair setup, then hand over to the legalizer
+repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
