@@ -1,0 +1,147 @@
+# Late change trial: the centroid-update gate synthesized beside the base
+
+FLOW_HOME ?= /opt/orfs/flow
+ECO_DIR := build/eco
+ECO_BASE_DIR := $(ECO_DIR)/base
+
+# Take the lane count of the last project synthesis once, as it can change during a trial
+ifndef ECO_LANES
+ECO_LANES := $(or $(shell cat build/synth/lanes.txt 2>/dev/null),6)
+endif
+
+ECO_RTL := $(sort $(wildcard rtl/*.sv))
+ECO_INPUTS := $(ECO_RTL) tools/synth.tcl constraints/func.sdc $(ECO_DIR)/lanes.txt $(ECO_DIR)/eco_synth.tcl
+ECO_BASE_NETLIST := $(ECO_BASE_DIR)/synth/mudskipper_cpr.v
+ECO_NETLIST := $(ECO_DIR)/synth/mudskipper_cpr.v
+ECO_SUMMARY := $(ECO_DIR)/eco-trial.txt
+
+.PHONY: eco-trial eco-rtl eco-lanes eco-script
+
+# The base script, then the timing of loop 1 and of the table write behind it
+define ECO_SYNTH_SCRIPT
+source $$::env(ECO_BASE_SCRIPT)
+
+puts "eco-trial: timing loop 1"
+set loop_endpoints [get_pins -quiet *.u_centroid.pending_*/D]
+puts "eco-trial: [llength $$loop_endpoints] loop-1 endpoints"
+if {[llength $$loop_endpoints] == 0} {
+    puts "eco-trial: FAIL, no pending_* register of cpr_centroid in the netlist"
+    exit 1
+}
+report_checks -to $$loop_endpoints > $$out/loop1.paths.rpt
+report_checks -to $$loop_endpoints -format end -path_count 100000 > $$out/loop1.endpoints.rpt
+
+puts "eco-trial: timing the table write"
+set table_endpoints [concat [get_pins -quiet *.u_centroid.entry*_register*/D] [get_pins -quiet *.u_centroid.entry*.u_gate.u_cell/GATE]]
+puts "eco-trial: [llength $$table_endpoints] table-write endpoints"
+report_checks -to $$table_endpoints > $$out/table.paths.rpt
+report_checks -to $$table_endpoints -format end -path_count 100000 > $$out/table.endpoints.rpt
+endef
+export ECO_SYNTH_SCRIPT
+
+# Synthesize one tree from its own folder, where the base script finds rtl/ and constraints/
+define eco_synthesize
+	@echo "eco-trial: synthesizing $(1) with LANES=$(ECO_LANES)"
+	rm -rf $(1)/synth
+	mkdir -p $(1)/constraints $(1)/synth
+	cp constraints/func.sdc $(1)/constraints/
+	cd $(1) && set -o pipefail && ECO_BASE_SCRIPT=$(abspath tools/synth.tcl) FLOW_HOME=$(FLOW_HOME) \
+	  gatesyn $(abspath $(ECO_DIR)/eco_synth.tcl) $(ECO_LANES) synth 2>&1 | tee synth/synth.log
+endef
+
+# Rewrite the lane count and the synthesis script only when they change, so that a change rebuilds
+eco-lanes eco-script:
+
+$(ECO_DIR)/lanes.txt: eco-lanes
+	@mkdir -p $(ECO_DIR)
+	@echo $(ECO_LANES) | cmp -s - $@ || echo $(ECO_LANES) > $@
+
+$(ECO_DIR)/eco_synth.tcl: eco-script
+	@mkdir -p $(ECO_DIR)
+	@printf '%s\n' "$$ECO_SYNTH_SCRIPT" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Copy the base RTL twice and patch the second copy
+$(ECO_DIR)/rtl.stamp: $(ECO_RTL) eco/rtl.patch
+	@echo "eco-trial: copying rtl/ and applying eco/rtl.patch"
+	rm -rf $(ECO_BASE_DIR)/rtl $(ECO_DIR)/rtl
+	mkdir -p $(ECO_BASE_DIR)/rtl $(ECO_DIR)/rtl
+	cp $(ECO_RTL) $(ECO_BASE_DIR)/rtl/
+	cp $(ECO_RTL) $(ECO_DIR)/rtl/
+	patch -p1 --batch --forward -d $(ECO_DIR) < eco/rtl.patch
+	touch $@
+
+eco-rtl: $(ECO_DIR)/rtl.stamp
+
+$(ECO_BASE_NETLIST): $(ECO_DIR)/rtl.stamp $(ECO_INPUTS)
+	$(call eco_synthesize,$(ECO_BASE_DIR))
+
+$(ECO_NETLIST): $(ECO_DIR)/rtl.stamp $(ECO_INPUTS) $(ECO_BASE_NETLIST)
+	$(call eco_synthesize,$(ECO_DIR))
+
+# List the instances of a netlist, one name a line, sorted
+eco_instances = awk '$$1 !~ /^(module|input|output|inout|wire|assign|endmodule)$$/ && $$NF == "(" && /^  [A-Za-z]/ { print $$2 }' $(1) | sort > $(2)
+
+# Read the slacks of an endpoint report, and count its endpoints
+eco_slacks = sed -n 's/^Endpoint .*, slack \([-0-9.]*\),.*/\1/p' $(1)
+eco_worst = $$($(call eco_slacks,$(1)) | sort -g | head -n 1)
+
+# Compare the instances and report the slack of both netlists
+eco-trial: $(ECO_BASE_NETLIST) $(ECO_NETLIST)
+	@echo "eco-trial: comparing $(ECO_NETLIST) with $(ECO_BASE_NETLIST)"
+	@$(call eco_instances,$(ECO_BASE_NETLIST),$(ECO_DIR)/base.instances)
+	@$(call eco_instances,$(ECO_NETLIST),$(ECO_DIR)/patched.instances)
+	@comm -13 $(ECO_DIR)/base.instances $(ECO_DIR)/patched.instances > $(ECO_DIR)/added.instances
+	@comm -23 $(ECO_DIR)/base.instances $(ECO_DIR)/patched.instances > $(ECO_DIR)/removed.instances
+	@set -e; \
+	base=$$(wc -l < $(ECO_DIR)/base.instances); \
+	patched=$$(wc -l < $(ECO_DIR)/patched.instances); \
+	added=$$(wc -l < $(ECO_DIR)/added.instances); \
+	removed=$$(wc -l < $(ECO_DIR)/removed.instances); \
+	added_named=$$(grep -cv '^_[0-9]*_$$' $(ECO_DIR)/added.instances || true); \
+	removed_named=$$(grep -cv '^_[0-9]*_$$' $(ECO_DIR)/removed.instances || true); \
+	difference=$$((patched - base)); \
+	lanes=$$(cat $(ECO_DIR)/lanes.txt); \
+	for tree in $(ECO_BASE_DIR) $(ECO_DIR); do \
+	  grep -qx "lanes $$lanes" $$tree/synth/mudskipper_cpr.size.txt || { echo "eco-trial: FAIL, $$tree was not synthesized with LANES=$$lanes"; exit 1; }; \
+	done; \
+	for report in loop1 table; do \
+	  for tree in $(ECO_BASE_DIR) $(ECO_DIR); do \
+	    file=$$tree/synth/$$report.endpoints.rpt; \
+	    test -s $$file || { echo "eco-trial: FAIL, $$file is missing"; exit 1; }; \
+	    endpoints=$$(grep -c '^Endpoint ' $$file || true); \
+	    slacks=$$($(call eco_slacks,$$file) | wc -l); \
+	    if [ "$$endpoints" -eq 0 ] || [ "$$endpoints" -ne "$$slacks" ]; then \
+	      echo "eco-trial: FAIL, $$file has $$endpoints endpoints and $$slacks slacks"; exit 1; \
+	    fi; \
+	    echo "eco-trial: $$file, $$endpoints endpoints"; \
+	  done; \
+	done; \
+	base_loop=$(call eco_worst,$(ECO_BASE_DIR)/synth/loop1.endpoints.rpt); \
+	patched_loop=$(call eco_worst,$(ECO_DIR)/synth/loop1.endpoints.rpt); \
+	base_table=$(call eco_worst,$(ECO_BASE_DIR)/synth/table.endpoints.rpt); \
+	patched_table=$(call eco_worst,$(ECO_DIR)/synth/table.endpoints.rpt); \
+	for slack in "$$base_loop" "$$patched_loop" "$$base_table" "$$patched_table"; do \
+	  test -n "$$slack" || { echo "eco-trial: FAIL, an endpoint report has no slack"; exit 1; }; \
+	done; \
+	{ \
+	  echo "lanes $$lanes"; \
+	  echo "base_instances $$base"; \
+	  echo "patched_instances $$patched"; \
+	  echo "difference $$difference"; \
+	  echo "added_by_name $$added"; \
+	  echo "removed_by_name $$removed"; \
+	  echo "added_named $$added_named"; \
+	  echo "removed_named $$removed_named"; \
+	  echo "loop1_slack_base $$base_loop"; \
+	  echo "loop1_slack_patched $$patched_loop"; \
+	  echo "table_slack_base $$base_table"; \
+	  echo "table_slack_patched $$patched_table"; \
+	} > $(ECO_SUMMARY); \
+	sed 's/^/eco-trial: /' $(ECO_SUMMARY); \
+	for count in $$added $$difference; do \
+	  if [ $$((100 * count)) -ge $$base ]; then \
+	    echo "eco-trial: FAIL, $$added instances new by name and $$difference more in all, not both under 1% of $$base"; exit 1; \
+	  fi; \
+	done; \
+	echo "eco-trial: PASS, $$added instances new by name and $$difference more in all, both under 1% of $$base"
