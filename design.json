@@ -17,24 +17,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.25, "target_ns": 6.25},
-    {"port": "clk_fabric", "period_ns": 12.5, "target_ns": 12.5}
+    {
+      "port": "clk_core",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "mudskipper_cpr_tb",
-    "files": ["tb/mudskipper_cpr_tb.sv"],
+    "files": [
+      "tb/cpr_bench_pkg.sv",
+      "tb/mudskipper_cpr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=constellations",
+      "+test=loops",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=disable",
+      "+test=mailbox",
+      "+test=tags",
+      "+test=ahb",
+      "+test=handshake_sweep"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_lane_msym_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_msym_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
