@@ -2,11 +2,15 @@ Mudskipper-CPR specification
 ============================
 
 Mudskipper-CPR is the carrier phase tracker of a DVB-S2X regenerative-payload
-demodulator. It holds ``LANES`` identical lanes (6 by default, 3 to 7 accepted)
-and one shared AHB-Lite register block. Each lane tracks one APSK carrier of up
-to 160 Mbaud and takes one 12-bit I/Q symbol per ``clk_core`` cycle, so six
-lanes carry 960 Msymbol/s. The block is built flat in IHP SG13G2 with 12 SRAMs,
-two per lane.
+demodulator. It holds ``LANES`` identical lanes and one shared AHB-Lite
+register block. Each lane tracks one APSK carrier of up to 160 Mbaud and takes
+one 12-bit I/Q symbol per ``clk_core`` cycle. The block is built flat in IHP
+SG13G2 with two SRAMs a lane.
+
+``LANES`` may be 3 to 7 and was set once from the first synthesis, to the count
+that comes nearest the planned 104,000 logic cells. Six lanes gave 176,450,
+four gave 116,505 and three 87,173, so ``LANES`` is 4: the block carries 640
+Msymbol/s in 8 SRAMs (``runs/synthesis.rst``).
 
 This document is the specification that the RTL, the reference model
 (``model/cpr_model.py``) and the testbench are written from. The ports and the
@@ -397,6 +401,81 @@ write and bypass alike) is cancelled unless ``(|e[w]| >> 8) < GATE``, where
 about 1.4 degrees. ``GATE = 0`` keeps the base behaviour. The gate acts on the
 output of ``P``, one cycle after the decision, and does not change the phase
 error that the loop filter receives.
+
+Floorplan
+---------
+
+The block is one flat level, a rectangle 1.4 times as wide as it is high. Its
+core is sized from the synthesized cell area, with every flop counted as a scan
+flop, plus the SRAM area, at 61% starting utilization. The lanes are
+horizontal strips stacked south to north, each laid west to east in the order
+of its data flow, and each strip holds a whole number of rows.
+
+Lanes 0 and 1, and lanes 2 and 3, share a band of SRAMs at the boundary of
+their strips. In each band the lower lane's two SRAMs stand in R0 with their
+pins facing down into their own lane, and the upper lane's stand in MX facing
+up. The two rows of a band are 5 um apart, because the SRAMs' Metal2
+obstructions reach within 0.025 um of their top edge and would face each other
+0.05 um apart against a 0.21 um rule. The 256x48 delay SRAM is flush with the
+west core edge and the 256x64 statistics SRAM with the east one. Between them
+each band leaves the full height of both strips for the decision cluster
+(``cpr_phase_loop`` and ``cpr_centroid``), and its vertical routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - input registers, ``cpr_align_delay``, ``cpr_rect_to_polar``
+     - west end of the strip, under the 256x48's pins
+   * - ``cpr_phase_loop``, table, decision and pending-write register
+     - middle of the strip, between the SRAMs
+   * - statistics SRAM interface, output registers
+     - east end of the strip, under the 256x64's pins
+   * - SRAM read-data capture flops
+     - fixed under their SRAM pins
+   * - ``sym_`` and ``freq_`` pins of lane n
+     - west edge, within lane n's strip
+   * - ``dem_`` pins of lane n
+     - east edge, within lane n's strip
+   * - ``ahb_``, ``scan_``, ``clk_fabric``
+     - south edge
+   * - ``clk_core``, ``rst_core_n``
+     - west edge at the boundary of lanes 1 and 2, where no SRAM stands
+
+The 65% west input budget leaves about 1.9 ns inside the block, so every
+``sym_`` input lands in a register at its pin and every ``freq_`` and ``dem_``
+output leaves from one. The SRAM read data reaches its capture flop about
+5.4 ns after the SRAM clock at the slow corner, so those flops are fixed next
+to the pins. Each lane keeps room for about 100 cells next to its pending-write
+register, and the register block for about 60, as placement blockages that the
+late change removes.
+
+The grid has Metal1 rails, Metal5 straps over the rows and over each SRAM
+(crossing its Metal4 supply pins), and TopMetal1 straps, which are the block's
+supply pins. Signals route on Metal1 to Metal5; TopMetal2 belongs to the chip.
+Static IR drop is analysed from feed points where the chip's TopMetal2 straps
+cross the block's TopMetal1 straps, and must stay within 3% on each rail.
+
+Clocking and test
+-----------------
+
+``clk_core`` enters on the west edge and ``clk_fabric`` on the south edge. Each
+has its own tree. Leaves drive at most 7 sinks under the library's fanout limit
+of 8, so that a flop added by the late change can join a leaf of its own clock.
+The SRAM clock pins are fed earlier than the register tree, so that the read
+data has more of the cycle to reach its capture flop; the SRAM inputs' hold
+time at the slow corner bounds how early.
+
+Each lane has one clock gate for its enable, one for each table entry's write
+and one for each CORDIC stage's valid. Every gate is ``sg13g2_slgcp_1`` behind
+``cpr_clock_gate``, and ``scan_mode`` holds its test enable.
+
+Every flop is a scan flop with reset (``sg13g2_sdfrbp_1``) in one of 16 chains.
+Chains 0 to 14 hold ``clk_core`` flops and chain 15 the ``clk_fabric`` flops,
+so no chain crosses a domain and no lockup latch is needed, and no chain ends
+on the first stage of a synchronizer. ``scan_mode`` bypasses the core reset
+synchronizers. In the ``shift`` mode both clocks run at 25 MHz.
 
 Sizes and margins
 -----------------

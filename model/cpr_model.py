@@ -2,7 +2,7 @@
 
 from collections import deque
 
-LANES = 6
+LANES = 4
 STAGES = 17
 TABLE_ENTRIES = 32
 SLOTS = 8

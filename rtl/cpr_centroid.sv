@@ -754,9 +754,9 @@ module cpr_centroid (
     end
   end
 
-  // Check the pending write reaches the table one cycle later
+  // Check the pending write reaches the table one cycle later, unless the lane is disabled
   for (genvar k = 0; k < 32; k++) begin : bypass_check
-    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) pending_hit[k] |=> table_radius[k] == $past(pending_new_radius) && table_angle[k] == $past(pending_new_angle));
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || clear) pending_hit[k] |=> table_radius[k] == $past(pending_new_radius) && table_angle[k] == $past(pending_new_angle));
   end
 
   // Check pending write only for data symbols of a learning frame

@@ -98,21 +98,23 @@ module cpr_phase_loop (
   // The assertions sample rst_n, which is otherwise an asynchronous reset.
   /* verilator lint_off SYNCASYNCNET */
 
-  // Check that phi takes a stage C correction two edges after C is loaded
+  // Check that phi takes a stage C correction two edges after C is loaded.
+  // The lane clock stops through a core reset, so the first edges after it
+  // still see older samples; lane_clear is high on the first of them.
   property correction_applied;
     @(posedge clk) disable iff (!rst_n)
-    $past(c_valid && !clear, 2) && $past(!clear) |-> phi == $past(phi) + $past(acc) + $past(prop);
+    !clear && $past(c_valid && !clear, 2) && $past(!clear) |-> phi == $past(phi) + $past(acc) + $past(prop);
   endproperty
 
   property phase_held;
     @(posedge clk) disable iff (!rst_n)
-    !$past(c_valid && !clear, 2) && $past(!clear) |-> phi == $past(phi);
+    !clear && !$past(c_valid && !clear, 2) && $past(!clear) |-> phi == $past(phi);
   endproperty
 
   // Check that derotation uses phi as it stands
   property derotation_current;
     @(posedge clk) disable iff (!rst_n)
-    $past(!clear) |-> d_angle == $past(in_angle) - $past(phi[23:8]);
+    !clear && $past(!clear) |-> d_angle == $past(in_angle) - $past(phi[23:8]);
   endproperty
 
   assert property (correction_applied);

@@ -1,7 +1,7 @@
 // Mudskipper-CPR carrier phase tracker
 
 module mudskipper_cpr #(
-  parameter LANES = 6
+  parameter LANES = 4
 ) (
   input  logic                clk_core,
   // Sample each reset in the other domain as well as using it as a reset
