@@ -38,6 +38,17 @@ module cpr_centroid (
     end
   endfunction
 
+  // Tabulate signs of the top three bits plus t - 2
+  function automatic logic [4:0][7:0] negative_after_table();
+    for (int t = 0; t < 5; t++) begin
+      for (int h = 0; h < 8; h++) begin
+        negative_after_table[t][h] = (((h + t - 2) + 8) % 8) >= 4;
+      end
+    end
+  endfunction
+
+  localparam logic [4:0][7:0] NEGATIVE_AFTER = negative_after_table();
+
   // Stage D symbol
   logic                  frame_start;
   logic                  data_symbol;
@@ -105,6 +116,9 @@ module cpr_centroid (
   logic [17:0]           table_angle [32];
   logic [4:0]            table_label [32];
   logic [15:0]           ring_radius [4];
+  logic [31:0]           entry_write;
+  logic [7:0]            neighbour_write;
+  logic [7:0][18:0]      neighbour_angle;
   logic [31:0]           load_hit;
   logic [3:0]            load_ring;
   logic [15:0]           write_radius;
@@ -113,8 +127,10 @@ module cpr_centroid (
   // Pending write
   logic                  pending_valid;
   logic [31:0]           pending_winner;
+  logic [31:0]           pending_correct;
   logic [31:0]           pending_entry;
   logic [15:0]           pending_error;
+  logic [15:0]           pending_angle;
   logic [15:0]           pending_symbol_radius;
   logic [2:0]            pending_learn;
   logic [7:0]            pending_angle_select;
@@ -123,11 +139,13 @@ module cpr_centroid (
   logic [31:0]           pending_hit;
   logic [3:0]            pending_ring_hit;
   logic [7:0]            pending_radius_select;
-  logic [7:0]            pending_step_select;
   logic [16:0]           pending_error_extended;
   logic [12:0]           pending_step;
   logic                  pending_round;
-  logic [19:0]           correction_row;
+  logic [3:0][15:3]      quarter_error;
+  logic [3:0][7:0]       quarter_select;
+  logic [3:0][19:0]      correction_row;
+  logic [3:0]            correction_round;
   logic [17:0]           pending_old_angle;
   logic [15:0]           pending_old_radius;
   logic [17:0]           pending_new_angle;
@@ -139,7 +157,6 @@ module cpr_centroid (
   // Decision
   logic [7:0]            radius_shift_select;
   logic [7:0]            angle_shift_select;
-  logic [15:0]           effective_ring_radius [4];
   logic [15:0]           next_ring_radius [4];
   logic [2:0]            above_threshold;
   logic [3:0]            ring_choice;
@@ -151,6 +168,12 @@ module cpr_centroid (
   logic [7:0]            closing_carry;
   logic [7:0]            group_selected;
   logic [31:0]           winner;
+  logic [31:0]           correct_next;
+  logic [31:0]           in_sector;
+  logic [31:0]           held_mask;
+  logic [31:0]           moved_mask;
+  logic [15:0]           masked_error [32];
+  logic [15:0]           next_pending_ring_radius;
   logic [15:0]           phase_error [32];
   logic [15:0]           selected_ring_radius;
   logic [15:0]           symbol_error;
@@ -379,6 +402,7 @@ module cpr_centroid (
   for (genvar k = 0; k < 32; k++) begin : hit_decode
     assign load_hit[k] = table_load_valid & (table_load_index == 5'(k));
     assign pending_hit[k] = pending_valid & pending_winner[k];
+    assign entry_write[k] = pending_hit[k] | load_hit[k];
   end
 
   // Decode radius shift of the pending symbol
@@ -387,10 +411,9 @@ module cpr_centroid (
   end
 
   // Round the pending angle step, zero without angle learning or without a pending write
-  assign pending_step_select = pending_angle_select & {8{pending_valid}};
   assign pending_error_extended = {pending_error[15], pending_error};
-  assign pending_step = shift_step(pending_error_extended, pending_step_select);
-  assign pending_round = |(pending_step_select & pending_error_extended[10:3]);
+  assign pending_step = shift_step(pending_error_extended, pending_angle_select);
+  assign pending_round = |(pending_angle_select & pending_error_extended[10:3]);
 
   // Read the pending entry back from the table, its valid bit being needed only by the write
   always_comb begin
@@ -421,7 +444,7 @@ module cpr_centroid (
 
     cpr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (pending_hit[k] | load_hit[k]),
+      .enable      (entry_write[k]),
       .test_enable (test_mode),
       .gclk        (entry_clock)
     );
@@ -443,6 +466,28 @@ module cpr_centroid (
     assign table_label[k] = label_register;
   end
 
+  // Copy each group's first-entry neighbour when that entry is written, a ring's last entry one turn
+  // down, so that the compare takes it from a flop and needs no closing term
+  for (genvar g = 0; g < 8; g++) begin : neighbour_copy
+    always_comb begin
+      neighbour_write[g] = 1'b0;
+      if (g > 0) begin
+        neighbour_write[g] = ~group_first[g] & entry_write[(4 * g + 31) % 32];
+      end
+      for (int h = g; h < 8; h++) begin
+        neighbour_write[g] = neighbour_write[g] | (closing_select[g][h] & entry_write[4 * h + 3]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        neighbour_angle[g] <= '0;
+      end else if (neighbour_write[g]) begin
+        neighbour_angle[g] <= {write_angle[17], write_angle} - (group_first[g] ? 19'sd65536 : 19'sd0);
+      end
+    end
+  end
+
   // Load ring radius from the word of each ring's first entry
   always_comb begin
     load_ring = '0;
@@ -451,7 +496,7 @@ module cpr_centroid (
     end
   end
 
-  // Write ring radii and bypass the pending one
+  // Write ring radii
   for (genvar j = 0; j < 4; j++) begin : ring
     logic [15:0] radius_register;
 
@@ -467,7 +512,6 @@ module cpr_centroid (
 
     assign ring_radius[j] = radius_register;
     assign pending_ring_hit[j] = pending_valid & pending_ring[j];
-    assign effective_ring_radius[j] = pending_ring_hit[j] ? pending_ring_radius : ring_radius[j];
   end
 
   // Decode learning shifts, the angle one only while angle learning is on
@@ -476,20 +520,27 @@ module cpr_centroid (
     assign angle_shift_select[i] = angle_learn & (learn == 3'(i));
   end
 
-  // Compare radius with the thresholds between adjacent rings
+  // Compare radius with the thresholds between adjacent rings, once with the held ring radii and
+  // once with the pending write in either ring, so that the bypass chooses between finished compares
   for (genvar j = 0; j < 3; j++) begin : threshold
-    logic [17:0] operand_radius;
-    logic [17:0] operand_lower;
-    logic [17:0] operand_upper;
-    logic [17:0] partial_sum;
-    logic [17:0] partial_carry;
+    logic [2:0] above;
 
-    assign operand_radius = {1'b0, d_radius, 1'b0};
-    assign operand_lower = ~{2'b00, effective_ring_radius[j]};
-    assign operand_upper = ~{2'b00, effective_ring_radius[j + 1]};
-    assign partial_sum = operand_radius ^ operand_lower ^ operand_upper;
-    assign partial_carry = {(operand_radius[16:0] & operand_lower[16:0]) | (operand_radius[16:0] & operand_upper[16:0]) | (operand_lower[16:0] & operand_upper[16:0]), 1'b0};
-    assign above_threshold[j] = threshold_valid[j] & ($signed(partial_sum + partial_carry + 18'd2) >= 18'sd0);
+    for (genvar v = 0; v < 3; v++) begin : bypass
+      logic [17:0] operand_radius;
+      logic [17:0] operand_lower;
+      logic [17:0] operand_upper;
+      logic [17:0] partial_sum;
+      logic [17:0] partial_carry;
+
+      assign operand_radius = {1'b0, d_radius, 1'b0};
+      assign operand_lower = ~{2'b00, (v == 1) ? pending_ring_radius : ring_radius[j]};
+      assign operand_upper = ~{2'b00, (v == 2) ? pending_ring_radius : ring_radius[j + 1]};
+      assign partial_sum = operand_radius ^ operand_lower ^ operand_upper;
+      assign partial_carry = {(operand_radius[16:0] & operand_lower[16:0]) | (operand_radius[16:0] & operand_upper[16:0]) | (operand_lower[16:0] & operand_upper[16:0]), 1'b0};
+      assign above[v] = $signed(partial_sum + partial_carry + 18'd2) >= 18'sd0;
+    end
+
+    assign above_threshold[j] = threshold_valid[j] & (pending_ring_hit[j] ? above[1] : pending_ring_hit[j + 1] ? above[2] : above[0]);
   end
 
   // Choose the lowest ring below its threshold
@@ -498,26 +549,44 @@ module cpr_centroid (
   assign ring_choice[2] = above_threshold[0] & above_threshold[1] & ~above_threshold[2];
   assign ring_choice[3] = above_threshold[0] & above_threshold[1] & above_threshold[2];
 
-  // Update ring radii speculatively
-  for (genvar j = 0; j < 4; j++) begin : ring_update
+  // Update ring radii speculatively, each from its flop and once from the pending write, so that
+  // the bypass chooses between finished sums
+  for (genvar j = 0; j < 5; j++) begin : ring_update
+    logic [15:0] base;
     logic [16:0] difference;
     logic [12:0] step;
+    logic [15:0] updated;
 
-    assign difference = {1'b0, d_radius} - {1'b0, effective_ring_radius[j]};
+    assign base = (j == 4) ? pending_ring_radius : ring_radius[j % 4];
+    assign difference = {1'b0, d_radius} - {1'b0, base};
     assign step = shift_step(difference, radius_shift_select);
-    assign next_ring_radius[j] = effective_ring_radius[j] + {{3{step[12]}}, step} + 16'(|(radius_shift_select & difference[10:3]));
+    assign updated = base + {{3{step[12]}}, step} + 16'(|(radius_shift_select & difference[10:3]));
+    if (j == 4) begin : pending
+      assign next_pending_ring_radius = updated;
+    end else begin : held
+      assign next_ring_radius[j] = pending_ring_hit[j] ? next_pending_ring_radius : updated;
+    end
   end
 
-  // Subtract the pending step from the angle it corrects
-  assign correction_row = ~{{7{pending_step[12]}}, pending_step};
+  // Round the pending step again in each quarter of the table, from its own copies of the error
+  // and shift, to share out the load on the critical corrections
+  for (genvar q = 0; q < 4; q++) begin : quarter_step
+    logic [16:0] extended;
+    logic [12:0] step;
 
-  // Form phase error against the pending entry's new angle
-  assign pending_entry_error = d_angle - pending_old_angle[15:0] - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
+    assign extended = {quarter_error[q][15], quarter_error[q], 3'd0};
+    assign step = shift_step(extended, quarter_select[q]);
+    assign correction_row[q] = ~{{7{step[12]}}, step};
+    assign correction_round[q] = |(quarter_select[q] & extended[10:3]);
+  end
+
+  // Form phase error against the pending entry's new angle. The entry's old angle is the pending
+  // symbol's angle less its error, modulo one turn, so the table need not be read back here.
+  assign pending_entry_error = d_angle - pending_angle + pending_error - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
 
   // Compare every entry's lower boundary, with the pending write kept in carry-save form
   for (genvar k = 0; k < 32; k++) begin : decision
-    logic [17:0] neighbour;
-    logic        neighbour_hit;
+    logic [18:0] neighbour;
     logic        correction;
     logic [19:0] row_neighbour;
     logic [19:0] row_self;
@@ -528,67 +597,46 @@ module cpr_centroid (
     logic [19:0] corrected_sum;
     logic [19:0] corrected_carry;
     logic        low_carry;
-    logic [3:0]  high_base;
+    logic [2:0]  high_base;
 
-    // Pick angular neighbour, the ring's last entry for a first entry
-    if (k == 0) begin : origin
-      always_comb begin
-        neighbour = '0;
-        neighbour_hit = 1'b0;
-        for (int h = 0; h < 8; h++) begin
-          neighbour = neighbour | (closing_select[0][h] ? table_angle[4 * h + 3] : 18'd0);
-          neighbour_hit = neighbour_hit | (closing_select[0][h] & pending_winner[4 * h + 3]);
-        end
-      end
-    end else if (k % 4 == 0) begin : boundary
-      always_comb begin
-        neighbour = group_first[k / 4] ? 18'd0 : table_angle[k - 1];
-        neighbour_hit = ~group_first[k / 4] & pending_winner[k - 1];
-        for (int h = k / 4; h < 8; h++) begin
-          neighbour = neighbour | (closing_select[k / 4][h] ? table_angle[4 * h + 3] : 18'd0);
-          neighbour_hit = neighbour_hit | (closing_select[k / 4][h] & pending_winner[4 * h + 3]);
-        end
-      end
+    // Pick angular neighbour, the ring's last entry a turn down for a first entry
+    if (k % 4 == 0) begin : boundary
+      assign neighbour = neighbour_angle[k / 4];
     end else begin : inner
-      assign neighbour = table_angle[k - 1];
-      assign neighbour_hit = pending_winner[k - 1];
+      assign neighbour = {table_angle[k - 1][17], table_angle[k - 1]};
     end
 
-    // Compress 2 * theta, neighbour and entry
-    assign row_theta = {3'b000, d_angle, 1'b0};
-    assign row_neighbour = ~{{2{neighbour[17]}}, neighbour};
+    // Compress 2 * theta, neighbour and entry. The spare low bits of the rows hold the ones that
+    // complete the negations, so the carry below needs no constant.
+    assign row_theta = {3'b000, d_angle, 1'b1};
+    assign row_neighbour = ~{neighbour[18], neighbour};
     assign row_self = ~{{2{table_angle[k][17]}}, table_angle[k]};
     assign theta_sum = row_theta ^ row_neighbour ^ row_self;
-    assign theta_carry = {(row_theta[18:0] & row_neighbour[18:0]) | (row_theta[18:0] & row_self[18:0]) | (row_neighbour[18:0] & row_self[18:0]), correction & ~pending_round};
+    assign theta_carry = {(row_theta[18:0] & row_neighbour[18:0]) | (row_theta[18:0] & row_self[18:0]) | (row_neighbour[18:0] & row_self[18:0]), correction & ~correction_round[k / 8]};
 
-    // Subtract the pending step from the angle it corrects, the step being zero without a pending write
-    assign correction = pending_winner[k] | neighbour_hit;
-    assign row_correction = correction ? correction_row : 20'd0;
+    // Subtract the pending step from the angles it moves, the step being zero without a pending write
+    assign correction = pending_correct[k];
+    assign row_correction = correction ? correction_row[k / 8] : 20'd0;
     assign corrected_sum = theta_sum ^ theta_carry ^ row_correction;
-    assign corrected_carry = {(theta_sum[18:0] & theta_carry[18:0]) | (theta_sum[18:0] & row_correction[18:0]) | (theta_carry[18:0] & row_correction[18:0]), 1'b0};
+    assign corrected_carry = {(theta_sum[18:0] & theta_carry[18:0]) | (theta_sum[18:0] & row_correction[18:0]) | (theta_carry[18:0] & row_correction[18:0]), 1'b1};
 
-    // Resolve the low carry once for the three window copies
-    assign low_carry = ({1'b0, corrected_sum[15:0]} + {1'b0, corrected_carry[15:0]} + 17'd2) > 17'h0ffff;
-
-    // Sum the high bits ahead of the low carry, with the closing half turn for a first entry
-    if (k % 4 == 0) begin : closing
-      assign high_base = corrected_sum[19:16] + corrected_carry[19:16] + 4'(group_first[k / 4]);
-    end else begin : plain
-      assign high_base = corrected_sum[19:16] + corrected_carry[19:16];
-    end
+    // Resolve the carry into bit 17 once for the three window copies, which differ by 2^17
+    assign low_carry = ({1'b0, corrected_sum[16:0]} + {1'b0, corrected_carry[16:0]}) > 18'h1ffff;
     assign carry_low[k] = low_carry;
 
-    // Take signs of X - 2^17, X and X + 2^17 for either low carry, ahead of the carry
+    // Sum the top three bits ahead of the carry
+    assign high_base = corrected_sum[19:17] + corrected_carry[19:17];
+
+    // Take signs of X - 2^17, X and X + 2^17 for either carry, ahead of the carry, each
+    // straight from the top bits rather than through a second sum
     for (genvar c = 0; c < 2; c++) begin : carried
-      logic [3:0] high;
-      assign high = high_base + 4'(c);
-      assign boundary_sign[k][c][0] = $signed(high + 4'b1110) < 4'sd0;
-      assign boundary_sign[k][c][1] = high[3];
-      assign boundary_sign[k][c][2] = $signed(high + 4'b0010) < 4'sd0;
+      assign boundary_sign[k][c][0] = NEGATIVE_AFTER[c + 1][high_base];
+      assign boundary_sign[k][c][1] = NEGATIVE_AFTER[c + 2][high_base];
+      assign boundary_sign[k][c][2] = NEGATIVE_AFTER[c + 3][high_base];
 
       // Shift a first entry's boundary one turn up, where it closes the ring above the last entry
       if (k % 4 == 0) begin : turn
-        assign first_sign[k / 4][c] = {boundary_sign[k][c][1], boundary_sign[k][c][0], $signed(high + 4'b1100) < 4'sd0};
+        assign first_sign[k / 4][c] = {boundary_sign[k][c][1], boundary_sign[k][c][0], NEGATIVE_AFTER[c][high_base]};
       end
     end
 
@@ -596,11 +644,11 @@ module cpr_centroid (
       assign first_carry[k / 4] = low_carry;
     end
 
-    // Form phase error, against the pending write's new angle where it moves this entry
-    assign phase_error[k] = pending_winner[k] ? pending_entry_error : d_angle - table_angle[k][15:0];
+    // Form phase error against the entry as held in the table
+    assign phase_error[k] = d_angle - table_angle[k][15:0];
 
     // Check carry-save compare against the effective angles
-    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) d_valid |-> boundary_sign[k][low_carry][1] == ($signed(21'({5'd0, d_angle}) * 21'sd2 - 21'($signed(neighbour)) - 21'($signed(table_angle[k])) - (correction ? 21'($signed(pending_step)) + 21'(pending_round) : 21'sd0) + ((k % 4 == 0) && group_first[k / 4] ? 21'sd65536 : 21'sd0)) < 21'sd0));
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) d_valid |-> boundary_sign[k][low_carry][1] == ($signed(21'({5'd0, d_angle}) * 21'sd2 - 21'($signed(neighbour)) - 21'($signed(table_angle[k])) - (correction ? 21'($signed(pending_step)) + 21'(pending_round) : 21'sd0)) < 21'sd0));
   end
 
   // Bring each ring's closing boundary to the group that ends the ring
@@ -657,17 +705,46 @@ module cpr_centroid (
 
     // Decide for each pair of low carries, then pick by the carries
     for (genvar c = 0; c < 4; c++) begin : pair
-      assign choice[c] = group_selected[k / 4] & (|(~boundary_sign[k][c / 2] & upper[c % 2]) | below_window[c / 2] | above_window[c % 2]);
+      assign choice[c] = |(~boundary_sign[k][c / 2] & upper[c % 2]) | below_window[c / 2] | above_window[c % 2];
     end
 
-    assign winner[k] = choice[{carry_low[k], upper_carry}];
+    // Pick the sector by the carries, then the winner in the decided ring
+    assign in_sector[k] = choice[{carry_low[k], upper_carry}];
+    assign winner[k] = group_selected[k / 4] & in_sector[k];
   end
 
-  // Select winner's phase error, or the pilot error against the known pilot angle 8192
+  // Mark the winner and the entry above it, whose lower boundary the winner's update moves
+  for (genvar k = 0; k < 32; k++) begin : moved
+    if (k % 4 == 0) begin : boundary
+      always_comb begin
+        correct_next[k] = winner[k];
+        if (k > 0) begin
+          correct_next[k] = correct_next[k] | (~group_first[k / 4] & winner[(k + 31) % 32]);
+        end
+        for (int h = k / 4; h < 8; h++) begin
+          correct_next[k] = correct_next[k] | (closing_select[k / 4][h] & winner[4 * h + 3]);
+        end
+      end
+    end else begin : inner
+      assign correct_next[k] = winner[k] | winner[k - 1];
+    end
+  end
+
+  // Mask each entry's phase error by the ring decision ahead of the sectors, apart from an entry
+  // that the pending write moves
+  for (genvar k = 0; k < 32; k++) begin : error_mask
+    assign held_mask[k] = group_selected[k / 4] & ~pending_winner[k];
+    assign moved_mask[k] = group_selected[k / 4] & pending_winner[k];
+    assign masked_error[k] = held_mask[k] ? phase_error[k] : 16'd0;
+  end
+
+  // Select winner's phase error by sector, against the pending write's new angle where it moves
+  // the winner, or the pilot error against the known pilot angle 8192
   always_comb begin
     symbol_error = (pilot_symbol && !clear) ? d_angle - 16'd8192 : 16'd0;
+    symbol_error = symbol_error | (|(in_sector & moved_mask) ? pending_entry_error : 16'd0);
     for (int k = 0; k < 32; k++) begin
-      symbol_error = symbol_error | (winner[k] ? phase_error[k] : 16'd0);
+      symbol_error = symbol_error | (in_sector[k] ? masked_error[k] : 16'd0);
     end
   end
 
@@ -684,11 +761,15 @@ module cpr_centroid (
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_winner <= '0;
+      pending_correct <= '0;
       pending_entry <= '0;
       pending_error <= '0;
+      pending_angle <= '0;
       pending_symbol_radius <= '0;
       pending_learn <= '0;
       pending_angle_select <= '0;
+      quarter_error <= '0;
+      quarter_select <= '0;
       pending_ring <= '0;
       pending_ring_radius <= '0;
       stage_valid <= 1'b0;
@@ -697,11 +778,15 @@ module cpr_centroid (
     end else begin
       pending_valid <= decide;
       pending_winner <= winner;
+      pending_correct <= correct_next;
       pending_entry <= winner;
       pending_error <= symbol_error;
+      pending_angle <= d_angle;
       pending_symbol_radius <= d_radius;
       pending_learn <= learn;
-      pending_angle_select <= angle_shift_select;
+      pending_angle_select <= angle_shift_select & {8{decide}};
+      quarter_error <= {4{symbol_error[15:3]}};
+      quarter_select <= {4{angle_shift_select & {8{decide}}}};
       pending_ring <= ring_choice;
       pending_ring_radius <= selected_ring_radius;
       stage_valid <= d_valid & ~clear;
@@ -773,5 +858,20 @@ module cpr_centroid (
 
   // Check one winner, which needs the table in rising angle within each ring
   assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) decide |-> $onehot(winner));
+
+  // Check neighbour copies against the table for a decision
+  for (genvar g = 0; g < 8; g++) begin : neighbour_check
+    if (g > 0) begin : previous
+      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) decide && !group_first[g] |-> neighbour_angle[g] == {table_angle[4 * g - 1][17], table_angle[4 * g - 1]});
+    end
+    for (genvar h = g; h < 8; h++) begin : closing
+      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) decide && closing_select[g][h] |-> neighbour_angle[g] == {table_angle[4 * h + 3][17], table_angle[4 * h + 3]} - 19'd65536);
+    end
+  end
+
+  // Check quarter copies against the pending write
+  for (genvar q = 0; q < 4; q++) begin : quarter_check
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
+  end
 
 endmodule
