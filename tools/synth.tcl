@@ -33,6 +33,11 @@ set_design_rules -same_polarity
 read_rtl -top mudskipper_cpr -parameter LANES=$lanes rtl/*.sv
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Hold loop 1 to 5.6 ns by the layout estimate. The placement's 4.85 ns would
+# put the clock out of reach, which lets every other path slip as far.
+set loop1_bound 5.6
+read_sdc constraints/margin.sdc
+
 # Keep every clock gate of the RTL, also one whose enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *.u_cell]
 puts "synth: [llength $clock_gates] clock gates kept"
