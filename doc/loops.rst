@@ -18,27 +18,35 @@ compares:
 
 * The table is kept in angular order within each decision ring, so each
   entry's lower boundary is the midpoint to its predecessor, which is fixed
-  wiring. Only the first entry of a ring needs its ring's last entry; ring ends
-  are multiples of four entries, so that neighbour comes through a small
-  multiplexer whose select is fixed for the frame.
+  wiring. Only the first entry of a ring needs its ring's last entry. Ring ends
+  are multiples of four entries, so each group of four keeps a register copy of
+  the neighbour it would need as a ring's first entry, updated with the table,
+  and no multiplexer stands in the compare path.
 * Each boundary compare is done in carry-save form, 2 x angle against the sum
   of the two entry angles, so no adder forms the boundary. Table angles are
   18-bit signed values, unwrapped within a ring, and the symbol is compared in
   the three one-turn copies that the ring's closing boundary can need, so a
   point that learns across zero angle stays decidable.
 * The ring is chosen by comparing 2 x radius with the sum of two adjacent ring
-  radii, again in carry-save form. Ring radii are learned like entries.
+  radii, again in carry-save form. Ring radii are learned like entries, and
+  each threshold is formed both from the held and from the pending radius, so
+  the bypass only picks a finished result.
 * Beside the compares, every entry forms its leaky update and its phase error
   speculatively, and every ring its new radius. The one-hot winner selects the
   winner's values into a pending-write register with AND-OR logic.
 * The pending write reaches the table one cycle later. Until then the next
-  decision sees it through a bypass: ring radii through a multiplexer, and the
-  winner's new angle as a carry-save correction term in the two compares that
-  use it, which keeps a multiplexer out of the compare path.
+  decision sees it through a bypass: the winner's angle step enters the two
+  compares that use it as a carry-save correction term, marked per entry in
+  the pending-write register, and four copies of the pending error and step
+  share the fan-out to the 32 entries.
 
 The winner's phase error is registered with its index. The late change (the
-centroid-update gate) is then one compare on that register and one AND on its
-write-valid bit, which cancels the write and the bypass together.
+centroid-update gate) is then one compare on that register, whose result
+cancels the pending write and every form of its bypass together.
+
+The stage-C registers are held to 4.85 ns while placement repairs setup (a
+margin that synthesis and placement read and sign-off does not), so that the
+placed loop 1 keeps about 1 ns of slack for the gate.
 
 Loop 2: phase correction
 ------------------------
