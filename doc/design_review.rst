@@ -31,7 +31,7 @@ First review
      - Trial synthesis of ``cpr_centroid`` at 6.25 ns (``runs/``); placed
        loop-1 slack; bench comparison with the direct recurrence; RTL
        assertions on the bypass and the loop-2 latency.
-     - open
+     - open: loop 1 has 1.08 to 1.15 ns placed with the margin (run L1), but the project flow does not read the margin yet; bench comparison and assertions pass
    * - R2
      - The late-change gate formed in series adds 3 to 5 ns to the loop;
        formed per entry it costs over 1% of the instances.
@@ -41,7 +41,7 @@ First review
      - Trial patch synthesized against the base; the late-change bench case
        (bound 3, error of 5, same point decided twice); the model test of the
        gate.
-     - open
+     - trial passed (E1, 233 instances); patch being brought to the retimed unit; bench case open
    * - R3
      - The decision cluster does not fit under a 256x64 and spreads about
        1 mm, adding wire to the one-cycle select.
@@ -51,14 +51,14 @@ First review
        one more register.
      - Placement report of each lane's cluster box and density; placed
        loop-1 timing.
-     - open
+     - reported (P1): clusters 0.43 to 0.59 mm2 at 63 to 66% density, not all in the middle
    * - R4
      - Mirrored SRAMs abutted face their Metal2 obstructions 0.05 um apart
        against a 0.21 um rule.
      - serious
      - 5 um between the two rows of each band.
      - Floorplan check of macro spacing; DRC of the routed GDS.
-     - open
+     - floorplan check passed (P1); router and sign-off routing check clean (R1); DRC deck not run
    * - R5
      - A fabric reset released through a synchronizer loses an AHB write in
        the first cycles after release, which still ends OKAY.
@@ -67,7 +67,7 @@ First review
        two cycles.
      - Bench run ``fabric_reset``: writes with address phases in the first and
        second cycle after release, read back.
-     - open
+     - passed (bench ``fabric_reset``)
    * - R6
      - Toggle handshakes lose or replay a transfer when one domain is reset
        alone, depending on the write count.
@@ -76,7 +76,7 @@ First review
        reset; a mailbox command in flight at either reset ends with an error
        status.
      - Bench runs ``core_reset``, ``fabric_reset`` and ``handshake_sweep``.
-     - open
+     - passed (bench ``core_reset``, ``fabric_reset``, ``handshake_sweep``)
    * - R7
      - Disabling a lane at full rate freezes ``dem_valid`` high and leaves
        stale pointers; a receiver behind the gate misses the re-enable.
@@ -84,7 +84,7 @@ First review
      - Synchronous clear before the gate closes; receiver, mailbox server and
        SRAM interface on the ungated clock; re-enable waits for a frame start.
      - Bench run ``disable``.
-     - open
+     - passed (bench ``disable``)
    * - R8
      - The frame-boundary write-back overwrites a mailbox seed of the active
        slot.
@@ -92,7 +92,7 @@ First review
      - Mailbox writes only to a disabled lane; a write to an enabled lane ends
        with an error status.
      - Bench run ``mailbox``.
-     - open
+     - passed (bench ``mailbox``)
    * - R9
      - An asynchronous core reset inside the SRAM's hold window writes a
        half-changed statistics word.
@@ -101,7 +101,7 @@ First review
        whose assertion is synchronized, so a write completes or never starts.
      - Bench run ``handshake_sweep`` (reset swept across a write-back, words
        read back); gate-level run of the same case.
-     - open
+     - partly: reset swept across mailbox writes in the bench; no gate-level sweep across a write-back
    * - R10
      - The block takes the whole 3% IR-drop limit although the chip's
        TopMetal2 drop adds to it.
@@ -110,7 +110,7 @@ First review
        TopMetal2 crossings; the integration notes state that the chip's drop
        comes on top.
      - Sign-off IR check with feed points at the TopMetal2 crossings.
-     - open
+     - open: IR check not run
    * - R11
      - A late-change flop near ``cpr_regs`` could join the ``clk_fabric``
        chain with no lockup latch.
@@ -118,13 +118,13 @@ First review
      - New flops join a chain of their own clock domain.
      - Late-change dry run listing each new flop's chain; scan shift
        simulation of the late-change netlist.
-     - open
+     - open: the late change is not yet applied to the routed database
    * - R12
      - The clock and reset pins at the middle of the west edge face an SRAM.
      - minor
      - Both pins at the lane 1 and 2 boundary, where no SRAM stands.
      - Floorplan check of pin sides; clock-tree root wire length.
-     - open
+     - floorplan check passed (P1); root wire length not reported
 
 Second review
 -------------
@@ -147,7 +147,7 @@ Second review
      - Rings that interleave in angle are one decision ring (seeded as rings
        of 4, 12 and 16); ring ends are set per slot.
      - Model test against nearest-point decisions at 20 dB.
-     - open
+     - passed (model test, 99.09% agreement at 20 dB)
    * - S2
      - Without pilots the table and the loop phase can turn together without
        limit, driven by rounding bias.
@@ -155,7 +155,7 @@ Second review
      - Angles learn only in frames whose pilots have reached the decision
        stage; pilotless carriers learn radii only.
      - Model test of a long pilotless run.
-     - open
+     - passed (model test, 200,000 pilotless symbols)
    * - S3
      - An asynchronous reset assertion can write a corrupt statistics word or
        leave a control capture half made.
@@ -163,7 +163,7 @@ Second review
      - Synchronized assertion for the statistics path and for the handshakes'
        other-domain clears; ``CTRL`` and ``SLOT_MAP`` reset two edges late.
      - Bench run ``handshake_sweep``.
-     - open
+     - fixed in the RTL; bench ``handshake_sweep`` passes; no gate-level sweep
    * - S4
      - Ring thresholds had no rule, so the RTL could use a delayed threshold
        while the model follows the direct recurrence.
@@ -171,7 +171,7 @@ Second review
      - Thresholds are the sums of adjacent ring radii, each ring radius is
        learned, updated speculatively and bypassed like an entry.
      - Model test of the threshold recurrence; bench comparison every cycle.
-     - open
+     - passed (model test; bench compares every cycle)
    * - S5
      - A learned point that crosses zero angle breaks the boundary compare.
      - serious
@@ -179,4 +179,4 @@ Second review
        pair adds one turn, and the symbol's window copy is chosen by the
        closing boundary.
      - Model test of an entry that moves from 0 to -1.
-     - open
+     - passed (model test)

@@ -9,55 +9,76 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    input  logic [183:0] slot_map,
    input  logic         d_valid,
    input  logic [15:0]  d_radius,
-@@ -112,6 +113,10 @@
+@@ -126,6 +127,12 @@
  
    // Pending write
    logic                  pending_valid;
 +  logic [4:0]            gate_sum;
-+  logic                  gate_pass_positive;
-+  logic                  gate_pass_negative;
++  logic                  gate_positive;
++  logic                  gate_negative;
++  logic                  gate_open;
 +  logic                  pending_write;
++  logic [7:0]            pending_step_select;
    logic [31:0]           pending_winner;
+   logic [31:0]           pending_correct;
    logic [31:0]           pending_entry;
-   logic [15:0]           pending_error;
-@@ -375,10 +380,18 @@
+@@ -398,10 +405,18 @@
      end
    end
  
-+  // Cancel the pending write where the winner's error reaches the update gate. A negative
-+  // error e passes when e > -256 * GATE, that is when e[11:8] + GATE exceeds 16 or equals 16
-+  // with a nonzero low byte, which keeps a negation out of loop 1.
-+  assign gate_sum = {1'b0, pending_error[11:8]} + {1'b0, update_gate};
-+  assign gate_pass_positive = (pending_error[15:12] == 4'h0) & (pending_error[11:8] < update_gate);
-+  assign gate_pass_negative = (pending_error[15:12] == 4'hf) & gate_sum[4] & ((gate_sum[3:0] != 4'd0) | (pending_error[7:0] != 8'd0));
-+  assign pending_write = pending_valid & ((update_gate == 4'd0) | gate_pass_positive | gate_pass_negative);
++  // Open the update gate where the pending error lies inside GATE units of 256. A negative error e
++  // passes when e[11:8] + GATE + (e[7:0] != 0) exceeds 16, which keeps a negation out of loop 1.
++  assign gate_sum = {1'b0, pending_error[11:8]} + {1'b0, update_gate} + 5'(|pending_error[7:0]);
++  assign gate_positive = (pending_error[15:12] == 4'h0) & (pending_error[11:8] < update_gate);
++  assign gate_negative = (pending_error[15:12] == 4'hf) & (gate_sum > 5'd16);
++  assign gate_open = (update_gate == 4'd0) | gate_positive | gate_negative;
++  assign pending_write = pending_valid & gate_open;
 +
    // Expand pending write
    for (genvar k = 0; k < 32; k++) begin : hit_decode
      assign load_hit[k] = table_load_valid & (table_load_index == 5'(k));
 -    assign pending_hit[k] = pending_valid & pending_winner[k];
 +    assign pending_hit[k] = pending_write & pending_winner[k];
+     assign entry_write[k] = pending_hit[k] | load_hit[k];
    end
  
-   // Decode radius shift of the pending symbol
-@@ -387,7 +400,7 @@
+@@ -410,10 +425,12 @@
+     assign pending_radius_select[i] = pending_learn == 3'(i);
    end
  
-   // Round the pending angle step, zero without angle learning or without a pending write
--  assign pending_step_select = pending_angle_select & {8{pending_valid}};
-+  assign pending_step_select = pending_angle_select & {8{pending_write}};
+-  // Round the pending angle step, zero without angle learning or without a pending write
++  // Round the pending angle step, zero without angle learning, without a pending write or with the
++  // gate closed
++  assign pending_step_select = pending_angle_select & {8{gate_open}};
    assign pending_error_extended = {pending_error[15], pending_error};
-   assign pending_step = shift_step(pending_error_extended, pending_step_select);
-   assign pending_round = |(pending_step_select & pending_error_extended[10:3]);
-@@ -466,7 +479,7 @@
+-  assign pending_step = shift_step(pending_error_extended, pending_angle_select);
+-  assign pending_round = |(pending_angle_select & pending_error_extended[10:3]);
++  assign pending_step = shift_step(pending_error_extended, pending_step_select);
++  assign pending_round = |(pending_step_select & pending_error_extended[10:3]);
+ 
+   // Read the pending entry back from the table, its valid bit being needed only by the write
+   always_comb begin
+@@ -511,7 +528,7 @@
      end
  
      assign ring_radius[j] = radius_register;
 -    assign pending_ring_hit[j] = pending_valid & pending_ring[j];
 +    assign pending_ring_hit[j] = pending_write & pending_ring[j];
-     assign effective_ring_radius[j] = pending_ring_hit[j] ? pending_ring_radius : ring_radius[j];
    end
  
+   // Decode learning shifts, the angle one only while angle learning is on
+@@ -614,8 +631,9 @@
+     assign theta_sum = row_theta ^ row_neighbour ^ row_self;
+     assign theta_carry = {(row_theta[18:0] & row_neighbour[18:0]) | (row_theta[18:0] & row_self[18:0]) | (row_neighbour[18:0] & row_self[18:0]), correction & ~correction_round[k / 8]};
+ 
+-    // Subtract the pending step from the angles it moves, the step being zero without a pending write
+-    assign correction = pending_correct[k];
++    // Subtract the pending step from the angles it moves, the step being zero without a pending write.
++    // The gate clears the mark rather than the quarter step, which is already on the longest path.
++    assign correction = pending_correct[k] & gate_open;
+     assign row_correction = correction ? correction_row[k / 8] : 20'd0;
+     assign corrected_sum = theta_sum ^ theta_carry ^ row_correction;
+     assign corrected_carry = {(theta_sum[18:0] & theta_carry[18:0]) | (theta_sum[18:0] & row_correction[18:0]) | (theta_carry[18:0] & row_correction[18:0]), 1'b1};
 diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
 --- a/rtl/cpr_lane.sv
 +++ b/rtl/cpr_lane.sv

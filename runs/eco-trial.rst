@@ -247,3 +247,207 @@ Open points
 * The interface description still lists ``CTRL[27:24]`` as reserved and
   reading zero. The change also adds the port ``update_gate`` to
   ``cpr_lane_ctrl`` and ``cpr_centroid``.
+
+Run D: retimed decision unit
+----------------------------
+
+The retimed decision unit of commit ``4c9001d`` shows the pending write to the
+next decision through correction marks, quarter copies of the step, threshold
+compares for the pending ring radius and a phase error formed from the pending
+symbol, so three of the five ``cpr_centroid`` hunks of ``770d866ea72a`` no
+longer applied. The ``cpr_centroid`` part of ``eco/rtl.patch``
+(``58b2592bc338``) was written again, and the other three modules' hunks are
+unchanged. The gate now also clears the correction marks and the angle-step
+select of the pending entry's phase error (``eco/README.rst``). The base is the
+RTL of commit ``3d9c262``, whose ``rtl/`` is that of ``4c9001d``.
+
+``tools/eco.mk`` now copies ``constraints/margin.sdc`` beside
+``constraints/func.sdc`` into each tree, because the synthesis script reads it,
+and the synthesis bound of 5.6 ns on the stage-C registers applies to both
+netlists. The loop-1 and table-write slacks of run D are therefore read against
+that bound and not against the period as in runs A to C, so they do not
+compare with them. The lint, simulation and equivalence runs below are on the
+same patch.
+
+Synthesis beside the base
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run D is ``make -f tools/eco.mk eco-trial`` with 4 lanes, ``tools/synth.tcl``
+``cfeddfc06bae``, ``constraints/func.sdc`` ``991f112b1677`` and
+``constraints/margin.sdc`` ``b0d6565e1444``. The base netlist (SHA-256
+``01d45a0688813906``) is the L1 netlist of the *Loop-1 timing run record*,
+and the patched netlist is ``441fa632f39c1fcd``. Slacks are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run D
+   * - base instances
+     - 120,898
+   * - patched instances
+     - 121,355
+   * - difference
+     - 457 (0.38%)
+   * - new by name, of them registers
+     - 925 (0.77%), 32
+   * - gone by name
+     - 468
+   * - loop 1, base
+     - -1.075
+   * - loop 1, patched
+     - -1.609
+   * - table write, base
+     - -2.237
+   * - table write, patched
+     - -2.661
+
+Run D passes the trial's bar. The new registers by name are again the eight
+``GATE`` flops a lane, and the difference comes to 114 instances a lane. The
+worst loop-1 path of both netlists runs from ``d_radius`` through the ring
+decision into ``pending_ring_radius`` and does not pass through the gate, so
+its change of 0.53 ns is the spread between two syntheses rather than the
+gate.
+
+The gate's own cost shows in static timing of both netlists without wires and
+with ``constraints/func.sdc`` alone, taken to the ``pending_*`` registers of
+each lane, as in the *Loop-1 timing run record*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack without wires (ns)
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - base
+     - 1.472
+     - 1.456
+     - 1.506
+     - 1.538
+   * - patched
+     - 1.190
+     - 1.048
+     - 1.086
+     - 1.037
+   * - cost of the gate
+     - 0.282
+     - 0.408
+     - 0.420
+     - 0.501
+
+In every lane the worst patched path starts at a ``GATE`` flop of
+``cpr_lane_ctrl``, runs through the compare and a correction mark into the
+boundary compares, and ends at ``pending_error``. In lane 3 the compare
+output is ready 1.20 ns after the clock and reaches the correction marks at
+1.55 ns through a buffer tree. The base's worst paths start at ``d_angle``.
+
+Lint
+~~~~
+
+``verilator --lint-only -Wall`` was run as for runs A to C. The base and the
+patched RTL give the same warnings for every top: one ``SYNCASYNCNET`` for
+``mudskipper_cpr`` and ``cpr_lane``, two for ``cpr_centroid``, and none for
+``cpr_lane_ctrl`` and ``cpr_regs``.
+
+Directed simulation against the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The directed testbench of runs A to C, kept outside the repository, drove stage
+D of the patched and of the base ``cpr_centroid`` in the simulator, with the
+stimulus and expected results from ``model/cpr_model.py`` with
+``gate_field=True``. Two pairs were added for the correction marks. In each,
+symbol ``n`` lies 1,280 above its entry, and symbol ``n + 1`` lies 10 above the
+old boundary that the update of ``n`` moves, once between entries 0 and 1 and
+once at the boundary that closes the ring between entries 3 and 0. Every run
+played 1,857 cycles and compared ``c_error`` and ``o_point`` of 1,206 valid
+symbols and the 64 statistics words after the write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - ``GATE = 0``
+     - ``GATE = 3``
+   * - ``c_error`` of ``n`` in the design-review pair
+     - 1,280
+     - 1,280
+   * - ``c_error`` of ``n + 1`` in the design-review pair
+     - -80 (updated entry)
+     - 0 (old entry)
+   * - point of ``n + 1`` in the ring case
+     - 4 (ring 1 after the update)
+     - 0 (ring 0, update cancelled)
+   * - point of ``n + 1`` at the moved boundary
+     - 0 (entry 0 after the update)
+     - 1
+   * - point of ``n + 1`` at the moved closing boundary
+     - 3 (entry 3 after the update)
+     - 0
+
+Every ``GATE`` value from 0 to 15 passed with no mismatch, with the assertions
+of the unit on. The model gated 784 updates at ``GATE = 1``, 479 at
+``GATE = 3`` and 22 at ``GATE = 15``. At ``GATE = 0`` the base and the patched
+unit were compared in every cycle, with no difference. The kit's SRAM model
+printed hold-check warnings in every run, for both units alike, and the
+statistics words read back matched the model.
+
+The checks were seen to fail on bad inputs: the unit at ``GATE = 0`` against
+the model at ``GATE = 3`` gave 915 mismatches, the unit at ``GATE = 3`` against
+the model at ``GATE = 0`` gave 914, and the cycle comparison with the base
+forced on at ``GATE = 3`` gave 915. Four faulty edits of the patched unit were
+run at ``GATE`` 3 and 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faulty edit
+     - ``GATE = 3``
+     - ``GATE = 15``
+   * - correction marks not gated
+     - 4 mismatches
+     - passes
+   * - angle-step select not gated
+     - 368 mismatches
+     - 97 mismatches
+   * - ring-radius hit on ``pending_valid``
+     - 65 mismatches
+     - 36 mismatches
+   * - negative bound one unit wide
+     - 637 mismatches
+     - 314 mismatches
+
+The ungated correction marks are found only by the two new pairs, and only
+with ``GATE`` 1 to 5, where the pairs' update is cancelled. The random traffic
+found none of them at any ``GATE`` value.
+
+Equivalence at GATE = 0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The Yosys flow of runs A to C (``read_slang``, ``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct``) proved the patched ``cpr_centroid``
+with ``update_gate`` tied to 0 equal to the base ``cpr_centroid``, with
+``cpr_clock_gate`` and ``cpr_sram_256x64`` as black boxes. All 13,790
+equivalence points were proven. The same flow with ``update_gate`` tied to 3,
+which must fail, was stopped after 7 minutes without a result, so the proof was
+not seen to fail on this patch.
+
+Open points of run D
+~~~~~~~~~~~~~~~~~~~~
+
+* Without wires the gate costs 0.28 to 0.50 ns of loop-1 slack, more than the
+  0.36 ns that the *Loop-1 timing run record* reserves for it, and the placed
+  slack with the gate has not been measured. A faster gate would need the
+  compare formed in the decision cycle from every entry's error and registered
+  in ``P``, or copies of the compare for each quarter of the table, at more
+  instances.
+* The ``GATE`` flops start the worst loop-1 path. They change only at a
+  control capture, but no multicycle path is set, because none is proven.
+* The random traffic of the directed testbench misses ungated correction
+  marks, which only the two directed boundary pairs find.
+* ``eco/bench.patch`` no longer applies to the committed testbench, whose
+  comment above ``CTRL_MASK`` has changed, and the testbench was not run with
+  the patched RTL in run D.
+* The interface description still lists ``CTRL[27:24]`` as reserved and
+  reading zero.
