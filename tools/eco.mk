@@ -10,7 +10,7 @@ ECO_LANES := $(or $(shell cat build/synth/lanes.txt 2>/dev/null),6)
 endif
 
 ECO_RTL := $(sort $(wildcard rtl/*.sv))
-ECO_INPUTS := $(ECO_RTL) tools/synth.tcl constraints/func.sdc $(ECO_DIR)/lanes.txt $(ECO_DIR)/eco_synth.tcl
+ECO_INPUTS := $(ECO_RTL) tools/synth.tcl constraints/func.sdc constraints/margin.sdc $(ECO_DIR)/lanes.txt $(ECO_DIR)/eco_synth.tcl
 ECO_BASE_NETLIST := $(ECO_BASE_DIR)/synth/mudskipper_cpr.v
 ECO_NETLIST := $(ECO_DIR)/synth/mudskipper_cpr.v
 ECO_SUMMARY := $(ECO_DIR)/eco-trial.txt
@@ -44,7 +44,7 @@ define eco_synthesize
 	@echo "eco-trial: synthesizing $(1) with LANES=$(ECO_LANES)"
 	rm -rf $(1)/synth
 	mkdir -p $(1)/constraints $(1)/synth
-	cp constraints/func.sdc $(1)/constraints/
+	cp constraints/func.sdc constraints/margin.sdc $(1)/constraints/
 	cd $(1) && set -o pipefail && ECO_BASE_SCRIPT=$(abspath tools/synth.tcl) FLOW_HOME=$(FLOW_HOME) \
 	  gatesyn $(abspath $(ECO_DIR)/eco_synth.tcl) $(ECO_LANES) synth 2>&1 | tee synth/synth.log
 endef
