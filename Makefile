@@ -10,7 +10,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
-.PHONY: floorplan place cts route gds check-floorplan picture clean
+.PHONY: floorplan place cts grt route final gds check-floorplan picture picture-routed power-sources clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -18,11 +18,13 @@ place: $(LAYOUT_DIR)/place.def
 
 cts: $(LAYOUT_DIR)/cts.def
 
+grt: $(LAYOUT_DIR)/grt.def
+
 route: $(LAYOUT_DIR)/route.def
 
-gds:
-	@echo "gds: not yet, the layout stops at placement"
-	@exit 1
+final: $(LAYOUT_FINAL).def
+
+gds: $(LAYOUT_FINAL).gds
 
 # Check the floorplan and the placement against the plan
 check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/place.def
@@ -40,5 +42,24 @@ doc/images/placement.png: $(LAYOUT_DIR)/picture.inputs
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	@echo "picture: $@, $$(du -k $@ | cut -f1) kB"
 
+# Feed points of the supplies for the IR drop check, where the chip's TopMetal2
+# straps cross the block's TopMetal1 straps
+power-sources: signoff/power_sources.toml
+
+signoff/power_sources.toml: $(LAYOUT_FINAL).def scripts/power_sources.py
+	python3 scripts/power_sources.py $(LAYOUT_FINAL).def --pitch 151.2 --offset 37.8 --output $@
+
+# Draw the routed layout
+picture-routed: doc/images/layout.png
+
+$(LAYOUT_DIR)/picture-routed.inputs: $(LAYOUT_FINAL).def flow/picture_routed.tcl
+
+doc/images/layout.png: $(LAYOUT_DIR)/picture-routed.inputs
+	mkdir -p doc/images
+	LEF_DIR=$(LAYOUT_LEF) DEF_FILE=$(LAYOUT_FINAL).def IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_routed.tcl
+	@echo "picture-routed: $@, $$(du -k $@ | cut -f1) kB"
+
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)
+include ci.mk

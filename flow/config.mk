@@ -9,9 +9,11 @@ export DESIGN_NICKNAME = mudskipper_cpr
 export PLATFORM        = ihp-sg13g2
 export NUM_CORES      ?= 8
 
-# Netlist and constraints
+# Netlist and constraints. The layout reads a copy of the functional
+# constraints with scan_en left free, written by the make include.
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/mudskipper_cpr.v
-export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE            = $(PROJECT_DIR)/build/layout/flow.sdc
+export LAYOUT_SDC_FILE     = $(SDC_FILE)
 
 # SRAM views
 SRAM_MASTERS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -36,8 +38,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # Pins, SRAMs, capture flops and grid
 export IO_CONSTRAINTS       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO     = 4 4
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/capture.tcl
+export MACRO_PLACE_HALO     = 4 8
+export SRAM_END_KEEPOUT     = 45
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/anchors.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 # Routing layers and tracks
@@ -46,18 +49,50 @@ export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS       = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 
-# Global placement
+# Global placement. Each lane that shares a band has its rows in one SRAM
+# column closed, but for the rows next to its SRAMs and at the core edge.
 export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export BAND_GUARD_SRAM        = 40
+export BAND_GUARD_EDGE        = 30
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_start.tcl
 
 # Scan chains and keep-outs
 export SCAN_CORE_CHAINS      = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export KEEPOUT_LANE_CELLS    = 100
 export KEEPOUT_REGS_CELLS    = 60
-export PRE_RESIZE_TCL        = $(FLOW_DIR)/keepouts.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_start.tcl
 
 # Timing repair and placement reports
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# Clock tree: leaves of 7 sinks, so that a late flop fits under the fanout limit of 8
+export CTS_CLUSTER_SIZE       = 7
+export CTS_BUF_DISTANCE       = 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export CLOCK_REPORT_TCL       = $(PROJECT_DIR)/scripts/clock_report.tcl
+
+# SRAM clocks ahead of the register tree at the slow corner
+export SRAM_CLOCK_ADVANCE   = 1.0
+export SRAM_CLOCK_BUFFERS   = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SRAM_CLOCK_REACH     = 550
+export SRAM_CLOCK_HOP_DELAY = 0.16
+
+# Timing repair margins after the tree and at global route. Routed and
+# extracted, setup came out up to 0.66 ns below its value at global route, so
+# repair aims 0.3 ns beyond it.
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.3
+
+# Global route reports
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_reports.tcl
+
+# Fill without decap, and every supply pin joined before the final database
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/supplies.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_reports.tcl

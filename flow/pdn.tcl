@@ -1,22 +1,19 @@
 # Power grid
 
-# Connect cell and SRAM supplies
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+source [file join [file dirname [info script]] supplies.tcl]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: rails, Metal5 straps over the rows, TopMetal1 straps as the block's supply pins.
 # The Metal5 straps lie midway between two rails, because a strap above a rail
-# of the other net blocks that rail's via stack to TopMetal1.
+# of the other net blocks that rail's via stack to TopMetal1. The via stacks of
+# a TopMetal1 strap close some vertical tracks on Metal2 and Metal4, so the
+# straps are offset to keep their centres 26 um or more from the halo of each
+# inner SRAM end, where the nets that cross a band run.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.8 -pitch 75.6 -offset 1.89
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 21.68
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

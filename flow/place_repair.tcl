@@ -9,5 +9,11 @@ puts $channel [format "slow corner before repair: worst slack %.3f ns, total neg
   [expr { [sta::worst_slack_scene $slow max] * 1e9 }] [expr { [sta::total_negative_slack_scene_cmd $slow max] * 1e9 }]]
 close $channel
 
+# Hold loop 1 to its placement margin while setup is repaired, so that it
+# keeps about 1 ns for the late change's gate; the bound is removed afterwards
+# and sign-off never sees it.
+source [file join [file dirname [info script]] .. constraints margin.sdc]
+
 # Repair setup, then hand over to the legalizer
 repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
+unset_path_exceptions -to $loop1_ends

@@ -104,7 +104,7 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
 }
 set chains($core_chains) [safe_end [order_u $fabric_flops $band]]
 
-# Pick the scan output buffer
+# Pick the buffer of the scan ports
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Link each chain from scan_in through SCD and Q to scan_out
@@ -117,12 +117,18 @@ for { set chain 0 } { $chain <= $core_chains } { incr chain } {
     utl::error FLW 9043 "Ports of scan chain $chain are missing."
   }
 
-  # Take the chain input from its port
-  set previous [$input_port getNet]
-  if { $previous eq "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $input_port connect $previous
+  # Take the chain input from its port through a buffer at the pin
+  set port_net [$input_port getNet]
+  if { $port_net eq "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $input_port connect $port_net
   }
+  set receiver [odb::dbInst_create $block $buffer_master "scan_in_receiver_$chain"]
+  [$receiver findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$receiver findITerm X] connect $previous
+  $receiver setLocation [[$input_port getBBox] xMin] [[$block getCoreArea] yMin]
+  $receiver setPlacementStatus PLACED
 
   # Feed each flop's scan data from the one before it
   foreach flop $chains($chain) {

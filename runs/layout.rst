@@ -4,11 +4,12 @@ Layout run record
 Mudskipper-CPR is laid out flat by the OpenROAD flow scripts (platform
 ``ihp-sg13g2``, corners ``slow`` and ``fast``) from the synthesized netlist,
 with the hooks and settings in ``flow/``. The tool that runs each step is named
-in ``tools/``. This record covers the floorplan and the placement. The clock
-tree and routing targets are wired to the stock flow steps but belong to the
-next stage of the work.
+in ``tools/``. The first part of this record covers the floorplan and the
+placement of run P1. The second part, from `Clock trees and routing`_ on,
+covers the changes to the floorplan and placement that routing called for, the
+clock trees, routing and the GDS.
 
-All figures below come from one run, called run P1 here, on the netlist
+All figures of the first part come from one run, called run P1 here, on the netlist
 ``build/synth/mudskipper_cpr.v`` with SHA-256 ``4cdcb5fb289a5860…`` (LANES = 4,
 119,360 cells, 14,209 flops, 8 SRAMs) and the functional constraints with
 SHA-256 ``991f112b167782f5…``, started from an empty ``build/layout``::
@@ -344,3 +345,469 @@ Open points
 * The clock tree and routing targets run the stock steps. A trial clock tree on
   an earlier netlist (LANES = 6) ended with -1.08 ns of setup slack on the
   ``freq_estimate`` ports. ``make gds`` stops with "not yet".
+
+Clock trees and routing
+-----------------------
+
+The routed layout comes from the same netlist and functional constraints as run
+P1, on 8 threads, with these targets (each stage reruns only when the content
+of one of its inputs changes, and writes its database and its DEF)::
+
+   make -o build/synth/mudskipper_cpr.v cts
+   make -o build/synth/mudskipper_cpr.v grt
+   make -o build/synth/mudskipper_cpr.v route
+   make -o build/synth/mudskipper_cpr.v final
+   make -o build/synth/mudskipper_cpr.v gds
+   make -o build/synth/mudskipper_cpr.v power-sources
+   make -o build/synth/mudskipper_cpr.v picture-routed
+
+``final`` writes ``build/layout/final/mudskipper_cpr.def`` and ``gds`` merges it
+with the cell and SRAM layouts of the kit into
+``build/layout/final/mudskipper_cpr.gds``. The kit's layer map puts pins on
+datatype 2 with their labels on datatype 25, so no pin copy is needed.
+
+Flow constraints
+~~~~~~~~~~~~~~~~
+
+The layout reads ``build/layout/flow.sdc``, a copy of the functional
+constraints that the make include writes. It differs in three lines. The case
+analysis on ``scan_en`` is left out, so that the shift paths (``Q`` to ``SCD``)
+get hold repair. The enable's own paths are cut, because the enable is constant
+in both sign-off modes. The ``sym_`` inputs get a hold budget of 0 ns, as in
+the shift mode, so that hold repair serves both modes. The copy is refused
+unless exactly one case analysis line is left out.
+
+Clock trees
+~~~~~~~~~~~
+
+Leaves drive at most 7 sinks, so that a late-change flop can join any leaf
+under the fanout limit of 8. The tree builder spends skew on setup paths unless
+it is bounded. Unbounded, on the placement of run P1, it gave ``clk_core`` a
+latency of 1.00 to 1.93 ns, and its hold misses on the scan paths reached
+-0.93 ns. Bounded to 0.15 ns it gave 1.73 to 1.90 ns. A buffer distance of
+150 um (taken as 151.2 um) made a tree of 3.29 to 3.49 ns and 1,274 hold
+buffers, so no distance is given.
+
+After the tree the constraints are read again with ``::clock_tree_built`` set,
+so that every port budget counts from the register nearest the mean leaf
+arrival. Setup and hold are then repaired at both corners with a hold margin of
+0.1 ns and a setup margin of 0.3 ns, and the cells are legalized.
+
+The trial tree of -1.08 ns on ``freq_estimate`` was made again on the placement
+of run P1, with an unbounded tree. ``freq_estimate[14]`` missed by 1.255 ns. Its
+register stood at x = 689 um, 689 um from its pin, behind an output buffer
+``sg13g2_buf_1`` of 0.63 ns, and its clock arrived at 1.98 ns while the output
+budget still counted from an ideal clock at 0 ns. ``dem_angle[38]`` had its
+register 1,600 um from its pin. Two changes cure this. The flow fixes the
+register of every ``sym_``, ``freq_`` and ``dem_`` port (328 in all) at the
+core edge in the rows of its pin before global placement, and the constraints
+are read again after the tree. Reading them again after a bounded tree alone
+gave these paths 0.60 ns on the placement of run P1.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are fed ahead of the register tree by a planned advance
+``A`` at the slow corner. The amount follows from the kit's SRAM Liberty and the
+constraints, all at the slow corner with the late derate of 1.05 and the early
+derate of 0.95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack with advance A
+     - Bound on A
+   * - read data into its capture flop at the pin: 5.4 ns x 1.05 = 5.67 ns,
+       flop setup 0.34 ns, setup uncertainty 0.19 ns
+     - 6.25 - 0.19 - 0.34 - 5.67 + A = 0.05 + A
+     - none, more is better
+   * - register into an SRAM data input: clock to output 0.35 ns x 0.95,
+       SRAM hold 1.05 ns, hold uncertainty 0.05 ns, hold margin 0.1 ns
+     - A + 0.33 - 1.05 - 0.05 = A - 0.77
+     - A of 0.87 ns or more for no hold cells
+   * - register into an SRAM input, setup
+     - 3.4 ns of spare after the tree, less A
+     - A under 3.4 ns
+   * - read data hold at the fast corner: 1.85 ns x 0.95 = 1.76 ns
+     - 1.76 - 0.05 - A(fast)
+     - A(fast) under 1.6 ns, where A(fast) is about 0.4 A
+
+The plan is A = 1.0 ns. It covers the SRAM input hold with a little spare, adds
+about 1 ns to the read path, and stays far from the other two bounds. After the
+tree the flow measures the mean late arrival at the ``clk_core`` registers, and
+feeds each SRAM clock pin through its own chain of buffers from the tree net
+that brings it nearest the mean less 1.0 ns. The chain starts at the driver of
+that net and has a buffer at least every 550 um. The ten nets that an estimate
+of 0.16 ns a buffer ranks best are built and timed with ``sg13g2_buf_16``, and
+the best two with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``. The
+chain is then kept out of later repairs. The SRAM table in `Run R2`_ gives the
+advance that each SRAM got.
+
+Band crossings
+~~~~~~~~~~~~~~
+
+The first global route (run T1) overflowed by 18,460 tracks, and after repair
+at global route the slow-corner worst slack was -1.762 ns, on
+``g_lane[1].u_lane.u_centroid.request_data[19]``, behind nets of 0.52 pF. The
+SRAMs close Metal2 and Metal3 over their whole width, and their Metal4 gaps of
+3.33 um are closed by a row of Metal4 at 39 to 45 um, so no vertical route
+crosses an SRAM band. Lane 1 had placed 456 registers of its table and loop 1 in
+the 256x64 column below its band, in lane 0's rows, and 467 nets had all their
+pins in one SRAM column but on both sides of a band. They ran round the inner
+end of the band, 252 mm of extra wire, and crowded the corner next to the SRAM
+pins.
+
+Four changes, each judged at global route, brought the overflow to zero.
+
+* Band guards: during global placement each lane that shares a band keeps one
+  SRAM column, and its rows in the other column are closed, but for 40 um next
+  to its SRAMs and 30 um at the core edge. In bands 0, 2 and so on the lower
+  lane keeps the west column, in the others the upper lane. The guards are
+  removed before repair, and the rows that they held stay nearly empty. Closing
+  only the end lanes' rows of the 256x64 column moved the spill to the west
+  column.
+* SRAM end keep-outs of 45 um beside the inner end of each SRAM, from beyond its
+  pin edge to its far edge, where the crossing nets turn.
+* A halo of 8 um above and below each SRAM, so that the routes along the pin
+  edge have room, and the capture flops move one row away.
+* The TopMetal1 straps move by 8.08 um, so that no strap centre lies within
+  26 um beyond the halo of an inner SRAM end. Their via stacks to the rails
+  close about five vertical tracks on Metal2 and Metal4.
+
+Global routing then keeps a reserve of 0.1 on Metal2 and Metal3 and none above.
+Regions for the lanes were tried as well. The tool closes a region to every
+cell outside its group, so the lanes' logic had to be grouped by connectivity,
+and the placement came out at -12.9 ns before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change at that run
+     - Overflow at global route (tracks)
+     - Slow setup after global route (ns)
+   * - T1
+     - reserve 0.65, 0.5 and 0.15 from run P1, no guards
+     - 18,460
+     - -1.762
+   * - T2
+     - guards on the end lanes' rows of the 256x64 column
+     - 1,680
+     - 0.034
+   * - T3
+     - reserve 0.25, 0.25, 0.1, keep-outs of 20 x 30 um at the SRAM corners
+     - 14
+     - 0.197
+   * - T4
+     - reserve 0.15, 0.15, 0.05, corner keep-outs of 30 x 45 um
+     - 1
+     - 0.076
+   * - T5
+     - keep-outs along the whole SRAM end, 30 um wide
+     - 3
+     - 0.191
+   * - T6
+     - guards in both columns, each lane keeping one
+     - 4
+     - 0.081
+   * - T7
+     - TopMetal1 straps moved by 8.08 um
+     - 5
+     - 0.120
+   * - T8
+     - end keep-outs 45 um wide, reserve 0.1, 0.1, 0
+     - 1
+     - 0.094
+   * - R1
+     - halo of 8 um above and below the SRAMs
+     - 0
+     - 0.055
+   * - R2
+     - setup margin 0.3 ns, buffered ``scan_in`` ports, ``sym_`` hold budget 0 ns
+     - 0
+     - 0.441
+
+Runs T1 to T8 stopped at global route. Their overflow is the count of tracks
+over the reduced capacity of the global router, on gcell edges that all had
+free tracks.
+
+Run R1
+~~~~~~
+
+Run R1 reached the GDS with no router violation and passed the layout checks of
+sign-off. Its timing at sign-off missed in two ways. Setup at the slow corner
+was -0.604 ns on ``g_lane[0].u_lane.u_centroid.request_data[19]``, 102
+endpoints in all, where the global route had shown 0.055 ns. A cell
+``sg13g2_nand3_1`` drove 0.127 pF to that register, 488 um away, since lane 0's
+256x64 rows were closed during placement and the SRAM side of its table logic
+lay in the middle column. Hold in the shift mode was -0.053 ns at the fast
+corner, on the ``sym_q`` inputs into their registers at the pins, 64 endpoints,
+because the functional constraints give these inputs 0.6 ns of hold budget and
+the shift mode 0. ``scan_in[15]`` met its first flop with no buffer. Run R2
+repairs setup with a margin of 0.3 ns, gives the ``sym_`` inputs the shift
+mode's budget in the flow constraints, and buffers every ``scan_in`` port at its
+pin.
+
+Run R2
+~~~~~~
+
+Run R2 started from an empty ``build/layout`` on the same netlist, with the
+settings now in ``flow/`` and 8 threads. Its global route had no overflow on
+Metal2 to Metal5 (the first routes had 8,951 tracks over, cleared in 7
+rounds), detailed routing ended with no violation, and antenna repair left
+none, with 11 diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup worst (ns)
+     - Slow setup total (ns)
+     - Fast hold worst (ns)
+     - Hold cells added
+     - Time (s)
+   * - floorplan
+     -
+     -
+     -
+     -
+     - 11
+   * - placement, before repair
+     - -0.598
+     - -26.156
+     -
+     -
+     -
+   * - placement, after repair
+     - -0.426
+     - -5.996
+     -
+     - 17
+     - 51
+   * - clock trees and repair
+     - 0.440
+     - 0
+     - 0.099
+     - 869
+     - 94
+   * - global route and repair
+     - 0.441
+     - 0
+     - 0.100
+     - 164
+     - 28
+   * - detailed route, antennas and fill
+     -
+     -
+     -
+     -
+     - 32
+   * - final, flow extraction
+     - 0.161
+     - 0
+     - 0.043
+     -
+     - 14
+   * - GDS merge
+     -
+     -
+     -
+     -
+     - 36
+
+The placement's worst path is lane 1's loop 1 (into
+``u_centroid.pending_error[15]``). Lanes 0, 2 and 3 have 0.132, 0.231 and
+0.219 ns in loop 1 after placement. Setup after the tree and after global route
+is repaired with the margin of 0.3 ns, and the final worst path is again loop 1,
+in lane 0. The final figures come from the flow's own extraction, with one set
+of rules for both corners. ``check-floorplan`` passed at both stages, with the
+utilization at 61.41% after the floorplan and 63.38% after placement, the
+``scan_en`` tree of 2,454 buffers and inverters with at most 8 loads, and
+every lane port register within 19.7 um of its pin.
+
+Clock arrivals from ``scripts/clock_report.tcl`` in run R2, in ns, with the
+late arrival at the slow corner and the early one at the fast corner, derates
+included. The first rows are with placement parasitics after the tree, the
+others with the final extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and stage
+     - Registers
+     - Slow mean
+     - Slow spread
+     - Fast mean
+     - Fast spread
+     - Port registers, largest gap to the mean, slow and fast
+   * - ``clk_core``, tree
+     - 13,550
+     - 2.073
+     - 0.316
+     - 0.900
+     - 0.173
+     - 0.126, 0.062 (328 registers)
+   * - ``clk_fabric``, tree
+     - 659
+     - 0.879
+     - 0.013
+     - 0.389
+     - 0.013
+     - 0.005, 0.004 (326 registers)
+   * - ``clk_core``, final
+     - 13,550
+     - 1.977
+     - 0.377
+     - 0.787
+     - 0.141
+     - 0.168, 0.047
+   * - ``clk_fabric``, final
+     - 659
+     - 0.813
+     - 0.022
+     - 0.328
+     - 0.008
+     - 0.008, 0.004
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin, final
+     - Advance at the slow corner (ns)
+     - Advance at the fast corner (ns)
+     - Read path slack, slow (ns)
+   * - lane 0 256x48
+     - 1.208
+     - 0.470
+     - 1.049
+   * - lane 0 256x64
+     - 1.166
+     - 0.448
+     - 1.080
+   * - lane 1 256x48
+     - 1.087
+     - 0.429
+     - 0.904
+   * - lane 1 256x64
+     - 1.119
+     - 0.434
+     - 1.073
+   * - lane 2 256x48
+     - 1.194
+     - 0.477
+     - 1.116
+   * - lane 2 256x64
+     - 1.207
+     - 0.471
+     - 1.113
+   * - lane 3 256x48
+     - 1.078
+     - 0.420
+     - 1.001
+   * - lane 3 256x64
+     - 0.915
+     - 0.351
+     - 0.815
+
+Lane 3's 256x64 got the least advance, since it lies farthest from the clock
+pin. With the flow's extraction the SRAM data and address inputs keep at least
+0.137 ns of hold over all corners, the ``freq_estimate`` outputs 0.910 ns of
+setup, the ``dem_`` outputs 2.312 ns and the ``sym_`` inputs 0.623 ns.
+
+Sign-off of run R2
+~~~~~~~~~~~~~~~~~~
+
+The timing groups ran on the routed DEF with the sign-off's own extraction::
+
+   signoff run COPY.toml --only slack,electrical,clocks,sdc,constrained --out build/signoff-timing
+
+``COPY.toml`` is ``signoff/mudskipper_cpr.toml`` with one more entry, which the
+project's configuration still lacks. The read data pins of both SRAMs carry a
+capacitance limit of 6.4e-14 pF in the kit's Liberty, which no cell input
+meets, so the 448 pins are held to the constraints' limits instead::
+
+   [[timing.macro_pin]]
+   name = ["g_lane*.u_lane.u_align.u_sram.u_macro/A_DOUT*", "g_lane*.u_lane.u_centroid.u_statistics.u_macro/A_DOUT*"]
+   reason = "the kit's SRAM Liberty gives each read data pin a capacitance limit of 6.4e-14 pF, below the input of any cell; each pin drives one capture flop placed under it"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run R1
+     - Run R2
+   * - slack
+     - failed: setup -0.604 ns (slow, ``func``), hold -0.053 ns (fast, ``shift``)
+     - passed: setup 0.039 ns (slow, ``func``), hold 0.068 ns (fast)
+   * - electrical
+     - failed: ``scan_in[15]`` had no buffer
+     - passed
+   * - clocks
+     - passed
+     - passed: latency 2.033 ns, skew 0.328 ns, port skew 0.148 ns, clock
+       slew 71.7 ps
+   * - sdc
+     - passed
+     - passed
+   * - constrained
+     - passed
+     - passed
+
+The run took 17 minutes, of which ``slack`` and ``electrical`` took 8.
+
+A second run of the same inputs, in another work folder on 8 threads, gave the
+same floorplan, placement, tree, global route, routed and final DEF, and a GDS
+that differs only in the dates that the GDS records.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` now also checks that every ``sym_``,
+``freq_`` and ``dem_`` port reaches a register within two cells that lies
+within 40 um of its pin, and that each SRAM has its end keep-out. It was seen
+to fail on a copy of the placed DEF of run R1 edited in a scratch folder, with
+``g_lane[0].u_lane.freq_estimate[0]`` moved to (1200, 800) um and the keep-out
+of lane 0's 256x48 deleted. It reported 2 faults: the register 1,336.1 um from
+its pin, and 7 SRAM end keep-outs for 8 SRAMs.
+
+Supply feed points
+~~~~~~~~~~~~~~~~~~
+
+``make power-sources`` writes ``signoff/power_sources.toml`` with
+``scripts/power_sources.py`` from the final DEF. The chip is taken to run
+TopMetal2 straps along x, VDD and VSS in turn, with 151.2 um (two TopMetal1
+pitches) between two straps of one net and the first VDD strap 37.8 um above
+the die bottom. Every crossing of such a strap with a TopMetal1 strap of the
+same net is a feed point on the TopMetal1 strap: 384 for VDD on 32 straps and
+396 for VSS on 33 straps. The script fails when a net has no TopMetal1 strap or
+no crossing, and was seen to fail on a copy of the floorplan DEF without its
+TopMetal1 shapes.
+
+Picture
+~~~~~~~
+
+``make picture-routed`` draws ``doc/images/layout.png`` (192 kB) with OpenROAD
+from the final DEF of run R2. It shows the placement density in 40 um bins
+with the SRAM bands, the SRAM end keep-outs, the nearly empty rows that the
+band guards held, and the pins, whose groups on the west and east edges mark
+the lane strips.
+
+Open points of the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Loop 1 (``u_centroid.pending_error``) holds the worst setup paths after
+  routing, and sign-off leaves 0.039 ns at the slow corner, far short of the
+  1 ns kept in hand for the late change's gate.
+* The band guards close 0.74 mm2, 17% of the core, during global placement,
+  and those rows stay nearly empty. In run R2, 198 nets still run round a band,
+  for about 117 mm of extra wire.
+* Lane 3's 256x64 got 0.915 ns of advance where 1.0 ns was planned, since no
+  tree net near the mean less 1.0 ns lies within reach of it.
+* The tree of ``clk_core`` came out with 0.206 ns of skew against the bound of
+  0.15 ns, which the tree builder counts with a reserve for routing, and
+  sign-off reads 0.328 ns with its derates.
+* The supply feed points assume the chip's TopMetal2 pitch given above. The
+  power and IR drop checks, and the decks, were not run on this layout.
+* The project's sign-off configuration lacks the ``[[timing.macro_pin]]`` entry
+  for the SRAM read data pins, and does not yet include the feed points.

@@ -21,6 +21,8 @@ CLOCK_WINDOW = 20.0
 FLOORPLAN_TOLERANCE = 1.0
 PLACED_BAND = (61.0, 70.0)
 ENABLE_FANOUT = 16
+PORT_REACH = 40.0
+PORT_GATES = 2
 TOLERANCE = 0.001
 
 Master = collections.namedtuple("Master", "width height kind pins")
@@ -381,12 +383,34 @@ def check_settings(layout, settings, checker):
           f"signal wires on {sorted(layout.design['wire_layers']) or 'no layer yet'}")
 
 
-def check_keepouts(layout, stage, checker):
+def end_keepout(layout, settings, box):
+    """SRAM whose inner end the box keeps free, from beyond its pin edge to its far edge, else None."""
+    size = float(settings.get("SRAM_END_KEEPOUT", "nan"))
+    halo = float(settings.get("MACRO_PLACE_HALO", "nan").split()[0])
+    middle = (layout.die[0] + layout.die[2]) / 2
+    for sram in layout.srams:
+        master = layout.masters[sram.master]
+        right = sram.x + master.width
+        inner_x = right + halo if (sram.x + right) / 2 < middle else sram.x - halo - size
+        bottom = sram.y if sram.orient == "FS" else sram.y - size
+        wanted = (inner_x, bottom, inner_x + size, bottom + master.height + size)
+        if all(abs(value - goal) < 0.01 for value, goal in zip(box[:4], wanted)):
+            return sram
+    return None
+
+
+def check_keepouts(layout, settings, stage, checker):
     print("check_floorplan: keep-outs")
     blockages = layout.design["blockages"]
+    ends = [box for box in blockages if box[4] is None and not box[5] and end_keepout(layout, settings, box)]
+    kept = {end_keepout(layout, settings, box).name for box in ends}
+    checker.expect(len(ends) == len(layout.srams) == len(kept),
+                   f"{len(ends)} SRAM end keep-outs for {len(layout.srams)} SRAMs")
+    print(f"  {len(ends)} SRAM end keep-outs")
+    blockages = [box for box in blockages if box not in ends]
     if stage == "floorplan":
         checker.expect(not blockages, "keep-outs exist before global placement")
-        print(f"  {len(blockages)} placement blockages apart from SRAM halos; keep-outs are made after global placement")
+        print(f"  {len(blockages)} other placement blockages; keep-outs are made after global placement")
         return
     hard = [box for box in blockages if box[4] is None and not box[5]]
     cells = [layout.masters[component.master] for component in layout.components.values()
@@ -420,11 +444,59 @@ def check_keepouts(layout, stage, checker):
         master = layout.masters[component.master]
         if master.kind == "BLOCK" or component.x is None:
             continue
-        for box in hard:
+        for box in hard + ends:
             if (component.x < box[2] - TOLERANCE and component.x + master.width > box[0] + TOLERANCE
                     and component.y < box[3] - TOLERANCE and component.y + master.height > box[1] + TOLERANCE):
                 intruders += 1
     checker.expect(intruders == 0, f"{intruders} cells lie in keep-outs")
+
+
+def port_registers(layout, name):
+    """Registers that a lane port reaches through at most PORT_GATES cells."""
+    pin = layout.pins[name]
+    found = set()
+    pending = [(pin.net, 0)]
+    while pending:
+        net, gates = pending.pop()
+        if pin.direction == "INPUT":
+            cells = [owner for owner, _ in layout.loads.get(net, []) if owner != "PIN"]
+        else:
+            cells = [layout.drivers[net][0]] if net in layout.drivers and layout.drivers[net][0] != "PIN" else []
+        for owner in cells:
+            pins = layout.masters[layout.components[owner].master].pins
+            if "CLK" in pins:
+                found.add(owner)
+            elif gates < PORT_GATES and layout.masters[layout.components[owner].master].kind != "BLOCK":
+                wanted = "OUTPUT" if pin.direction == "INPUT" else "INPUT"
+                for cell_pin, direction in pins.items():
+                    following = layout.net_of.get((owner, cell_pin))
+                    if direction == wanted and following:
+                        pending.append((following, gates + 1))
+    return found
+
+
+def check_port_registers(layout, checker):
+    print("check_floorplan: lane port registers at their pins")
+    worst = 0.0
+    count = 0
+    for name, pin in sorted(layout.pins.items()):
+        if not base_and_bit(name)[0].startswith(("sym_", "freq_", "dem_")) or pin.box is None:
+            continue
+        registers = port_registers(layout, name)
+        if not checker.expect(registers, f"port {name} reaches no register within {PORT_GATES} cells"):
+            continue
+        pin_x = (pin.box[0] + pin.box[2]) / 2
+        pin_y = (pin.box[1] + pin.box[3]) / 2
+        nearest = None
+        for owner in registers:
+            component = layout.components[owner]
+            master = layout.masters[component.master]
+            reach = math.hypot(component.x + master.width / 2 - pin_x, component.y + master.height / 2 - pin_y)
+            nearest = reach if nearest is None else min(nearest, reach)
+        checker.expect(nearest <= PORT_REACH, f"port {name}: its nearest register is {nearest:.1f} um away")
+        worst = max(worst, nearest)
+        count += 1
+    print(f"  {count} ports, each with a register within {worst:.1f} um of its pin")
 
 
 def check_scan(layout, stage, checker):
@@ -508,7 +580,8 @@ def main():
     by_lane = check_srams(layout, checker)
     check_pins(layout, by_lane, checker)
     check_settings(layout, settings, checker)
-    check_keepouts(layout, arguments.stage, checker)
+    check_port_registers(layout, checker)
+    check_keepouts(layout, settings, arguments.stage, checker)
     check_scan(layout, arguments.stage, checker)
 
     if checker.faults:

@@ -1,5 +1,5 @@
 # Mudskipper-CPR sign-off, base design
-include = "signoff/mudskipper_cpr.limits.toml"
+include = ["signoff/mudskipper_cpr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

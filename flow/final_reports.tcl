@@ -1,0 +1,4 @@
+# Final reports
+
+source [file join [file dirname [info script]] stage_reports.tcl]
+write_stage_reports final

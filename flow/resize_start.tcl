@@ -1,0 +1,5 @@
+# Placement repair start
+
+source [file join [file dirname [info script]] band_guards.tcl]
+remove_band_guards
+source [file join [file dirname [info script]] keepouts.tcl]
