@@ -8,18 +8,53 @@ LAYOUT_TOOL := /usr/local/bin/laypnr
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYOUT_TOOL)
 
+LAYOUT_FINAL = $(LAYOUT_DIR)/final/mudskipper_cpr
+
 # Mark the copied netlist and constraints as old, so that the stock flow never synthesizes again
 LAYOUT_KEEP_NETLIST = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-LAYOUT_FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk tools/layout.mk \
-	flow/lanes.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/capture.tcl \
-	flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-LAYOUT_PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.def flow/scan_stitch.tcl flow/keepouts.tcl \
+# The tree builder of laypnr spends skew on setup paths unless it is bounded.
+# Bound it, so that the port registers stay near the mean arrival that the
+# port budgets count from. The leaf size repeats CTS_CLUSTER_SIZE. The buffer
+# distance of flow/config.mk is left out, because laypnr takes it as 151 um at
+# least and then built a tree of 3.5 ns instead of 1.9 ns.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 7 -repair_clock_nets -max_skew 0.15
+
+# Inputs of each stage. The settings count for every stage, as they hold
+# variables of all of them.
+LAYOUT_SDC := $(LAYOUT_DIR)/flow.sdc
+LAYOUT_SETTINGS := flow/config.mk tools/layout.mk
+LAYOUT_FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) \
+	flow/lanes.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/anchors.tcl \
+	flow/capture.tcl flow/port_flops.tcl flow/sram_ends.tcl flow/supplies.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+LAYOUT_PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/place_start.tcl flow/band_guards.tcl \
+	flow/scan_stitch.tcl flow/resize_start.tcl flow/keepouts.tcl \
 	flow/place_repair.tcl flow/place_reports.tcl flow/report_clusters.tcl
-LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def
-LAYOUT_ROUTE_INPUTS := $(LAYOUT_DIR)/cts.def
+LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def $(LAYOUT_SETTINGS) flow/cts_repair.tcl flow/sram_clock.tcl flow/stage_reports.tcl \
+	scripts/clock_report.tcl
+LAYOUT_GRT_INPUTS := $(LAYOUT_DIR)/cts.def $(LAYOUT_SETTINGS) flow/fastroute.tcl flow/grt_reports.tcl \
+	flow/stage_reports.tcl scripts/clock_report.tcl
+LAYOUT_ROUTE_INPUTS := $(LAYOUT_DIR)/grt.def $(LAYOUT_SETTINGS)
+LAYOUT_FINAL_INPUTS := $(LAYOUT_DIR)/route.def $(LAYOUT_SETTINGS) flow/supplies.tcl flow/final_reports.tcl flow/stage_reports.tcl \
+	scripts/clock_report.tcl
+LAYOUT_GDS_INPUTS := $(LAYOUT_FINAL).def $(LAYOUT_SETTINGS)
 
 .PHONY: layout-force
+
+# Copy the functional constraints with scan_en left free, so that repair sees
+# the shift paths, and cut the enable's own paths, because it is constant in
+# both sign-off modes. The sym_ inputs get the shift mode's hold budget of 0 ns,
+# so that hold repair covers both modes.
+$(LAYOUT_SDC): constraints/func.sdc tools/layout.mk
+	@mkdir -p $(LAYOUT_DIR)
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]$$/d' $< > $@.new
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 1 \
+	  || { echo "layout: $< has no single scan_en case analysis line to leave out"; rm $@.new; exit 1; }
+	printf '%s\n' "" "# Layout only: scan_en is free, and its own paths are not timed" \
+	  "set_false_path -from [get_ports scan_en]" \
+	  "# Layout only: the sym_ inputs hold from 0 ns, as in the shift mode" \
+	  'set_input_delay {*}$$core_edge -min 0 [get_ports sym_*]' >> $@.new
+	mv $@.new $@
 
 # Rewrite a stage's input list only when the content of an input changes
 $(LAYOUT_DIR)/%.inputs: layout-force
@@ -30,7 +65,10 @@ $(LAYOUT_DIR)/%.inputs: layout-force
 $(LAYOUT_DIR)/floorplan.inputs: $(LAYOUT_FLOORPLAN_INPUTS)
 $(LAYOUT_DIR)/place.inputs: $(LAYOUT_PLACE_INPUTS)
 $(LAYOUT_DIR)/cts.inputs: $(LAYOUT_CTS_INPUTS)
+$(LAYOUT_DIR)/grt.inputs: $(LAYOUT_GRT_INPUTS)
 $(LAYOUT_DIR)/route.inputs: $(LAYOUT_ROUTE_INPUTS)
+$(LAYOUT_DIR)/final.inputs: $(LAYOUT_FINAL_INPUTS)
+$(LAYOUT_DIR)/gds.inputs: $(LAYOUT_GDS_INPUTS)
 
 # Write a stage's database as DEF
 define layout_def
@@ -52,11 +90,28 @@ $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.inputs
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-place
 	$(call layout_def,3_place)
 
-# Clock tree and routing with the stock settings
+# Clock trees and timing repair
 $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.inputs
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-cts
 	$(call layout_def,4_cts)
 
+# Global route with its repairs
+$(LAYOUT_DIR)/grt.def: $(LAYOUT_DIR)/grt.inputs
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-5_1_grt
+	$(call layout_def,5_1_grt)
+
+# Detailed route, antenna repair and fill
 $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.inputs
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-route
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call layout_def,5_route)
+
+# Final database, extraction and reports, with the routed DEF for sign-off
+$(LAYOUT_FINAL).def: $(LAYOUT_DIR)/final.inputs
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-finish
+	mkdir -p $(dir $@)
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+# GDS: the routed DEF merged with the cell and SRAM layouts by KLayout
+$(LAYOUT_FINAL).gds: $(LAYOUT_DIR)/gds.inputs
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
