@@ -62,7 +62,8 @@
       "+test=mailbox",
       "+test=tags",
       "+test=ahb",
-      "+test=handshake_sweep"
+      "+test=handshake_sweep",
+      "+test=capture_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,12 +15,13 @@ package cpr_bench_pkg;
   localparam int SOURCE_FRAMES = 1;
   localparam int SOURCE_PLAIN = 2;
   localparam int SOURCE_EVENTS = 3;
+  localparam int SOURCE_LIST = 4;
 
   localparam int GAP_NONE = 0;
   localparam int GAP_RANDOM = 1;
   localparam int GAP_ALTERNATE = 2;
 
-  localparam int KIND_COUNT = 7;
+  localparam int KIND_COUNT = 8;
 
   // Lane port word in the order of the vector files
   typedef struct packed {
@@ -190,13 +191,22 @@ package cpr_bench_pkg;
           add_interleaved_ring();
           add_ring(16, 1450.0, 11.25, 22.5);
         end
-        default: begin
+        6: begin
           name = "four-ring 4+4+8+16";
           add_ring(4, 300.0, 45.0, 90.0);
           add_ring(4, 560.0, 0.0, 90.0);
           add_ring(8, 950.0, 22.5, 45.0);
           add_ring(16, 1450.0, 11.25, 22.5);
           angle_shift[2] = 65536;
+        end
+        default: begin
+          name = "four-ring 4+12+12+4";
+          add_ring(4, 280.0, 45.0, 90.0);
+          add_ring(12, 620.0, 15.0, 30.0);
+          add_ring(12, 1000.0, 0.0, 30.0);
+          add_ring(4, 1450.0, 0.0, 90.0);
+          angle_shift[2] = -65536;
+          angle_shift[3] = -65536;
         end
       endcase
     endfunction
@@ -814,6 +824,7 @@ package cpr_bench_pkg;
     real         frequency_turns;
     real         noise;
     frame_plan_t plans [$];
+    lane_input_t listed [$];
     frame_plan_t plan;
     bit          in_plan;
     int          index;
@@ -868,13 +879,21 @@ package cpr_bench_pkg;
       if (mode != SOURCE_FRAMES) mode = SOURCE_FRAMES;
     endfunction
 
+    // Play a list of inputs planned in advance, one a cycle
+    function void play(lane_input_t inputs [$]);
+      listed = inputs;
+      mode = SOURCE_LIST;
+    endfunction
+
     function void stop();
       mode = SOURCE_IDLE;
       plans.delete();
+      listed.delete();
       in_plan = 0;
     endfunction
 
     function bit busy();
+      if (mode == SOURCE_LIST) return listed.size() > 0;
       return mode == SOURCE_FRAMES && (in_plan || plans.size() > 0);
     endfunction
 
@@ -954,6 +973,13 @@ package cpr_bench_pkg;
       cpr_constellation shape;
       in = bubble_word();
       if (mode == SOURCE_IDLE) return in;
+      if (mode == SOURCE_LIST) begin
+        if (listed.size() == 0) begin
+          mode = SOURCE_IDLE;
+          return in;
+        end
+        return listed.pop_front();
+      end
       bubble = pick_bubble();
 
       // Send symbols without framing events

@@ -7,6 +7,8 @@ module mudskipper_cpr_tb;
 
   localparam int LANES = 4;
   localparam int MAX_VECTOR_LINES = 40000;
+  // Lanes a line of the vector files hold
+  localparam int VECTOR_LANES = 6;
   localparam int MAX_PRINTS = 40;
 
   // Register map
@@ -38,6 +40,31 @@ module mudskipper_cpr_tb;
 
   // Standard frame length of the runs that place resets and control changes inside frames
   localparam int FRAME_LENGTH = 800;
+
+  // Boundary probes follow the pilot block of a frame in slot 4, in pairs of an anchor near one entry
+  // of the outer ring and a probe on a boundary of that entry as the anchor's update moves it
+  localparam int PROBE_START = HEADER_LENGTH + 36;
+  localparam int PROBE_PAIRS = 128;
+  localparam int PROBE_FRAME_LENGTH = PROBE_START + 2 * PROBE_PAIRS + 512 + 40;
+  localparam int PROBE_OFFSET [8] = '{300, -300, 150, -600, 700, -150, 600, -1100};
+
+  // Fabric reset times of the capture race, from the MBOX_CMD address phase
+  localparam real CAPTURE_START = 3.0;
+  localparam real CAPTURE_STEP = 0.5;
+  localparam int CAPTURE_POINTS = 24;
+
+  // Runs that keep one lane apart use the last one
+  localparam int SPARE_LANE = LANES - 1;
+  localparam bit [LANES-1:0] ALL_LANES = '1;
+  localparam bit [LANES-1:0] RUNNING_LANES = ALL_LANES >> 1;
+  localparam bit [LANES-1:0] SPARE_LANES = ALL_LANES ^ RUNNING_LANES;
+
+  function automatic bit [LANES-1:0] lane_mask(int lane);
+    bit [LANES-1:0] mask;
+    mask = '0;
+    mask[lane] = 1'b1;
+    return mask;
+  endfunction
 
   function automatic bit [11:0] slot_map_address(int slot);
     return 12'(12'h040 + 4 * slot);
@@ -71,9 +98,12 @@ module mudskipper_cpr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.25;
 
-    // Runs that cross handshakes let the two clocks drift by 0.56% a cycle
+    // Runs that cross handshakes let the two clocks drift by 0.56% a cycle. The capture race runs clk_fabric
+    // nearly as fast as clk_core, the fastest that the crossings allow.
     if (test_name == "handshake_sweep" || test_name == "core_reset" || test_name == "disable" || test_name == "gaps")
       fabric_period = core_period * 2.0112;
+    else if (test_name == "capture_race")
+      fabric_period = core_period * 1.0037;
     else
       fabric_period = core_period * 2.0;
     if ($test$plusargs("fabric_period_ns=")) void'($value$plusargs("fabric_period_ns=%f", fabric_period));
@@ -243,6 +273,7 @@ module mudskipper_cpr_tb;
   real         measure_stop_time;
   int          measure_valid [LANES];
   int          measure_cycles;
+  int          measure_lanes;
 
   function automatic lane_output_t dut_output(int lane);
     lane_output_t result;
@@ -329,9 +360,11 @@ module mudskipper_cpr_tb;
     if (compare_enabled) begin
       for (int n = 0; n < LANES; n++) compare_lane(n);
     end
+    // Lanes past the width of the files stay idle and hold zero outputs
     if (vector_active && vector_index >= 1 && vector_index <= vector_lines) begin
       for (int n = 0; n < LANES; n++) begin
-        from_file = vector_expect[vector_index - 1][48*n +: 46];
+        from_file = '0;
+        if (n < VECTOR_LANES) from_file = vector_expect[vector_index - 1][48*n +: 46];
         checks_vector++;
         if (dut_output(n) !== from_file) report_output("vector", "file", n, vector_index - 1, from_file, dut_output(n));
         if (model[n].out !== from_file) report_output("reference", "file", n, vector_index - 1, from_file, model[n].out);
@@ -341,7 +374,7 @@ module mudskipper_cpr_tb;
     // Count the throughput over the steady part
     if (measure_on) begin
       all_valid = 1;
-      for (int n = 0; n < LANES; n++) if (dem_valid[n] !== 1'b1) all_valid = 0;
+      for (int n = 0; n < measure_lanes; n++) if (dem_valid[n] !== 1'b1) all_valid = 0;
       if (!measure_started && all_valid) begin
         measure_started = 1;
         measure_start_time = $realtime;
@@ -357,7 +390,7 @@ module mudskipper_cpr_tb;
     // Drive the inputs of the next edge
     for (int n = 0; n < LANES; n++) begin
       if (vector_active) begin
-        if (vector_index < vector_lines) next_input = vector_stim[vector_index][36*n +: 36];
+        if (vector_index < vector_lines && n < VECTOR_LANES) next_input = vector_stim[vector_index][36*n +: 36];
         else next_input = '0;
       end else begin
         next_input = source[n].next();
@@ -485,6 +518,38 @@ module mudskipper_cpr_tb;
     return 1;
   endfunction
 
+  // Slot and control of each lane in the loops run
+  function automatic int loop_kind(int lane);
+    case (lane)
+      2: return 6;
+      3: return 2;
+      6: return 3;
+      default: return lane;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] loop_control(int lane);
+    int gate;
+    gate = (lane == LANES - 1) ? 3 : 0;
+    case (lane)
+      0, 1: return control_word(1, 0, 15, 0, 0);
+      4: return control_word(1, 2, 8, 0, gate);
+      5: return control_word(1, 4, 10, 1, gate);
+      6: return control_word(1, 3, 8, 1, gate);
+      default: return control_word(1, 3, 9, 0, gate);
+    endcase
+  endfunction
+
+  // LEARN of each lane in the two probe passes, so that every lane meets two learning shifts
+  function automatic int probe_learn(int lane, int pass);
+    return (7 - 3 * pass + 5 * lane) % 8;
+  endfunction
+
+  function automatic bit sources_busy(bit [LANES-1:0] mask);
+    for (int n = 0; n < LANES; n++) if (mask[n] && source[n].busy()) return 1;
+    return 0;
+  endfunction
+
   function automatic bit [31:0] running_control(int lane);
     return control_word(int'(model[lane].enabled), model[lane].kp, model[lane].ki, model[lane].learn, model[lane].gate);
   endfunction
@@ -507,6 +572,21 @@ module mudskipper_cpr_tb;
     source[lane].frequency_turns = frequency;
     source[lane].phase_turns = phase;
   endfunction
+
+  // Converter angles that some input near amplitude 1600 reaches, each with one such input. The
+  // angle is a sum of signed arctangent steps, so only about one angle in eight is reachable.
+  bit        angle_reachable [65536];
+  bit [11:0] angle_i [65536];
+  bit [11:0] angle_q [65536];
+  bit        angles_marked;
+
+  // Boundary probes and the reference state that their plan predicts
+  int        probes_planned;
+  int        probes_exact;
+  int        probes_class [4];
+  bit [23:0] planned_phi [LANES];
+  bit [23:0] planned_acc [LANES];
+  int        planned_angle [LANES][32];
 
   // Counts of mailbox commands and of the outcomes of the reset sweeps
   int mailbox_commands;
@@ -868,6 +948,7 @@ module mudskipper_cpr_tb;
       bit [43:0] cfg [8192];
       int cfg_lines;
       int stim_lines;
+      bit driven;
       string prefix;
       bit [31:0] status;
       found = 0;
@@ -907,6 +988,17 @@ module mudskipper_cpr_tb;
       if (stim_lines != vector_lines)
         fail("sequence", $sformatf("%s holds %0d stimulus lines and %0d expected lines", prefix, stim_lines, vector_lines));
 
+      // Check that the files drive the lanes of the design and no other
+      for (int n = 0; n < VECTOR_LANES; n++) begin
+        driven = 0;
+        for (int t = 0; t < stim_lines && !driven; t++) driven = (vector_stim[t][36*n + 35] === 1'b1);
+        if (n < LANES && !driven)
+          fail("sequence", $sformatf("%s.stim.hex never drives lane %0d, so it was made for fewer lanes", prefix, n));
+        if (n >= LANES && driven)
+          fail("sequence", $sformatf("%s.stim.hex drives lane %0d, which the design does not have", prefix, n));
+      end
+      if (LANES > VECTOR_LANES) note($sformatf("lanes %0d and up are past the width of the vector files and stay idle", VECTOR_LANES));
+
       // Apply the register writes, each mailbox GO ending DONE without ERROR
       for (int k = 0; k < cfg_lines; k++) begin
         if (cfg[k][43:32] == ADDRESS_MBOX_CMD && cfg[k][31]) begin
@@ -943,12 +1035,14 @@ module mudskipper_cpr_tb;
       real figure;
       real lane_figure;
       measure_on = 1;
+      measure_lanes = (LANES < VECTOR_LANES) ? LANES : VECTOR_LANES;
       run_vectors("workload", found);
       if (!found) begin
         note("tests/cases/workload vectors absent: the run uses its own stimulus and the second reference is not checked");
+        measure_lanes = LANES;
         standard_setup('1, 2);
         for (int n = 0; n < LANES; n++) begin
-          carrier(n, 18.0 + 4 * n, (n - 2.5) * 1.5e-5, 0.01 * n);
+          carrier(n, 18.0 + 4 * n, (n - (LANES - 1) / 2.0) * 1.5e-5, 0.01 * n);
           queue_frames(n, 26, 600, 700);
         end
         cycles = 0;
@@ -961,7 +1055,7 @@ module mudskipper_cpr_tb;
       measure_on = 0;
       wait_core(40);
       figure = 1.0e9;
-      for (int n = 0; n < LANES; n++) begin
+      for (int n = 0; n < measure_lanes; n++) begin
         lane_figure = measure_valid[n] * 1000.0 / (measure_stop_time - measure_start_time);
         if (lane_figure < figure) figure = lane_figure;
       end
@@ -989,7 +1083,7 @@ module mudskipper_cpr_tb;
       end
       standard_setup('1, 2);
       for (int n = 0; n < LANES; n++) begin
-        carrier(n, 20.0, (2.5 - n) * 1.0e-5, 0.02 * n);
+        carrier(n, 20.0, ((LANES - 1) / 2.0 - n) * 1.0e-5, 0.02 * n);
         source[n].gap_mode = GAP_RANDOM;
         source[n].gap_percent = 10 + 8 * n;
         for (int f = 0; f < 6; f++) begin
@@ -1002,7 +1096,7 @@ module mudskipper_cpr_tb;
       while (source[LANES - 1].busy() && cycles < 60000) begin
         wait_core(2000);
         cycles += 2000;
-        $display("PROGRESS cycle %0d, lane 5 frame %0d", core_cycle, source[LANES - 1].frames_started);
+        $display("PROGRESS cycle %0d, lane %0d frame %0d", core_cycle, LANES - 1, source[LANES - 1].frames_started);
       end
       stop_lanes('1);
       for (int n = 0; n < LANES; n++) check_status(n);
@@ -1011,16 +1105,17 @@ module mudskipper_cpr_tb;
     task test_constellations();
       frame_plan_t plan;
       for (int n = 0; n < LANES; n++) begin
-        for (int s = 0; s < 7; s++) seed_slot(n, s, s);
+        for (int s = 0; s < KIND_COUNT; s++) seed_slot(n, s, s);
       end
-      $display("PROGRESS seven slots seeded in every lane");
+      $display("PROGRESS every slot seeded in every lane");
       write_standard_map();
+      reg_write(slot_map_address(7), shapes[7].map_word(slot_modcod(7)));
       for (int n = 0; n < LANES; n++) write_control(n, control_word(1, 1 + n, 7 + n, n + 1, 0));
       apply_control('1);
       for (int n = 0; n < LANES; n++) begin
         carrier(n, 12.0 + 3 * n, 0.0, 0.005 * n);
         for (int f = 0; f < 8; f++) begin
-          plan = learning_frame(620, (f + n) % 7, 30 + 40 * n, 180);
+          plan = learning_frame(620, (f + n) % KIND_COUNT, 30 + 40 * n, 180);
           plan.edge_every = 37 + n;
           source[n].add_frame(plan);
         end
@@ -1059,21 +1154,214 @@ module mudskipper_cpr_tb;
       end
     endtask
 
+    // Mark the reachable angles and keep one input for each
+    function void mark_reachable_angles();
+      int q_low;
+      int q_high;
+      foreach (angle_reachable[a]) angle_reachable[a] = 0;
+      for (int i = -1615; i <= 1615; i++) begin
+        q_high = int'($floor($sqrt(real'(1615 * 1615 - i * i))));
+        q_low = (i * i >= 1585 * 1585) ? 0 : int'($ceil($sqrt(real'(1585 * 1585 - i * i))));
+        for (int q = q_low; q <= q_high; q++) begin
+          mark_input(i, q);
+          mark_input(i, -q);
+        end
+      end
+      angles_marked = 1;
+    endfunction
+
+    function void mark_input(int i, int q);
+      bit [15:0] radius;
+      bit [15:0] theta;
+      cordic(12'(i), 12'(q), radius, theta);
+      if (!angle_reachable[theta]) begin
+        angle_reachable[theta] = 1;
+        angle_i[theta] = 12'(i);
+        angle_q[theta] = 12'(q);
+      end
+    endfunction
+
+    function bit [15:0] nearest_angle(bit [15:0] target);
+      int distance;
+      distance = 0;
+      while (distance < 256 && !angle_reachable[16'(int'(target) + distance)] && !angle_reachable[16'(int'(target) - distance)])
+        distance++;
+      if (angle_reachable[16'(int'(target) + distance)]) return 16'(int'(target) + distance);
+      return 16'(int'(target) - distance);
+    endfunction
+
+    // Twice the angle of the boundary below an entry of the outer ring, below entry 16 the closing one
+    function int boundary_sum(cpr_lane_model lane_model, int entry);
+      if (entry == 16) return lane_model.table_angle[31] + lane_model.table_angle[16] - 65536;
+      return lane_model.table_angle[entry - 1] + lane_model.table_angle[entry];
+    endfunction
+
+    // Class of a probe by the boundary parity and the anchor's pending step: 0 on the boundary with the
+    // step rounded down, 1 half an LSB below it with the entry moving up, 2 on it with the step rounded up
+    // and the entry moving down, 3 half an LSB below it with the step rounded up. Other pairs have none.
+    function int probe_class(int sum, int step, bit round_bit);
+      if ((sum & 1) == 0) begin
+        if (!round_bit) return 0;
+        if (step < 0) return 2;
+        return -1;
+      end
+      if (step > 0) return 1;
+      if (round_bit) return 3;
+      return -1;
+    endfunction
+
+    // Plan a frame in slot 4 whose data symbols start with anchor and probe pairs. A copy of the reference
+    // runs ahead to give the phase and the table that each planned symbol meets at stage D. Each pair
+    // prefers one boundary, anchor side and class, and falls back to any boundary that gives the class
+    // with a probe angle the converter reaches exactly.
+    function void plan_probe_frame(int lane);
+      cpr_symbol_source generator;
+      cpr_lane_model ahead;
+      lane_input_t inputs [$];
+      frame_plan_t plan;
+      int learn_shift;
+      int position;
+      int pair;
+      int wanted;
+      int entry;
+      int boundary;
+      int sum;
+      int error;
+      int step;
+      int winner;
+      int ring;
+      int found;
+      int fallback;
+      int candidate;
+      int pair_boundary [PROBE_PAIRS];
+      int pair_class [PROBE_PAIRS];
+      bit [15:0] phase;
+      bit [15:0] anchor_angle;
+      bit [15:0] probe_angle;
+      bit [15:0] radius;
+      bit [15:0] theta;
+
+      if (!angles_marked) mark_reachable_angles();
+
+      // Draw the frame as the source sends it, without noise
+      generator = new(lane);
+      plan = cpr_symbol_source::default_plan(PROBE_FRAME_LENGTH, 4, slot_modcod(4));
+      plan.pilot_first = HEADER_LENGTH;
+      generator.add_frame(plan);
+      for (int t = 0; t < PROBE_FRAME_LENGTH; t++) inputs.push_back(generator.next());
+
+      ahead = new model[lane];
+      learn_shift = ahead.learn + 4;
+      for (int t = 0; t < PROBE_FRAME_LENGTH + 40; t++) begin
+        phase = ahead.phi[23:8];
+        ahead.step((t < PROBE_FRAME_LENGTH) ? inputs[t] : '0);
+        position = ahead.stage_d.count - PROBE_START;
+        if (!ahead.stage_d.valid || position < 0 || position >= 2 * PROBE_PAIRS) continue;
+        pair = position / 2;
+
+        // Place the anchor, trying boundaries from the preferred one on, both sides and every offset
+        if (position % 2 == 0) begin
+          wanted = (pair / 32) % 4;
+          found = -1;
+          fallback = -1;
+          for (candidate = 0; candidate < 256 && found < 0; candidate++) begin
+            boundary = 16 + (pair + candidate / 16) % 16;
+            entry = (((pair / 16) + candidate / 8) % 2 == 0) ? boundary : ((boundary == 16) ? 31 : boundary - 1);
+            anchor_angle = nearest_angle(16'(ahead.table_angle[entry] + PROBE_OFFSET[(pair + candidate) % 8] + int'(phase)));
+            cordic(angle_i[anchor_angle], angle_q[anchor_angle], radius, theta);
+            ahead.decide(int'(radius), int'(16'(theta - phase)), ahead.stage_d.map, -1, 0, -1, 16'd0, winner, ring);
+            if (winner != entry) continue;
+            error = signed16(int'(theta) - int'(phase) - ahead.table_angle[entry]);
+            step = ahead.angle_learn ? rounded_shift(error, learn_shift) : 0;
+            sum = boundary_sum(ahead, boundary) + step;
+            probe_angle = 16'((sum >>> 1) + int'(ahead.phi[23:8]));
+            if (!angle_reachable[probe_angle]) continue;
+            if (fallback < 0) fallback = candidate;
+            if (probe_class(sum, step, 1'((error >>> (learn_shift - 1)) & 1)) == wanted) found = candidate;
+          end
+          if (found < 0) found = (fallback < 0) ? 0 : fallback;
+
+          // Repeat the chosen candidate's arithmetic and patch the anchor into the frame and the copy
+          boundary = 16 + (pair + found / 16) % 16;
+          entry = (((pair / 16) + found / 8) % 2 == 0) ? boundary : ((boundary == 16) ? 31 : boundary - 1);
+          anchor_angle = nearest_angle(16'(ahead.table_angle[entry] + PROBE_OFFSET[(pair + found) % 8] + int'(phase)));
+          error = signed16(int'(anchor_angle) - int'(phase) - ahead.table_angle[entry]);
+          step = ahead.angle_learn ? rounded_shift(error, learn_shift) : 0;
+          pair_boundary[pair] = boundary;
+          pair_class[pair] = probe_class(boundary_sum(ahead, boundary) + step, step, 1'((error >>> (learn_shift - 1)) & 1));
+          patch_symbol(ahead, inputs, anchor_angle, phase);
+        end else begin
+          // Put the probe on the boundary as the anchor's update left it
+          boundary = pair_boundary[pair];
+          probe_angle = 16'((boundary_sum(ahead, boundary) >>> 1) + int'(phase));
+          probes_planned++;
+          if (angle_reachable[probe_angle]) begin
+            probes_exact++;
+            if (pair_class[pair] >= 0) probes_class[pair_class[pair]]++;
+          end
+          patch_symbol(ahead, inputs, nearest_angle(probe_angle), phase);
+        end
+      end
+      planned_phi[lane] = ahead.phi;
+      planned_acc[lane] = ahead.acc;
+      foreach (planned_angle[lane][k]) planned_angle[lane][k] = ahead.table_angle[k];
+      source[lane].play(inputs);
+    endfunction
+
+    // Replace the symbol at stage D of the copy, and in the frame, by the input that gives an angle
+    function void patch_symbol(cpr_lane_model ahead, ref lane_input_t inputs [$], input bit [15:0] angle, input bit [15:0] phase);
+      bit [15:0] radius;
+      bit [15:0] theta;
+      cordic(angle_i[angle], angle_q[angle], radius, theta);
+      ahead.stage_d.radius = radius;
+      ahead.stage_d.theta = theta;
+      ahead.stage_d.theta_c = theta - phase;
+      inputs[ahead.stage_d.count].i = angle_i[angle];
+      inputs[ahead.stage_d.count].q = angle_q[angle];
+    endfunction
+
+    // Seed slot 4 with the outer ring's angles moved by up to 300 LSB each, so that the boundaries leave
+    // the 4096 LSB grid of the seeds
+    task seed_probe_slot(int lane);
+      bit [63:0] word;
+      for (int k = 0; k < 32; k++) begin
+        word = shapes[4].seed_word(k, label_offset(lane, 4));
+        if (k >= 16) word[33:16] = word[33:16] + 18'($urandom_range(600)) - 18'd300;
+        mailbox_write(lane, 32 * 4 + k, word);
+      end
+    endtask
+
+    // Run one probe frame in every lane, reseeded and with the LEARN of the pass
+    task run_probe_frames(int pass);
+      for (int n = 0; n < LANES; n++) write_control(n, 0);
+      apply_control('1);
+      for (int n = 0; n < LANES; n++) seed_probe_slot(n);
+      for (int n = 0; n < LANES; n++) write_control(n, control_word(1, 6, 13, probe_learn(n, pass), 0));
+      apply_control('1);
+      for (int n = 0; n < LANES; n++) plan_probe_frame(n);
+      while (sources_busy(ALL_LANES)) wait_core(200);
+      stop_lanes('1);
+      check_probe_plan();
+    endtask
+
+    // Check that every reference lane ended as its plan did
+    task check_probe_plan();
+      bit same;
+      for (int n = 0; n < LANES; n++) begin
+        same = (model[n].phi == planned_phi[n]) && (model[n].acc == planned_acc[n]);
+        foreach (planned_angle[n][k]) if (model[n].table_angle[k] != planned_angle[n][k]) same = 0;
+        checks_directed++;
+        if (!same) fail("directed", $sformatf("lane %0d did not end its probe frame as planned", n));
+      end
+    endtask
+
     task test_loops();
       frame_plan_t plan;
       int point_changed;
       int stale_decisions;
-      seed_slot(2, 6, 6);
-      seed_slot(3, 2, 2);
-      seed_slot(4, 4, 4);
-      seed_slot(5, 5, 5);
+      for (int n = 2; n < LANES; n++) seed_slot(n, loop_kind(n), loop_kind(n));
       write_standard_map();
-      write_control(0, control_word(1, 0, 15, 0, 0));
-      write_control(1, control_word(1, 0, 15, 0, 0));
-      write_control(2, control_word(1, 3, 9, 0, 0));
-      write_control(3, control_word(1, 3, 9, 0, 3));
-      write_control(4, control_word(1, 2, 8, 0, 0));
-      write_control(5, control_word(1, 4, 10, 1, 0));
+      for (int n = 0; n < LANES; n++) write_control(n, loop_control(n));
       apply_control('1);
 
       // Run loop 2 on coasting frames, so that only the pilots move the phase
@@ -1090,11 +1378,12 @@ module mudskipper_cpr_tb;
       end
       source[1].gap_mode = GAP_ALTERNATE;
 
-      // Learn fast on the densest constellations, with the update gate in lane 3
+      // Learn fast on the densest constellations, with the update gate in the last lane. A single learning
+      // lane takes five frames to reach the loop-1 count checked below.
       for (int n = 2; n < LANES; n++) begin
         carrier(n, 40.0, 2.0e-5, 0.0);
-        for (int f = 0; f < 3; f++) begin
-          plan = learning_frame(900, (n == 2) ? 6 : (n == 3) ? 2 : n, 10, 150);
+        for (int f = 0; f < ((LANES > 3) ? 3 : 5); f++) begin
+          plan = learning_frame(900, loop_kind(n), 10, 150);
           plan.uniform = (f != 1);
           source[n].add_frame(plan);
         end
@@ -1119,6 +1408,16 @@ module mudskipper_cpr_tb;
       if (point_changed == 0 || stale_decisions < 50)
         fail("directed", $sformatf("only %0d decisions and %0d points depended on the update of the symbol before",
                                    stale_decisions, point_changed));
+
+      // Probe the boundaries through the pending write in every lane, in two passes
+      run_probe_frames(0);
+      run_probe_frames(1);
+      $display("PROGRESS boundary probes: %0d planned, %0d exact, classes %0d %0d %0d %0d", probes_planned, probes_exact,
+               probes_class[0], probes_class[1], probes_class[2], probes_class[3]);
+      checks_directed++;
+      if (probes_exact * 10 < probes_planned * 9 || probes_class[0] == 0 || probes_class[1] == 0 || probes_class[2] == 0
+          || probes_class[3] == 0)
+        fail("directed", "too few boundary probes were exact or of each class");
     endtask
 
     // Core reset in mid-traffic, an AHB access on the first clk_fabric cycle after it, resend and statistics
@@ -1139,10 +1438,10 @@ module mudskipper_cpr_tb;
       expect_read(ADDRESS_CORE, 32'h1, 32'hFFFF_FFFF, "CORE.IN_RESET during core reset");
       expect_error(1, ADDRESS_MBOX_CMD, 32'h8000_0000, 3'd2, "MBOX_CMD write during core reset");
       expect_error(0, status_address(2), 0, 3'd2, "STATUS read during core reset");
-      expect_error(0, frames_address(4), 0, 3'd2, "FRAMES read during core reset");
-      write_control(3, control_word(1, 5, 11, 3, 0));
-      write_control(3, control_word(1, 6, 12, 4, 0));
-      expect_read(ctrl_address(3), control_word(1, 6, 12, 4, 0), CTRL_MASK, "CTRL written during core reset");
+      expect_error(0, frames_address(LANES - 1), 0, 3'd2, "FRAMES read during core reset");
+      write_control(LANES - 1, control_word(1, 5, 11, 3, 0));
+      write_control(LANES - 1, control_word(1, 6, 12, 4, 0));
+      expect_read(ctrl_address(LANES - 1), control_word(1, 6, 12, 4, 0), CTRL_MASK, "CTRL written during core reset");
       expect_read(ADDRESS_MBOX_STATUS, 32'h2, 32'h7, "MBOX_STATUS after the refused command");
 
       // Release between clk_fabric edges, with a CTRL write on the next edge and an ID read on the one after
@@ -1192,6 +1491,20 @@ module mudskipper_cpr_tb;
       $display("PROGRESS core reset 14 cycles after a frame start reached stage C");
       recover_core_reset('1);
       for (int n = 0; n < LANES; n++) check_cut_write_back(n);
+      for (int n = 0; n < LANES; n++) check_status(n);
+
+      // Reset once more in mid-frame and clear every ENABLE while the core is in reset, so that the lanes
+      // stay off after the resend and their STATUS shows what the reset alone cleared
+      for (int n = 0; n < LANES; n++) begin
+        for (int f = 0; f < 2; f++) source[n].add_frame(learning_frame(FRAME_LENGTH, (n + 3 * (f % 2)) % 7, 60, 230));
+      end
+      wait_core(FRAME_LENGTH);
+      wait_mid_frame('1, FRAME_LENGTH);
+      pulse_core_reset(core_period * 0.37);
+      wait_fabric(4);
+      for (int n = 0; n < LANES; n++) write_control(n, running_control(n) & ~32'h1);
+      recover_core_reset('1);
+      $display("PROGRESS lanes left disabled by a core reset at cycle %0d", core_cycle);
       for (int n = 0; n < LANES; n++) check_status(n);
     endtask
 
@@ -1246,29 +1559,29 @@ module mudskipper_cpr_tb;
     // Fabric reset in mid-traffic, with writes on the first and second cycles after it read back
     task test_fabric_reset();
       bit [31:0] kept_control;
-      standard_setup(6'b011111, 2);
-      write_control(5, control_word(1, 3, 9, 2, 0));
-      apply_control(6'b100000);
+      standard_setup(RUNNING_LANES, 2);
+      write_control(SPARE_LANE, control_word(1, 3, 9, 2, 0));
+      apply_control(SPARE_LANES);
       for (int n = 0; n < LANES - 1; n++) begin
         carrier(n, 20.0, -1.0e-5, 0.1);
         for (int f = 0; f < 5; f++) source[n].add_frame(learning_frame(FRAME_LENGTH, (n + 3 * (f % 2)) % 7, 40, 250));
       end
       wait_core(2 * FRAME_LENGTH);
-      wait_mid_frame(6'b011111, FRAME_LENGTH);
+      wait_mid_frame(RUNNING_LANES, FRAME_LENGTH);
 
       // Reset, then write CTRL and MBOX_WDATA1 in the first two cycles
       kept_control = control_word(1, 7, 13, 5, 0);
       fabric_reset_pulse(fabric_period * 0.41);
-      ahb_queue[0] = request(1, ctrl_address(5), kept_control);
+      ahb_queue[0] = request(1, ctrl_address(SPARE_LANE), kept_control);
       ahb_queue[1] = request(1, ADDRESS_MBOX_WDATA1, 32'hA5C3_0F96);
       ahb_hresetn = 1'b1;
       ahb_execute(2, 1);
       $display("PROGRESS fabric reset released");
       checks_register += 2;
       if (ahb_result[0].error || ahb_result[1].error) fail("register", "write on the first cycles after the fabric reset got ERROR");
-      shadow_write(ctrl_address(5), kept_control);
+      shadow_write(ctrl_address(SPARE_LANE), kept_control);
       shadow_write(ADDRESS_MBOX_WDATA1, 32'hA5C3_0F96);
-      expect_read(ctrl_address(5), kept_control, CTRL_MASK, "CTRL[5] written on the first cycle after the fabric reset");
+      expect_read(ctrl_address(SPARE_LANE), kept_control, CTRL_MASK, "CTRL of the spare lane written on the first cycle after the fabric reset");
       expect_read(ADDRESS_MBOX_WDATA1, 32'hA5C3_0F96, '1, "MBOX_WDATA1 written on the second cycle after the fabric reset");
 
       // Check that every other register is back at its reset value
@@ -1282,18 +1595,18 @@ module mudskipper_cpr_tb;
       // Run the lanes on what they hold through a frame boundary
       wait_core(FRAME_LENGTH + 100);
       mailbox_read(1, 32 * 1 + 5);
-      mailbox_read(4, 32 * 4 + 17);
-      wait_mid_frame(6'b011111, FRAME_LENGTH);
+      mailbox_read(LANES - 2, 32 * (LANES - 2) + 17);
+      wait_mid_frame(RUNNING_LANES, FRAME_LENGTH);
 
       // Pause the traffic, restore the registers the lanes hold and carry on
       pause_lanes(1);
       restore_registers();
       apply_control('1);
       pause_lanes(0);
-      carrier(5, 15.0, 0.0, 0.0);
-      source[5].add_frame(learning_frame(FRAME_LENGTH, 5, 30, 200));
-      source[5].add_frame(learning_frame(FRAME_LENGTH, 1, 30, 200));
-      while (source[0].busy() || source[5].busy()) wait_core(500);
+      carrier(SPARE_LANE, 15.0, 0.0, 0.0);
+      source[SPARE_LANE].add_frame(learning_frame(FRAME_LENGTH, SPARE_LANE % 7, 30, 200));
+      source[SPARE_LANE].add_frame(learning_frame(FRAME_LENGTH, (SPARE_LANE + 3) % 7, 30, 200));
+      while (source[0].busy() || source[SPARE_LANE].busy()) wait_core(500);
       stop_lanes('1);
       for (int n = 0; n < LANES; n++) check_status(n);
     endtask
@@ -1307,7 +1620,7 @@ module mudskipper_cpr_tb;
         for (int f = 0; f < 6; f++) source[n].add_frame(learning_frame(FRAME_LENGTH, (n + 3 * (f % 2)) % 7, 40, 250));
       end
       wait_core(2 * FRAME_LENGTH + 300);
-      wait_mid_frame(6'b000100, FRAME_LENGTH);
+      wait_mid_frame(lane_mask(2), FRAME_LENGTH);
       running = running_control(2);
       disable_optional[2] = 0;
       disable_seen[2] = 0;
@@ -1323,14 +1636,14 @@ module mudskipper_cpr_tb;
       mailbox_read(2, 32 * 5 + 30);
       seed_slot(2, 4, 4);
       mailbox_read(2, 32 * 4 + 7);
-      mailbox_write(3, 32 * 3 + 1, 64'h0123_4567_89AB_CDEF);
+      mailbox_write(1, 32 * 3 + 1, 64'h0123_4567_89AB_CDEF);
       wait_core(300);
 
       // Enable again with idle inputs and a new frame in the freshly seeded slot
       source[2].stop();
       wait_core(24);
       write_control(2, running);
-      apply_control(6'b000100);
+      apply_control(lane_mask(2));
       source[2].add_frame(learning_frame(FRAME_LENGTH, 4, 40, 250));
       source[2].add_frame(learning_frame(FRAME_LENGTH, 2, 40, 250));
       source[2].add_frame(learning_frame(FRAME_LENGTH, 4, 40, 250));
@@ -1357,7 +1670,7 @@ module mudskipper_cpr_tb;
     task test_mailbox();
       bit [31:0] status;
       int slot;
-      standard_setup(6'b111101, 2);
+      standard_setup(ALL_LANES & ~lane_mask(1), 2);
       for (int n = 0; n < LANES; n++) begin
         if (n == 1) continue;
         carrier(n, 20.0, 0.0, 0.0);
@@ -1372,7 +1685,7 @@ module mudskipper_cpr_tb;
       seed_slot(1, 6, 6);
       mailbox_read(1, 32 * 6 + 2);
       write_control(1, control_word(1, 3, 10, 1, 0));
-      apply_control(6'b000010);
+      apply_control(lane_mask(1));
       carrier(1, 15.0, 0.0, 0.0);
       for (int f = 0; f < 3; f++) source[1].add_frame(learning_frame(FRAME_LENGTH, 6, 40, 250));
 
@@ -1385,14 +1698,14 @@ module mudskipper_cpr_tb;
 
       // Read the slot back two frame boundaries after the seed
       for (int guard = 0; guard < 100 && model[1].write_backs < 2; guard++) wait_core(100);
-      wait_mid_frame(6'b000010, FRAME_LENGTH);
+      wait_mid_frame(lane_mask(1), FRAME_LENGTH);
       read_slot(1, 6);
 
       // Check that refused commands change nothing, with a read held up by a frame boundary to keep BUSY set
-      wait_write_back(4);
-      mailbox_start(4, 32 * 3 + 2, 0, 0);
+      wait_write_back(LANES - 1);
+      mailbox_start(LANES - 1, 32 * 3 + 2, 0, 0);
       ahb_queue[0] = request(1, ADDRESS_MBOX_WDATA0, 32'hDEAD_0001);
-      ahb_queue[1] = request(1, ADDRESS_MBOX_CMD, 32'h8001_0300);
+      ahb_queue[1] = request(1, ADDRESS_MBOX_CMD, 32'h8001_0000 | (32'(LANES - 1) << 8));
       ahb_queue[2] = request(1, ADDRESS_MBOX_WDATA1, 32'hDEAD_0002);
       ahb_execute(3);
       checks_protocol++;
@@ -1402,13 +1715,14 @@ module mudskipper_cpr_tb;
       expect_read(ADDRESS_MBOX_CMD, shadow_cmd, '1, "MBOX_CMD after refused writes");
       expect_read(ADDRESS_MBOX_WDATA0, shadow_wdata0, '1, "MBOX_WDATA0 after a refused write");
       expect_read(ADDRESS_MBOX_WDATA1, shadow_wdata1, '1, "MBOX_WDATA1 after a refused write");
-      expect_error(1, ADDRESS_MBOX_CMD, 32'h8000_0600, 3'd2, "MBOX_CMD with LANE 6");
+      expect_error(1, ADDRESS_MBOX_CMD, 32'h8000_0000 | (32'(LANES) << 8), 3'd2, "MBOX_CMD with LANE equal to LANES");
       expect_error(1, ADDRESS_MBOX_CMD, 32'h8001_0700, 3'd2, "MBOX_CMD with LANE 7");
+      expect_error(1, ADDRESS_MBOX_CMD, 32'h0001_0000 | (32'(LANES) << 8), 3'd2, "MBOX_CMD without GO and with LANE equal to LANES");
       expect_read(ADDRESS_MBOX_CMD, shadow_cmd, '1, "MBOX_CMD after a refused command");
       expect_read(ADDRESS_MBOX_STATUS, 32'h2, '1, "MBOX_STATUS after a refused command");
 
       // Check that a write leaves the read data alone
-      mailbox_read(3, 32 * 3 + 8);
+      mailbox_read(LANES - 1, 32 * (LANES - 1) + 8);
       mailbox_write(1, 32 * 7 + 8, 64'h0055_AA55_AA55_AA55);
       expect_read(ADDRESS_MBOX_RDATA0, shadow_rdata0, '1, "MBOX_RDATA0 after a write command");
       expect_read(ADDRESS_MBOX_RDATA1, shadow_rdata1, '1, "MBOX_RDATA1 after a write command");
@@ -1464,8 +1778,8 @@ module mudskipper_cpr_tb;
       source[2].add_frame(plan);
       for (int f = 0; f < 3; f++) source[2].add_frame(learning_frame(700, (f % 2 == 1) ? 5 : 2, 30, 250));
 
-      // Lanes 3 to 5: tags in bubbles
-      for (int n = 3; n < LANES; n++) begin
+      // Send tags in bubbles on lanes 3 and up, or on lane 2 after its own frames when there are only three lanes
+      for (int n = (LANES > 3) ? 3 : 2; n < LANES; n++) begin
         source[n].gap_mode = GAP_RANDOM;
         source[n].gap_percent = 25;
         for (int f = 0; f < 4; f++) begin
@@ -1474,11 +1788,55 @@ module mudskipper_cpr_tb;
           source[n].add_frame(plan);
         end
       end
-      while (source[0].busy() || source[1].busy() || source[2].busy() || source[3].busy()) wait_core(500);
+      while (sources_busy(ALL_LANES)) wait_core(500);
       stop_lanes('1);
       for (int n = 0; n < LANES; n++) check_status(n);
       checks_directed++;
       if (!model[2].overflow) fail("directed", "the pilot toggles did not overflow the event queue of lane 2");
+
+      // Poll every lane's snapshot through alternating learning and coasting frames
+      for (int n = 0; n < LANES; n++) poll_snapshots(n);
+    endtask
+
+    // Read FRAMES and STATUS of a lane alternately, back to back. Flags and counters come from one
+    // snapshot, so a STATUS read between two equal FRAMES reads must show the frame state that went with
+    // those counters. Frame lengths and batch starts vary, because the status handshake would otherwise
+    // meet each frame start at the same phase.
+    task poll_snapshots(int lane);
+      frame_plan_t plan;
+      bit [6:0] flags_at [bit [31:0]];
+      bit [31:0] frames_before;
+      bit [31:0] frames_after;
+      int compared;
+      carrier(lane, 18.0, 0.0, 0.0);
+      for (int f = 0; f < 16; f++) begin
+        plan = learning_frame(200 + $urandom % 40, lane % 7, 30, 0);
+        if (f % 2 == 1) plan.modcod = 8'h03;
+        source[lane].add_frame(plan);
+      end
+      compared = 0;
+      while (source[lane].busy()) begin
+        flags_at[model[lane].frames_word()] = model[lane].status_word()[6:0] & 7'h73;
+
+        // Start each batch at a random clk_fabric phase of the status handshake
+        wait_fabric($urandom % 3);
+        for (int k = 0; k < 15; k++) ahb_queue[k] = request(0, (k % 2 == 0) ? frames_address(lane) : status_address(lane), 0);
+        ahb_execute(15);
+        for (int k = 1; k < 15; k += 2) begin
+          frames_before = ahb_result[k - 1].rdata;
+          frames_after = ahb_result[k + 1].rdata;
+          if (ahb_result[k - 1].error || ahb_result[k].error || ahb_result[k + 1].error)
+            fail("status", $sformatf("STATUS or FRAMES read of lane %0d got ERROR", lane));
+          if (frames_before != frames_after || !flags_at.exists(frames_before)) continue;
+          compared++;
+          checks_status++;
+          if ((ahb_result[k].rdata[6:0] & 7'h73) != flags_at[frames_before])
+            fail("status", $sformatf("STATUS[%0d] reads 0x%08h between FRAMES reads of 0x%08h, whose frame had flags 0x%02h",
+                                     lane, ahb_result[k].rdata, frames_before, flags_at[frames_before]));
+        end
+      end
+      stop_lanes(lane_mask(lane));
+      $display("PROGRESS lane %0d: %0d STATUS reads checked against the FRAMES around them", lane, compared);
     endtask
 
     // AHB-Lite slave rules
@@ -1540,10 +1898,10 @@ module mudskipper_cpr_tb;
       // Read unmapped bits as zero
       reg_write(slot_map_address(5), 32'hFFFF_FFFF);
       expect_read(slot_map_address(5), SLOT_MAP_MASK, '1, "SLOT_MAP all ones");
-      reg_write(ctrl_address(4), 32'hFFFF_FFFE);
-      expect_read(ctrl_address(4), 32'hFFFF_FFFE & CTRL_MASK, '1, "CTRL all ones but ENABLE");
-      reg_write(ADDRESS_MBOX_CMD, 32'h7FFF_FDFF);
-      expect_read(ADDRESS_MBOX_CMD, 32'h7FFF_FDFF & MBOX_CMD_MASK, '1, "MBOX_CMD without GO");
+      reg_write(ctrl_address(LANES - 2), 32'hFFFF_FFFE);
+      expect_read(ctrl_address(LANES - 2), 32'hFFFF_FFFE & CTRL_MASK, '1, "CTRL all ones but ENABLE");
+      reg_write(ADDRESS_MBOX_CMD, 32'h7FFF_F8FF | (32'(LANES - 1) << 8));
+      expect_read(ADDRESS_MBOX_CMD, (32'h7FFF_F8FF | (32'(LANES - 1) << 8)) & MBOX_CMD_MASK, '1, "MBOX_CMD without GO");
       expect_read(ADDRESS_MBOX_STATUS, 0, '1, "MBOX_STATUS after MBOX_CMD without GO");
       reg_write(ADDRESS_MBOX_WDATA0, 32'h8765_4321);
       reg_write(ADDRESS_MBOX_WDATA1, 32'hFEDC_BA98);
@@ -1565,7 +1923,7 @@ module mudskipper_cpr_tb;
         ahb_queue[0] = request(1, ctrl_address(0), control_word(0, k, 3, 1, 0));
         ahb_queue[1] = request(1, ctrl_address(0), control_word(0, k + 1, 4, 2, 0));
         ahb_queue[2] = request(1, slot_map_address(1), 32'h0000_1100 + k);
-        ahb_queue[3] = request(1, ctrl_address(5), control_word(0, 9, 9, 3, 0));
+        ahb_queue[3] = request(1, ctrl_address(LANES - 1), control_word(0, 9, 9, 3, 0));
         ahb_queue[4] = request(0, ctrl_address(0), 0);
         ahb_execute(5);
         checks_protocol++;
@@ -1578,21 +1936,21 @@ module mudskipper_cpr_tb;
         if ((ahb_result[4].rdata & CTRL_MASK) != control_word(0, k + 1, 4, 2, 0)) fail("register", "CTRL[0] after back-to-back writes");
         shadow_write(ctrl_address(0), control_word(0, k + 1, 4, 2, 0));
         shadow_write(slot_map_address(1), 32'h0000_1100 + k);
-        shadow_write(ctrl_address(5), control_word(0, 9, 9, 3, 0));
+        shadow_write(ctrl_address(LANES - 1), control_word(0, 9, 9, 3, 0));
       end
       $display("PROGRESS longest CTRL or SLOT_MAP wait %0d cycles", ahb_max_waits);
 
-      // Enable lane 4 with the standard map and compare two frames
+      // Enable one lane with the standard map and compare two frames
       write_standard_map();
-      seed_slot(4, 4, 4);
-      write_control(4, control_word(1, 2, 9, 3, 0));
+      seed_slot(LANES - 2, 4, 4);
+      write_control(LANES - 2, control_word(1, 2, 9, 3, 0));
       apply_control('1);
-      carrier(4, 20.0, 0.0, 0.0);
-      source[4].add_frame(learning_frame(FRAME_LENGTH, 4, 50, 300));
-      source[4].add_frame(learning_frame(FRAME_LENGTH, 4, 50, 300));
-      while (source[4].busy()) wait_core(500);
+      carrier(LANES - 2, 20.0, 0.0, 0.0);
+      source[LANES - 2].add_frame(learning_frame(FRAME_LENGTH, 4, 50, 300));
+      source[LANES - 2].add_frame(learning_frame(FRAME_LENGTH, 4, 50, 300));
+      while (source[LANES - 2].busy()) wait_core(500);
       stop_lanes('1);
-      check_status(4);
+      check_status(LANES - 2);
       for (int n = 0; n < LANES; n++) begin
         reg_read(status_address(n), value);
         reg_read(frames_address(n), value);
@@ -1638,11 +1996,11 @@ module mudskipper_cpr_tb;
 
       // Make an odd or even number of transfers before the swept one
       for (int k = 0; k <= point % 2; k++) begin
-        if (mailbox_point) mailbox_read(5, 32 * 7 + k);
+        if (mailbox_point) mailbox_read(SPARE_LANE, 32 * 7 + k);
         else write_control(lane, running);
       end
       word = 32 * 7 + 8 + point % 24;
-      old_word = model[5].stat_word[word];
+      old_word = model[SPARE_LANE].stat_word[word];
       new_word = {$urandom, $urandom};
       wait_fabric(20);
 
@@ -1650,7 +2008,7 @@ module mudskipper_cpr_tb;
       if (mailbox_point) begin
         ahb_queue[0] = request(1, ADDRESS_MBOX_WDATA0, new_word[31:0]);
         ahb_queue[1] = request(1, ADDRESS_MBOX_WDATA1, new_word[63:32]);
-        ahb_queue[2] = request(1, ADDRESS_MBOX_CMD, 32'h8001_0500 | word);
+        ahb_queue[2] = request(1, ADDRESS_MBOX_CMD, 32'h8001_0000 | (32'(SPARE_LANE) << 8) | word);
         ahb_mark = 2;
         fork
           begin
@@ -1684,7 +2042,7 @@ module mudskipper_cpr_tb;
       wait_fabric(30);
       expect_read(ADDRESS_MBOX_STATUS, 0, '1, "MBOX_STATUS 30 cycles after the fabric reset");
       if (mailbox_point) begin
-        mailbox_start(5, word, 0, 0);
+        mailbox_start(SPARE_LANE, word, 0, 0);
         mailbox_wait(status);
         ahb_queue[0] = request(0, ADDRESS_MBOX_RDATA0, 0);
         ahb_queue[1] = request(0, ADDRESS_MBOX_RDATA1, 0);
@@ -1694,11 +2052,12 @@ module mudskipper_cpr_tb;
         if (!status[1] || status[2]) fail("mailbox", $sformatf("read after the fabric reset ended with MBOX_STATUS 0x%08h", status));
         if (read_back == new_word) begin
           sweep_mailbox_new++;
-          model[5].sram_write(word, new_word);
+          model[SPARE_LANE].sram_write(word, new_word);
         end else if (read_back != old_word) begin
-          fail("mailbox", $sformatf("word %0d of lane 5 reads 0x%016h after a fabric reset during its write, old 0x%016h new 0x%016h",
-                                    word, read_back, old_word, new_word));
+          fail("mailbox", $sformatf("word %0d of lane %0d reads 0x%016h after a fabric reset during its write, old 0x%016h new 0x%016h",
+                                    word, SPARE_LANE, read_back, old_word, new_word));
         end
+        mailbox_read(SPARE_LANE, 0);
       end
       wait_fabric(6 * CONTROL_SETTLE / 2);
       if (!mailbox_point) begin
@@ -1708,10 +2067,10 @@ module mudskipper_cpr_tb;
       end
 
       // Pause, restore what the lanes hold and enable again a lane that took the disable
-      wait_mid_frame(6'b011111, FRAME_LENGTH);
+      wait_mid_frame(RUNNING_LANES, FRAME_LENGTH);
       pause_lanes(1);
       restore_registers();
-      if (!model[lane].enabled && lane < 5) begin
+      if (!model[lane].enabled && lane != SPARE_LANE) begin
         source[lane].stop();
         write_control(lane, running);
         apply_control(1 << lane);
@@ -1744,9 +2103,9 @@ module mudskipper_cpr_tb;
       if (ahb_result[0].error) fail("register", "CTRL write during the core reset sweep got ERROR");
       else shadow_write(ctrl_address(lane), value);
       while (rst_core_n) @(negedge clk_fabric);
-      recover_core_reset(6'b011111);
+      recover_core_reset(RUNNING_LANES);
       expect_read(ctrl_address(lane), value, CTRL_MASK, "CTRL after the core reset");
-      for (int n = 0; n < 5; n++) begin
+      for (int n = 0; n < LANES - 1; n++) begin
         source[n].add_frame(learning_frame(FRAME_LENGTH, 0, 30, 180));
         source[n].add_frame(learning_frame(FRAME_LENGTH, 0, 30, 180));
       end
@@ -1763,14 +2122,14 @@ module mudskipper_cpr_tb;
       int word;
       real delay;
       delay = 15.1 * point + 0.9;
-      for (int k = 0; k <= point % 2; k++) mailbox_write(5, 32 * 7 + 20 + k, {$urandom, $urandom});
+      for (int k = 0; k <= point % 2; k++) mailbox_write(SPARE_LANE, 32 * 7 + 20 + k, {$urandom, $urandom});
       wait_fabric(4);
       word = 32 * 7 + point % 16;
-      old_word = model[5].stat_word[word];
+      old_word = model[SPARE_LANE].stat_word[word];
       new_word = {$urandom, $urandom};
       ahb_queue[0] = request(1, ADDRESS_MBOX_WDATA0, new_word[31:0]);
       ahb_queue[1] = request(1, ADDRESS_MBOX_WDATA1, new_word[63:32]);
-      ahb_queue[2] = request(1, ADDRESS_MBOX_CMD, 32'h8001_0500 | word);
+      ahb_queue[2] = request(1, ADDRESS_MBOX_CMD, 32'h8001_0000 | (32'(SPARE_LANE) << 8) | word);
       ahb_mark = 2;
       fork
         begin
@@ -1789,7 +2148,7 @@ module mudskipper_cpr_tb;
       else if (swept_status[2]) sweep_mailbox_error++;
       else sweep_mailbox_done++;
       recover_core_reset('0);
-      mailbox_start(5, word, 0, 0);
+      mailbox_start(SPARE_LANE, word, 0, 0);
       mailbox_wait(status);
       ahb_queue[0] = request(0, ADDRESS_MBOX_RDATA0, 0);
       ahb_queue[1] = request(0, ADDRESS_MBOX_RDATA1, 0);
@@ -1798,17 +2157,18 @@ module mudskipper_cpr_tb;
       checks_mailbox++;
       if (read_back == new_word) begin
         sweep_mailbox_new++;
-        model[5].sram_write(word, new_word);
+        model[SPARE_LANE].sram_write(word, new_word);
       end else if (read_back != old_word || (!swept_status[2] && !refused)) begin
-        fail("mailbox", $sformatf("word %0d of lane 5 reads 0x%016h after a core reset during its write (ERROR %0d), old 0x%016h new 0x%016h",
-                                  word, read_back, swept_status[2], old_word, new_word));
+        fail("mailbox", $sformatf("word %0d of lane %0d reads 0x%016h after a core reset during its write (ERROR %0d), old 0x%016h new 0x%016h",
+                                  word, SPARE_LANE, read_back, swept_status[2], old_word, new_word));
       end
     endtask
 
     task test_handshake_sweep();
       int lane;
       for (int n = 0; n < LANES - 1; n++) seed_slot(n, 0, 0);
-      seed_slot(5, 7, 0);
+      seed_slot(SPARE_LANE, 7, 0);
+      mailbox_write(SPARE_LANE, 0, 64'h0013_5799_BDF0_2468);
       write_standard_map();
       for (int n = 0; n < LANES - 1; n++) write_control(n, control_word(1, 2 + n % 4, 8 + n % 5, n % 8, 0));
       apply_control('1);
@@ -1822,14 +2182,14 @@ module mudskipper_cpr_tb;
       for (int point = 0; point < 16; point++) begin
         lane = -1;
         for (int guard = 0; guard < 3 * FRAME_LENGTH && lane < 0; guard++) begin
-          for (int n = 0; n < LANES - 1; n++) if (lane < 0 && lane_steady((n + point) % 5, FRAME_LENGTH)) lane = (n + point) % 5;
+          for (int n = 0; n < LANES - 1; n++) if (lane < 0 && lane_steady((n + point) % (LANES - 1), FRAME_LENGTH)) lane = (n + point) % (LANES - 1);
           if (lane < 0) @(posedge clk_core);
         end
         if (lane < 0) begin
           fail("sequence", "no lane in the middle of a frame for the fabric reset sweep");
           break;
         end
-        sweep_fabric_point(point, (point % 2 == 1) ? 5 : lane, point % 2 == 1);
+        sweep_fabric_point(point, (point % 2 == 1) ? SPARE_LANE : lane, point % 2 == 1);
       end
       $display("PROGRESS fabric reset sweep: disable taken %0d times, not taken %0d times, mailbox write landed %0d times",
                sweep_captured, sweep_not_captured, sweep_mailbox_new);
@@ -1837,9 +2197,9 @@ module mudskipper_cpr_tb;
       // Sweep rst_core_n across CTRL transfers of an idle lane while the others run
       sweep_mailbox_new = 0;
       for (int point = 0; point < 6; point++) begin
-        lane = point % 5;
+        lane = point % (LANES - 1);
         source[lane].stop();
-        wait_mid_frame(6'b011111 & ~(6'b1 << lane), FRAME_LENGTH);
+        wait_mid_frame(RUNNING_LANES & ~lane_mask(lane), FRAME_LENGTH);
         sweep_core_point(point, lane);
       end
       $display("PROGRESS core reset sweep across CTRL transfers done");
@@ -1849,7 +2209,69 @@ module mudskipper_cpr_tb;
       for (int point = 0; point < 10; point++) sweep_mailbox_core_point(point);
       $display("PROGRESS core reset sweep across mailbox writes: ERROR %0d, DONE alone %0d, refused %0d, write landed %0d",
                sweep_mailbox_error, sweep_mailbox_done, sweep_mailbox_refused, sweep_mailbox_new);
-      read_slot(5, 7);
+      read_slot(SPARE_LANE, 7);
+    endtask
+
+    // Fabric resets swept in fine steps across each lane's capture of a mailbox write, with clk_fabric
+    // nearly as fast as clk_core
+    task test_capture_race();
+      int landed;
+      for (int n = 0; n < LANES; n++) begin
+        seed_slot(n, 7, 0);
+        mailbox_write(n, 0, {16'h0013, 16'(n), 32'h9BDF_2468});
+      end
+      for (int n = 0; n < LANES; n++) begin
+        sweep_mailbox_new = 0;
+        for (int point = 0; point < CAPTURE_POINTS; point++) sweep_mailbox_capture(n, point);
+        $display("PROGRESS lane %0d: write landed at %0d of %0d fabric reset times", n, sweep_mailbox_new, CAPTURE_POINTS);
+      end
+      for (int n = 0; n < LANES; n++) read_slot(n, 7);
+    endtask
+
+    // The fabric reset clears the held mailbox address two clk_fabric edges after it falls, so a write
+    // that the lane has taken must still land at its own word, or not at all, and word 0 must keep its value.
+    task sweep_mailbox_capture(int lane, int point);
+      bit [31:0] status;
+      bit [63:0] old_word;
+      bit [63:0] new_word;
+      bit [63:0] read_back;
+      int word;
+      word = 32 * 7 + 1 + point % 31;
+      old_word = model[lane].stat_word[word];
+      new_word = {$urandom, $urandom};
+      ahb_queue[0] = request(1, ADDRESS_MBOX_WDATA0, new_word[31:0]);
+      ahb_queue[1] = request(1, ADDRESS_MBOX_WDATA1, new_word[63:32]);
+      ahb_queue[2] = request(1, ADDRESS_MBOX_CMD, 32'h8001_0000 | (32'(lane) << 8) | word);
+      ahb_mark = 2;
+      fork
+        begin
+          @(ahb_mark_event);
+          fabric_reset_pulse(CAPTURE_START * fabric_period + CAPTURE_STEP * point);
+        end
+      join_none
+      ahb_execute(3);
+      while (ahb_hresetn) @(negedge clk_fabric);
+      repeat (4) @(negedge clk_fabric);
+      ahb_hresetn = 1'b1;
+      wait_fabric(20);
+
+      // Read the addressed word, then word 0
+      mailbox_start(lane, word, 0, 0);
+      mailbox_wait(status);
+      ahb_queue[0] = request(0, ADDRESS_MBOX_RDATA0, 0);
+      ahb_queue[1] = request(0, ADDRESS_MBOX_RDATA1, 0);
+      ahb_execute(2);
+      read_back = {ahb_result[1].rdata, ahb_result[0].rdata};
+      checks_mailbox++;
+      if (!status[1] || status[2]) fail("mailbox", $sformatf("read after the fabric reset ended with MBOX_STATUS 0x%08h", status));
+      if (read_back == new_word) begin
+        sweep_mailbox_new++;
+        model[lane].sram_write(word, new_word);
+      end else if (read_back != old_word) begin
+        fail("mailbox", $sformatf("word %0d of lane %0d reads 0x%016h after a fabric reset during its write, old 0x%016h new 0x%016h",
+                                  word, lane, read_back, old_word, new_word));
+      end
+      mailbox_read(lane, 0);
     endtask
 
     task finish_run();
@@ -1928,6 +2350,7 @@ module mudskipper_cpr_tb;
         "tags": test_tags();
         "ahb": test_ahb();
         "handshake_sweep": test_handshake_sweep();
+        "capture_race": test_capture_race();
         default: fail("sequence", {"unknown test ", name});
       endcase
       finish_run();
@@ -1974,6 +2397,7 @@ module mudskipper_cpr_tb;
     measure_on = 0;
     measure_started = 0;
     measure_cycles = 0;
+    measure_lanes = LANES;
     measure_start_time = 0.0;
     measure_stop_time = 0.0;
     ahb_mark = -1;
@@ -2002,6 +2426,10 @@ module mudskipper_cpr_tb;
     sweep_mailbox_done = 0;
     sweep_mailbox_new = 0;
     sweep_mailbox_refused = 0;
+    probes_planned = 0;
+    probes_exact = 0;
+    foreach (probes_class[c]) probes_class[c] = 0;
+    angles_marked = 0;
     shadow_reset();
     foreach (control_map[s]) control_map[s] = 0;
     for (int k = 0; k < KIND_COUNT; k++) shapes[k] = new(k);
@@ -2025,6 +2453,8 @@ module mudskipper_cpr_tb;
       "gaps": watchdog_us = 500.0;
       "constellations": watchdog_us = 400.0;
       "handshake_sweep": watchdog_us = 300.0;
+      "loops": watchdog_us = 400.0;
+      "tags": watchdog_us = 400.0;
       default: watchdog_us = 200.0;
     endcase
     fork
