@@ -465,7 +465,11 @@ has its own tree. Leaves drive at most 7 sinks under the library's fanout limit
 of 8, so that a flop added by the late change can join a leaf of its own clock.
 The SRAM clock pins are fed earlier than the register tree, so that the read
 data has more of the cycle to reach its capture flop; the SRAM inputs' hold
-time at the slow corner bounds how early.
+time at the slow corner bounds how early. The layout feeds each SRAM through a short chain of
+buffers of its own from the tree net that brings it nearest 1 ns ahead of the
+mean register arrival. The delay SRAM runs on the lane's gated clock, so its
+chain starts in that gate's own subtree and the SRAM stops with the lane. The
+statistics SRAM runs on the ungated ``clk_core``.
 
 Each lane has one clock gate for its enable, one for each table entry's write
 and one for each CORDIC stage's valid. Every gate is ``sg13g2_slgcp_1`` behind

@@ -25,11 +25,11 @@ proc net_loads { net } {
   return $count
 }
 
-# Return {net upright} for every net of a clock tree, walking down from the
-# port through buffers and inverters and stopping at clock gates
-proc tree_nets { port } {
+# Return {net upright} for every net of a clock tree, walking down from a net
+# through buffers and inverters and stopping at clock gates
+proc tree_nets { start } {
   set found {}
-  set pending [list [list [[[ord::get_db_block] findBTerm $port] getNet] 1]]
+  set pending [list [list $start 1]]
   while { [llength $pending] } {
     set pending [lassign $pending entry]
     lappend found $entry
@@ -96,6 +96,28 @@ proc pin_front { sram } {
   return [list $x [expr { [$box yMin] - $step }]]
 }
 
+# Return the clock gate above an SRAM's clock pin, walking up through the
+# tree's buffers and inverters, or NULL where the pin is ungated
+proc sram_gate { sram } {
+  set net [[$sram findITerm A_CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match sg13g2_*lgcp* $master] } {
+      return $driver
+    }
+    if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return NULL
+    }
+  }
+  return NULL
+}
+
 # Build a chain of buffers of one master from a tree net to an SRAM clock pin,
 # the first at the net's driver, so that the tree above sees one short load,
 # and one at least every SRAM_CLOCK_REACH um. Return its instances and nets.
@@ -137,25 +159,35 @@ proc remove_feed { sram feed } {
   }
 }
 
-# List the upright tree nets that can take one more load, with their late
-# arrival at the driver
-set taps {}
-foreach entry [tree_nets clk_core] {
-  lassign $entry net upright
-  set driver [net_driver $net]
-  if { !$upright || $driver eq "NULL" || [net_loads $net] >= $fanout_limit } {
-    continue
+# Return {net arrival x y} for the upright nets among the given tree nets that
+# can take one more load, with the late arrival at their driver
+proc tap_list { entries } {
+  set taps {}
+  foreach entry $entries {
+    lassign $entry net upright
+    set driver [net_driver $net]
+    if { !$upright || $driver eq "NULL" || [net_loads $net] >= $::fanout_limit } {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set output [[$iterm getMTerm] getName]
+      }
+    }
+    lassign [$driver getLocation] x y
+    lappend taps [list $net [late_arrival "[$driver getName]/$output"] $x $y]
   }
-  set output [expr { [$driver findITerm X] ne "NULL" ? "X" : "Y" }]
-  lassign [$driver getLocation] x y
-  lappend taps [list $net [late_arrival "[$driver getName]/$output"] $x $y]
+  return $taps
 }
-puts "SRAM clock: [llength $taps] upright tree nets with room for a load"
+set ::fanout_limit $fanout_limit
+set free_taps [tap_list [tree_nets [[$block findBTerm clk_core] getNet]]]
+puts "SRAM clock: [llength $free_taps] upright nets of the ungated tree with room for a load"
 
 # Feed each SRAM clock pin through its own chain of buffers from the tree net
-# that brings it nearest the target. The nets are ranked by their arrival plus
-# an estimate of the chain, the best few are built and timed with the strongest
-# buffer, and the best two with each buffer.
+# that brings it nearest the target. An SRAM behind a clock gate takes a net of
+# that gate's own subtree, so that it stops with the logic around it. The nets
+# are ranked by their arrival plus an estimate of the chain, the best few are
+# built and timed with the strongest buffer, and the best two with each buffer.
 set hop_delay $::env(SRAM_CLOCK_HOP_DELAY)
 set trials 10
 set index 0
@@ -164,6 +196,12 @@ foreach name $srams {
   set sram [$block findInst $name]
   set pin_name "$name/A_CLK"
   set before [late_arrival $pin_name]
+  set gate [sram_gate $sram]
+  if { $gate eq "NULL" } {
+    set taps $free_taps
+  } else {
+    set taps [tap_list [tree_nets [[$gate findITerm GCLK] getNet]]]
+  }
   [$sram findITerm A_CLK] disconnect
   lassign [pin_front $sram] front_x front_y
   set ranked {}
@@ -208,8 +246,9 @@ foreach name $srams {
   foreach object [concat $insts $nets] {
     set_dont_touch [$object getName]
   }
-  puts [format "SRAM clock: %-48s %d x %-13s from %-22s arrival %.3f ns, was %.3f ns" \
-    $name [llength $insts] $master_name [$candidate getName] $arrival $before]
+  set gate_name [expr { $gate eq "NULL" ? "ungated" : "behind [$gate getName]" }]
+  puts [format "SRAM clock: %-48s %s, %d cells, %-13s from %-22s arrival %.3f ns, was %.3f ns" \
+    $name $gate_name [llength $insts] $master_name [$candidate getName] $arrival $before]
   incr index
 }
 estimate_parasitics -placement
