@@ -7,7 +7,8 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME     = mudskipper_cpr
 export DESIGN_NICKNAME = mudskipper_cpr
 export PLATFORM        = ihp-sg13g2
-export NUM_CORES      ?= 8
+# Results repeat exactly only at one thread count
+export NUM_CORES       = 6
 
 # Netlist and constraints. The layout reads a copy of the functional
 # constraints with scan_en left free, written by the make include.
@@ -89,7 +90,8 @@ export SRAM_CLOCK_HOP_DELAY = 0.16
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.3
 
-# Global route reports
+# Global route: loop-1 bound through its repairs, then reports
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_reports.tcl
 
 # Fill without decap, and every supply pin joined before the final database

@@ -8,8 +8,15 @@ estimate_parasitics -placement
 # Feed the SRAM clocks ahead of the register tree
 source [file join [file dirname [info script]] sram_clock.tcl]
 
+# Hold loop 1 to a bound 0.2 ns tighter than the placement's while setup and
+# hold are repaired, since the tree, routing and extraction take more than that
+# from it; the bound is removed before the constraints are written
+set loop1_bound 4.4
+source [file join [file dirname [info script]] .. constraints margin.sdc]
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
+unset_path_exceptions -to $loop1_ends
 detailed_placement
 check_placement
 estimate_parasitics -placement
