@@ -48,7 +48,7 @@ reset-check-netlist:
 
 # Scan netlist: the latest stitched layout, written as Verilog
 SCAN_DIR = $(CHECKS_DIR)/scan
-SCAN_LAYOUT_DEF ?= $(firstword $(wildcard build/layout/route.def build/layout/cts.def build/layout/place.def))
+SCAN_LAYOUT_DEF ?= $(firstword $(wildcard build/layout/final/mudskipper_cpr.def build/layout/route.def build/layout/cts.def build/layout/place.def))
 SCAN_LAYOUT_NETLIST = $(SCAN_DIR)/mudskipper_cpr.v
 SCAN_NETLIST ?= $(SCAN_LAYOUT_NETLIST)
 SCAN_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -56,7 +56,7 @@ SCAN_LEFS = $(addprefix $(SCAN_LEF_DIR)/,sg13g2_tech.lef sg13g2_stdcell.lef \
 	RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
 scan-layout-netlist:
-	@test -n "$(SCAN_LAYOUT_DEF)" || { echo "scan-shift: FAIL, no route.def, cts.def or place.def under build/layout"; exit 1; }
+	@test -n "$(SCAN_LAYOUT_DEF)" || { echo "scan-shift: FAIL, no final, routed, tree or placed DEF under build/layout"; exit 1; }
 	@$(call checks_require,$(SCAN_LAYOUT_DEF) $(SCAN_LEFS),scan-shift)
 	@mkdir -p $(SCAN_DIR)
 	@printf '%s\n' $(foreach lef,$(SCAN_LEFS),"read_lef $(lef)") "read_def $(SCAN_LAYOUT_DEF)" \
@@ -86,3 +86,21 @@ scan-shift: scan-chains
 	@$(call checks_require,tb/scan_shift_tb.sv $(SCAN_DIR)/scan_chains.svh $(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS),scan-shift)
 	$(call checks_simulate,--top scan_shift_tb -nospecify +incdir+$(SCAN_DIR) --cache $(CHECKS_DIR)/scan_shift.cache \
 	  tb/scan_shift_tb.sv $(SCAN_NETLIST) $(addprefix -v ,$(CHECKS_CELL_MODELS) $(CHECKS_SRAM_MODELS)),scan-shift,$(SCAN_DIR)/scan_shift.log)
+
+# Equivalence of the final layout netlist with the RTL, with scan_en held at 0
+# and scan_out taken off both sides, guided by the synthesis stages
+EQUIV_FINAL_DIR = $(CHECKS_DIR)/equiv-final
+
+.PHONY: equiv-final
+
+equiv-final: scan-layout-netlist
+	@$(call checks_require,$(SCAN_LAYOUT_NETLIST) tools/eqcheck/final.yaml,equiv-final)
+	@test -d build/synth/eqcheck/stages || { echo "equiv-final: FAIL, build/synth/eqcheck/stages is missing"; exit 1; }
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/inputs
+	cp -r build/synth/eqcheck/stages $(EQUIV_FINAL_DIR)/stages
+	gatesyn ref --top mudskipper_cpr $(addprefix --lib ,$(SYNTH_LIBERTY)) -G LANES=$(LANES) \
+	  --remove-port scan_out --findings $(EQUIV_FINAL_DIR)/inputs/reference.found \
+	  -o $(EQUIV_FINAL_DIR)/inputs/reference.v $(SYNTH_RTL)
+	python3 tools/eqcheck/remove_port.py scan_out $(SCAN_LAYOUT_NETLIST) $(EQUIV_FINAL_DIR)/inputs/mudskipper_cpr.v
+	envsubst '$$PDK_ROOT' < tools/eqcheck/final.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && /usr/bin/time -f "equiv-final: %e s wall, %M kB" eqcheck --config job.yaml

@@ -30,9 +30,9 @@ LAYOUT_FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) \
 LAYOUT_PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/place_start.tcl flow/band_guards.tcl \
 	flow/scan_stitch.tcl flow/resize_start.tcl flow/keepouts.tcl \
 	flow/place_repair.tcl flow/place_reports.tcl flow/report_clusters.tcl
-LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def $(LAYOUT_SETTINGS) flow/cts_repair.tcl flow/sram_clock.tcl flow/stage_reports.tcl \
+LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/cts_repair.tcl flow/sram_clock.tcl flow/stage_reports.tcl \
 	scripts/clock_report.tcl
-LAYOUT_GRT_INPUTS := $(LAYOUT_DIR)/cts.def $(LAYOUT_SETTINGS) flow/fastroute.tcl flow/grt_reports.tcl \
+LAYOUT_GRT_INPUTS := $(LAYOUT_DIR)/cts.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/fastroute.tcl flow/grt_start.tcl flow/grt_reports.tcl \
 	flow/stage_reports.tcl scripts/clock_report.tcl
 LAYOUT_ROUTE_INPUTS := $(LAYOUT_DIR)/grt.def $(LAYOUT_SETTINGS)
 LAYOUT_FINAL_INPUTS := $(LAYOUT_DIR)/route.def $(LAYOUT_SETTINGS) flow/supplies.tcl flow/final_reports.tcl flow/stage_reports.tcl \
