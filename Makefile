@@ -10,7 +10,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
-.PHONY: floorplan place cts grt route final gds check-floorplan picture picture-routed power-sources clean
+.PHONY: floorplan place cts grt route final gds check-floorplan picture picture-routed power-sources loop1-report signoff clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -59,6 +59,29 @@ doc/images/layout.png: $(LAYOUT_DIR)/picture-routed.inputs
 	LEF_DIR=$(LAYOUT_LEF) DEF_FILE=$(LAYOUT_FINAL).def IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_routed.tcl
 	@echo "picture-routed: $@, $$(du -k $@ | cut -f1) kB"
+
+# Hold each lane's loop-1 stage to 1 ns of slack on the routed layout, with
+# the wires that sign-off extracted at the slow corner
+SIGNOFF_DIR ?= build/signoff/mudskipper_cpr
+LOOP1_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+LOOP1_LIBS = $(foreach lib,sg13g2_stdcell RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(lib)_slow_1p08V_125C.lib)
+
+loop1-report:
+	mkdir -p build/checks
+	LEF_DIR=$(LAYOUT_LEF) DEF_FILE=$(LAYOUT_FINAL).def SPEF_FILE=$(LOOP1_SPEF) LIB_FILES="$(LOOP1_LIBS)" \
+	  REPORT_FILE=build/checks/loop1.rpt openroad -no_init -no_splash -exit scripts/loop1_report.tcl
+
+# Rebuild the layout from the RTL, run the whole sign-off and the project's own
+# checks, and fail if any of them fails
+signoff:
+	$(MAKE) synth
+	$(MAKE) final gds
+	$(MAKE) power-sources
+	status=0; \
+	signoff run signoff/mudskipper_cpr.toml --out $(SIGNOFF_DIR) || status=1; \
+	for check in reset-check scan-shift loop1-report; do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

@@ -1,6 +1,6 @@
 # Continuous integration
 
-CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early ci-layout ci-equiv
+CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early ci-layout ci-scan ci-loop1 ci-equiv
 
 .PHONY: ci $(CI_STEPS)
 
@@ -12,10 +12,10 @@ ci-model:
 	@echo "ci: reference model tests"
 	python3 -m pytest -p no:cacheprovider model
 
-# Run the bench through sign-off; mutants join once every run passes
+# Run the bench, its coverage and the mutants through sign-off
 ci-function:
-	@echo "ci: sign-off of the design description and bench"
-	signoff run signoff/mudskipper_cpr.toml --only lock,design,bench --out build/signoff-ci-function
+	@echo "ci: sign-off of the design description, bench, coverage and mutants"
+	signoff run signoff/mudskipper_cpr.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
 
 # Build the layout at full size as far as it goes
 ci-flow: ci-model
@@ -33,10 +33,24 @@ ci-early: ci-flow
 	@echo "ci: early sign-off of the placed layout"
 	signoff run signoff/mudskipper_cpr.toml --early build/layout/place.def --out build/signoff-ci-early
 
-# Judge the routed layout: legal cells and macros, supplies, routes and router rules
+# Judge the routed layout: legal cells and macros, supplies, routes, router
+# rules, and setup and hold in both modes with extracted wires
 ci-layout: ci-flow
 	@echo "ci: sign-off of the routed layout"
-	signoff run signoff/mudskipper_cpr.toml --only placement,macros,grid,routing,antenna --out build/signoff-ci-layout
+	signoff run signoff/mudskipper_cpr.toml --only placement,macros,grid,routing,antenna,slack --out build/signoff-ci-layout
+
+# Shift through every scan chain of the final netlist, and check the reset
+ci-scan: ci-flow
+	@echo "ci: scan shift and reset checks"
+	$(MAKE) scan-shift reset-check
+
+# Hold loop 1 to its slack for the late change, with the extracted wires of
+# ci-layout. A miss passes only while signoff/pending lists it.
+ci-loop1: ci-layout
+	@echo "ci: loop-1 slack of the routed layout"
+	@if $(MAKE) loop1-report SIGNOFF_DIR=build/signoff-ci-layout; then :; \
+	elif grep -q '^loop1-report ' signoff/pending; then echo "ci: loop1-report failed and is listed in signoff/pending"; \
+	else echo "ci: loop1-report failed and is not listed in signoff/pending"; exit 1; fi
 
 # Prove the last netlist of the flow equal to the RTL
 ci-equiv: ci-flow
@@ -44,4 +58,4 @@ ci-equiv: ci-flow
 	$(MAKE) $(CI_EQUIV_TARGET)
 
 CI_LAYOUT_TARGET ?= final
-CI_EQUIV_TARGET ?= equiv-synth
+CI_EQUIV_TARGET ?= equiv-final
