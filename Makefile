@@ -1,7 +1,8 @@
 # Mudskipper-CPR build
 
 .DEFAULT_GOAL := place
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECK_LEFS := $(addprefix --lef $(LAYOUT_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef \
 	RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
