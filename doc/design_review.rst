@@ -31,7 +31,7 @@ First review
      - Trial synthesis of ``cpr_centroid`` at 6.25 ns (``runs/``); placed
        loop-1 slack; bench comparison with the direct recurrence; RTL
        assertions on the bypass and the loop-2 latency.
-     - open: loop 1 has 1.08 to 1.15 ns placed with the margin (run L1), but the project flow does not read the margin yet; bench comparison and assertions pass
+     - open: loop 1 keeps 0.725 to 0.915 ns at sign-off with its bound through every repair (run R7), short of 1 ns; bench comparison and assertions pass
    * - R2
      - The late-change gate formed in series adds 3 to 5 ns to the loop;
        formed per entry it costs over 1% of the instances.
@@ -41,7 +41,7 @@ First review
      - Trial patch synthesized against the base; the late-change bench case
        (bound 3, error of 5, same point decided twice); the model test of the
        gate.
-     - trial passed (E1, 233 instances); patch being brought to the retimed unit; bench case open
+     - trial passed (E1, 457 instances, 0.38%, on the retimed unit); bench case open
    * - R3
      - The decision cluster does not fit under a 256x64 and spreads about
        1 mm, adding wire to the one-cycle select.
@@ -58,7 +58,7 @@ First review
      - serious
      - 5 um between the two rows of each band.
      - Floorplan check of macro spacing; DRC of the routed GDS.
-     - floorplan check passed (P1); router and sign-off routing check clean (R1); DRC deck not run
+     - floorplan check passed (P1); router and sign-off routing check clean (R1 to R8); DRC deck not finished
    * - R5
      - A fabric reset released through a synchronizer loses an AHB write in
        the first cycles after release, which still ends OKAY.
@@ -110,7 +110,7 @@ First review
        TopMetal2 crossings; the integration notes state that the chip's drop
        comes on top.
      - Sign-off IR check with feed points at the TopMetal2 crossings.
-     - open: IR check not run
+     - open: IR check not finished
    * - R11
      - A late-change flop near ``cpr_regs`` could join the ``clk_fabric``
        chain with no lockup latch.
@@ -162,8 +162,9 @@ Second review
      - serious
      - Synchronized assertion for the statistics path and for the handshakes'
        other-domain clears; ``CTRL`` and ``SLOT_MAP`` reset two edges late.
-     - Bench run ``handshake_sweep``.
-     - fixed in the RTL; bench ``handshake_sweep`` passes; no gate-level sweep
+     - Bench runs ``handshake_sweep`` and ``capture_race`` (fabric reset
+       swept in 0.5 ns steps across a lane's capture of a mailbox write).
+     - fixed in the RTL; bench ``handshake_sweep`` and ``capture_race`` pass; no gate-level sweep
    * - S4
      - Ring thresholds had no rule, so the RTL could use a delayed threshold
        while the model follows the direct recurrence.

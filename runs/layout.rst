@@ -787,8 +787,9 @@ TopMetal1 shapes.
 Picture
 ~~~~~~~
 
-``make picture-routed`` draws ``doc/images/layout.png`` (192 kB) with OpenROAD
-from the final DEF of run R2. It shows the placement density in 40 um bins
+``make picture-routed`` draws ``doc/images/layout.png`` (208 kB) with OpenROAD
+from the final DEF of run R7 (*Routed layout run record: SRAM clock feed and
+loop 1*). It shows the placement density in 40 um bins
 with the SRAM bands, the SRAM end keep-outs, the nearly empty rows that the
 band guards held, and the pins, whose groups on the west and east edges mark
 the lane strips.
@@ -796,9 +797,12 @@ the lane strips.
 Open points of the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Loop 1 (``u_centroid.pending_error``) holds the worst setup paths after
-  routing, and sign-off leaves 0.039 ns at the slow corner, far short of the
-  1 ns kept in hand for the late change's gate.
+These are the open points as run R2 left them. Runs R3 to R8 (*Routed layout
+run record: SRAM clock feed and loop 1*) take up loop 1 and the SRAM clocks.
+
+* Loop 1 (``u_centroid.pending_error``) held the worst setup paths after
+  routing, and sign-off left 0.039 ns at the slow corner. Run R7 keeps 0.725
+  ns, still short of the 1 ns kept in hand for the late change's gate.
 * The band guards close 0.74 mm2, 17% of the core, during global placement,
   and those rows stay nearly empty. In run R2, 198 nets still run round a band,
   for about 117 mm of extra wire.
@@ -807,7 +811,9 @@ Open points of the routed layout
 * The tree of ``clk_core`` came out with 0.206 ns of skew against the bound of
   0.15 ns, which the tree builder counts with a reserve for routing, and
   sign-off reads 0.328 ns with its derates.
-* The supply feed points assume the chip's TopMetal2 pitch given above. The
-  power and IR drop checks, and the decks, were not run on this layout.
-* The project's sign-off configuration lacks the ``[[timing.macro_pin]]`` entry
-  for the SRAM read data pins, and does not yet include the feed points.
+* The supply feed points assume the chip's TopMetal2 pitch given above. They
+  are now part of the sign-off configuration. The IR drop check and the decks
+  have not yet finished on a routed layout.
+* Sign-off's ``electrical`` check passes on runs R3 to R8 without a
+  ``[[timing.macro_pin]]`` entry for the SRAM read data pins, so the project's
+  configuration has none.

@@ -5,7 +5,8 @@ Every run that decided something is listed here, failed ones too. Each has a
 record beside this file with the reports' lines, the diagnosis and what
 followed. Slacks are at the slow corner (1.08 V, 125 C) in the functional mode,
 with 5% derates and the specification's uncertainty; hold is at the fast
-corner. A dash means the stage did not produce the figure.
+corner. For routed runs the cell area is that of the final layout's standard
+cells without fill. A dash means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,93 @@ corner. A dash means the stage did not produce the figure.
      - -
      - 61.4% util.
      - ``layout.rst``
+   * - L1: retimed decision unit, loop-1 bound in placement repair
+     - ``e751567``
+     - detailed placement
+     - loop 1 +1.08 to +1.15
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``loop1.rst``
+   * - R1: first routed layout
+     - ``90eae70``
+     - GDS, sign-off timing
+     - -0.604 (sign-off)
+     - -
+     - -0.053 (shift, fast)
+     - 0
+     - 0
+     - -
+     - ``layout.rst``
+   * - R2: setup margin 0.3 ns, shift hold budget, buffered scan inputs
+     - ``2097fc3``
+     - GDS, sign-off timing
+     - +0.039 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - 0
+     - -
+     - ``layout.rst``
+   * - R3: L1 netlist, bound in placement repair
+     - ``2097fc3``
+     - GDS, sign-off (ended by the machine's memory)
+     - +0.458 (flow); sign-off passed; loop 1 +0.370
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2.310
+     - ``closure.rst``
+   * - R4: delay SRAMs through a copy of their gate
+     - ``2097fc3`` and changes
+     - GDS
+     - +0.419 (flow)
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 2.307
+     - ``closure.rst``
+   * - R5: bound through every repair
+     - ``2097fc3`` and changes
+     - GDS, sign-off timing
+     - +0.086 (flow); sign-off passed; loop 1 +0.575
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 2.379
+     - ``closure.rst``
+   * - R6: delay SRAMs from their gated subtree
+     - ``2097fc3`` and changes
+     - GDS, sign-off timing
+     - -0.021 (sign-off, 1 endpoint); loop 1 +0.717
+     - -0.021
+     - +0.067
+     - 0
+     - 0
+     - 2.391
+     - ``closure.rst``
+   * - R7: bounds 4.6 and 4.4 ns, 6 threads
+     - ``0ba9d2d``
+     - GDS, sign-off
+     - -0.002 (flow); sign-off passed; loop 1 +0.725
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 2.404
+     - ``closure.rst``
+   * - R8: bound in placement alone, gated subtree feed
+     - ``2097fc3`` and changes
+     - GDS, sign-off timing
+     - +0.379 (flow); sign-off passed; loop 1 +0.176
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 2.295
+     - ``closure.rst``
