@@ -147,7 +147,7 @@ Second review
      - Rings that interleave in angle are one decision ring (seeded as rings
        of 4, 12 and 16); ring ends are set per slot.
      - Model test against nearest-point decisions at 20 dB.
-     - passed (model test, 99.09% agreement at 20 dB)
+     - passed for 4+8+4+16APSK (model test, 99.09% agreement at 20 dB); open for the 2+4+2 8APSK of DVB-S2X, which the model's constellation set leaves out and whose interleaved rings of 4 and 2 need a ring of 6, where ring ends come in multiples of 4 entries
    * - S2
      - Without pilots the table and the loop phase can turn together without
        limit, driven by rounding bias.
