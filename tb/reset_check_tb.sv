@@ -4,7 +4,7 @@
 
 module reset_check_tb;
 
-  localparam int LANES = 6;
+  localparam int LANES = 4;
   localparam logic [31:0] ID_VALUE = {16'h4D43, 8'h01, 8'(LANES)};
   localparam int RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 64;
@@ -51,7 +51,7 @@ module reset_check_tb;
   logic [15:0]         scan_in;
   logic [15:0]         scan_out;
 
-  // The RTL default and the netlist both have six lanes
+  // The RTL default and the netlist both have four lanes
   mudskipper_cpr u_dut (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
