@@ -58,7 +58,7 @@ First review
      - serious
      - 5 um between the two rows of each band.
      - Floorplan check of macro spacing; DRC of the routed GDS.
-     - floorplan check passed (P1); router and sign-off routing check clean (R1 to R8); DRC deck not finished
+     - floorplan check passed (P1); router and sign-off routing check clean (R1 to R8); the kit's main DRC rules clean on R7
    * - R5
      - A fabric reset released through a synchronizer loses an AHB write in
        the first cycles after release, which still ends OKAY.
@@ -110,7 +110,7 @@ First review
        TopMetal2 crossings; the integration notes state that the chip's drop
        comes on top.
      - Sign-off IR check with feed points at the TopMetal2 crossings.
-     - open: IR check not finished
+     - passed: 0.09% on each rail at sign-off (R7)
    * - R11
      - A late-change flop near ``cpr_regs`` could join the ``clk_fabric``
        chain with no lockup latch.

@@ -143,7 +143,7 @@ cells without fill. A dash means the stage did not produce the figure.
      - ``closure.rst``
    * - R7: bounds 4.6 and 4.4 ns, 6 threads
      - ``0ba9d2d``
-     - GDS, sign-off
+     - GDS, whole sign-off (DRC unfinished; ``signoff-r7.rst``)
      - -0.002 (flow); sign-off passed; loop 1 +0.725
      - 0
      - +0.040
