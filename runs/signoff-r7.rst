@@ -44,11 +44,12 @@ The run's log, in the order the checks ended::
    PASS  lvs          11 of 11 items passed, 2672 s
    PASS  routing      6 of 6 items passed, 2983 s
 
-The ``drc`` check had not ended when this record was written. Of its decks,
-the kit's extra rules in five of their six parts had ended with no marker
-(``Number of DRC errors for maximum rule set: 0`` in ``drc/extra1.log`` to
-``extra5.log``); the sixth part and the main rules were still running. The
-main rules ran to the end in a separate ``signoff run --only drc`` with a
+The ``drc`` check had not ended when this record was written. Its main rules
+(``drc/front.lyrdb``, ``back.lyrdb`` and ``wells.lyrdb``) and five of the six
+parts of the kit's extra rules (``Number of DRC errors for maximum rule set:
+0`` in ``drc/extra1.log`` to ``extra5.log``) had ended with no marker; the
+first part of the extra rules was still running after 110 minutes. The main
+rules also ran to the end in a separate ``signoff run --only drc`` with a
 configuration that includes the project's and sets ``[decks] extra_rules =
 false``, as a release run of a design over 10,000 cells does::
 
@@ -127,6 +128,6 @@ Open points
 * The worst setup path keeps 5 ps. Upsizing its three weak cells on the routed
   database is the next fix, as a scripted ECO stage.
 * The whole run's ``drc`` check, and so its verdict, had not ended: the first
-  part of the extra rules was still running after 90 minutes. The main rules
-  are clean in the separate run above, and five of the six parts of the extra
-  rules are clean. Density was not checked.
+  part of the extra rules was still running after 110 minutes. The main rules
+  are clean in this run and in the separate run above, and five of the six
+  parts of the extra rules are clean. Density was not checked.
