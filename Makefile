@@ -11,7 +11,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
-.PHONY: floorplan place cts grt route final gds check-floorplan picture picture-routed power-sources loop1-report signoff clean
+.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report signoff clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -22,6 +22,8 @@ cts: $(LAYOUT_DIR)/cts.def
 grt: $(LAYOUT_DIR)/grt.def
 
 route: $(LAYOUT_DIR)/route.def
+
+eco: $(LAYOUT_DIR)/eco.def
 
 final: $(LAYOUT_FINAL).def
 

@@ -98,3 +98,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_reports.tcl
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/supplies.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_reports.tcl
+
+# Timing ECO on the routed database (flow/eco_repair.tcl). Sign-off times the
+# slow corner with 1.12 times the nominal extracted capacitance and the fast
+# one with 0.88 times, and the ECO does the same. Setup is repaired to a small
+# margin beyond sign-off by resizing, pin swaps and buffers, which leave the
+# clock trees as they are; the area that a gain may cost is raised from the
+# repair's default, since the core has room. Hold is repaired only where the
+# ECO takes it below its margin.
+export ECO_SETUP_MARGIN    = 0.1
+export ECO_HOLD_MARGIN     = 0.03
+export ECO_CAP_SLOW        = 1.12
+export ECO_CAP_FAST        = 0.88
+export ECO_MOVES           = size swap buffer unbuffer
+export ECO_AREA_PER_PERIOD = 20
