@@ -10,6 +10,11 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LAYOUT_FINAL = $(LAYOUT_DIR)/final/mudskipper_cpr
 
+# The timing ECO on the routed database, and the fill, final and GDS stages
+# after it, run in a flow variant of their own
+LAYOUT_ECO_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/mudskipper_cpr/eco
+LAYOUT_ECO_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=eco
+
 # Mark the copied netlist and constraints as old, so that the stock flow never synthesizes again
 LAYOUT_KEEP_NETLIST = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -35,7 +40,8 @@ LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def $(LAYOUT_SETTINGS) constraints/marg
 LAYOUT_GRT_INPUTS := $(LAYOUT_DIR)/cts.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/fastroute.tcl flow/grt_start.tcl flow/grt_reports.tcl \
 	flow/stage_reports.tcl scripts/clock_report.tcl
 LAYOUT_ROUTE_INPUTS := $(LAYOUT_DIR)/grt.def $(LAYOUT_SETTINGS)
-LAYOUT_FINAL_INPUTS := $(LAYOUT_DIR)/route.def $(LAYOUT_SETTINGS) flow/supplies.tcl flow/final_reports.tcl flow/stage_reports.tcl \
+LAYOUT_ECO_INPUTS := $(LAYOUT_DIR)/route.def $(LAYOUT_SETTINGS) flow/eco_repair.tcl
+LAYOUT_FINAL_INPUTS := $(LAYOUT_DIR)/eco.def $(LAYOUT_SETTINGS) flow/supplies.tcl flow/final_reports.tcl flow/stage_reports.tcl \
 	scripts/clock_report.tcl
 LAYOUT_GDS_INPUTS := $(LAYOUT_FINAL).def $(LAYOUT_SETTINGS)
 
@@ -67,6 +73,7 @@ $(LAYOUT_DIR)/place.inputs: $(LAYOUT_PLACE_INPUTS)
 $(LAYOUT_DIR)/cts.inputs: $(LAYOUT_CTS_INPUTS)
 $(LAYOUT_DIR)/grt.inputs: $(LAYOUT_GRT_INPUTS)
 $(LAYOUT_DIR)/route.inputs: $(LAYOUT_ROUTE_INPUTS)
+$(LAYOUT_DIR)/eco.inputs: $(LAYOUT_ECO_INPUTS)
 $(LAYOUT_DIR)/final.inputs: $(LAYOUT_FINAL_INPUTS)
 $(LAYOUT_DIR)/gds.inputs: $(LAYOUT_GDS_INPUTS)
 
@@ -105,13 +112,26 @@ $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.inputs
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call layout_def,5_route)
 
+# Timing ECO on the routed database, from a copy of it, then fill. The ECO
+# script writes its database last, so a missing one means that it failed.
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.inputs
+	rm -rf $(LAYOUT_ECO_RESULTS)
+	mkdir -p $(LAYOUT_ECO_RESULTS)
+	cp $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_ECO_RESULTS)/5_2_route_base.odb
+	cp $(LAYOUT_RESULTS)/5_1_grt.sdc $(LAYOUT_ECO_RESULTS)/5_1_grt.sdc
+	$(LAYOUT_ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	@test -f $(LAYOUT_ECO_RESULTS)/5_2_route.odb || { echo "layout: the timing ECO wrote no database"; exit 1; }
+	$(LAYOUT_ECO_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT_ECO_MAKE) 5_route.odb.def
+	mv $(LAYOUT_ECO_RESULTS)/5_route.odb.def $@
+
 # Final database, extraction and reports, with the routed DEF for sign-off
 $(LAYOUT_FINAL).def: $(LAYOUT_DIR)/final.inputs
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-finish
+	$(LAYOUT_ECO_MAKE) do-finish
 	mkdir -p $(dir $@)
-	cp $(LAYOUT_RESULTS)/6_final.def $@
+	cp $(LAYOUT_ECO_RESULTS)/6_final.def $@
 
 # GDS: the routed DEF merged with the cell and SRAM layouts by KLayout
 $(LAYOUT_FINAL).gds: $(LAYOUT_DIR)/gds.inputs
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP_NETLIST) do-gds
-	cp $(LAYOUT_RESULTS)/6_final.gds $@
+	$(LAYOUT_ECO_MAKE) do-gds
+	cp $(LAYOUT_ECO_RESULTS)/6_final.gds $@
