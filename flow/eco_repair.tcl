@@ -13,7 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-foreach name {ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES ECO_AREA_PER_PERIOD RCX_RULES TECH_LEF} {
+foreach name {ECO_SETUP_MARGIN ECO_UPDATE_SLACK ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES ECO_AREA_PER_PERIOD RCX_RULES TECH_LEF} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco: FAIL, $name is not set"
     exit 1
@@ -22,7 +22,8 @@ foreach name {ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOV
 
 set ::eco_report $::env(REPORTS_DIR)/5_4_eco.rpt
 set ::eco_loop1_ends [get_pins -hierarchical {*u_centroid.pending_*/D *u_centroid.stage_*/D}]
-if { [llength $::eco_loop1_ends] == 0 } {
+set ::eco_update_starts [get_pins -hierarchical {*u_centroid.pending_*/CLK}]
+if { [llength $::eco_loop1_ends] == 0 || [llength $::eco_update_starts] == 0 } {
   puts "eco: FAIL, no loop-1 register found"
   exit 1
 }
@@ -60,11 +61,16 @@ proc eco_extract { name } {
   }
 }
 
-# Worst slack of the paths into the loop-1 registers, slow corner
-proc eco_loop1_slack { } {
-  set paths [find_timing_paths -to $::eco_loop1_ends -path_delay max -corner slow -group_path_count 1]
+# Worst slack of loop 1 at the slow corner: the decision, into the stage-C
+# registers, and the update, from the pending-write register P into the table
+proc eco_loop1_slack { half } {
+  if { $half eq "decision" } {
+    set paths [find_timing_paths -to $::eco_loop1_ends -path_delay max -corner slow -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -from $::eco_update_starts -path_delay max -corner slow -group_path_count 1]
+  }
   if { [llength $paths] == 0 } {
-    puts "eco: FAIL, loop 1 has no constrained path"
+    puts "eco: FAIL, loop 1 has no constrained $half path"
     exit 1
   }
   return [get_property [lindex $paths 0] slack]
@@ -79,11 +85,12 @@ proc eco_report { title } {
       $corner [expr { [sta::worst_slack_scene $scene max] * 1e9 }] [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e9 }] \
       [expr { [sta::worst_slack_scene $scene min] * 1e9 }] [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e9 }]]
   }
-  puts $channel [format "loop 1, slow corner: worst slack %.3f ns" [eco_loop1_slack]]
+  puts $channel [format "loop 1, slow corner: decision %.3f ns, update %.3f ns" [eco_loop1_slack decision] [eco_loop1_slack update]]
   close $channel
   report_checks -corner slow -path_delay max -group_path_count 5 -format end -digits 3 >> $::eco_report
   report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 3 >> $::eco_report
   report_checks -corner slow -path_delay max -to $::eco_loop1_ends -fields {fanout cap slew} -digits 3 >> $::eco_report
+  report_checks -corner slow -path_delay max -from $::eco_update_starts -fields {fanout cap slew} -digits 3 >> $::eco_report
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $::eco_report
   set channel [open $::eco_report r]
   set lines [split [read $channel] "\n"]
@@ -105,9 +112,20 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Repair setup to a small margin. Loop 1 is reported, not bound: with a
-# bound on it, the repair found no move that gained on run R7's database.
+# First hold loop 1's update half to ECO_UPDATE_SLACK at the period:
+# set_max_delay counts from the same clock edges as the period. The bound ends
+# at registers, so that the scan outputs behind P keep their own budget. The
+# decision half is reported, not bound: with a bound on it, the repair found no
+# move that gained on run R7's database. Then repair setup to a small margin.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+set period [get_property [get_clocks clk_core] period]
+set update_bound [expr { $period - $::env(ECO_UPDATE_SLACK) }]
+set update_ends [all_registers -data_pins]
+set_max_delay $update_bound -from $::eco_update_starts -to $update_ends
+puts [format "eco: loop-1 update bound %.3f ns" $update_bound]
+repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -verbose
+unset_path_exceptions -from $::eco_update_starts -to $update_ends
+puts [format "eco: loop 1, slow corner: update %.3f ns after its repair" [eco_loop1_slack update]]
 repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Hold, at the fast corner, only where the resizing broke it
