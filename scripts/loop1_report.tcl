@@ -28,12 +28,16 @@ read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 # timer keeps the net models that it built for them
 read_spef $::env(SPEF_FILE)
 
-# Collect each lane's stage-C registers: the pending write and the other decision registers
+# Collect each lane's stage-C registers (the pending write P and the other
+# decision registers) as the ends of the decision, and the clock pins of P as
+# the starts of the update, which writes the table from P in the same cycle
 set required [expr { [info exists ::env(LOOP1_SLACK)] ? $::env(LOOP1_SLACK) : 1.0 }]
 set ends [dict create]
+set starts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if { ![string match *u_centroid.pending_* $name] && ![string match *u_centroid.stage_* $name] } {
+  set pending [string match *u_centroid.pending_* $name]
+  if { !$pending && ![string match *u_centroid.stage_* $name] } {
     continue
   }
   if { ![regexp {g_lane\\?\[([0-9]+)\\?\]} $name -> lane] } {
@@ -43,46 +47,68 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { $pin ne "" && $pin ne "NULL" } {
     dict lappend ends $lane $pin
   }
+  set clock [sta::find_pin "$name/CLK"]
+  if { $pending && $clock ne "" && $clock ne "NULL" } {
+    dict lappend starts $lane $clock
+  }
 }
-if { [dict size $ends] == 0 } {
-  puts "loop1-report: FAIL, no stage-C register found"
+if { [dict size $ends] == 0 || [dict size $starts] != [dict size $ends] } {
+  puts "loop1-report: FAIL, the stage-C registers or the pending-write registers of some lane were not found"
   exit 1
 }
 
-# Report the worst path of each lane and hold it to the required slack
+# Report the worst path of each lane and each half, and hold both to the
+# required slack
 set channel [open $::env(REPORT_FILE) w]
 puts $channel "Loop-1 stage at the slow corner, functional mode, from $::env(DEF_FILE) and $::env(SPEF_FILE)"
-puts $channel [format "%-6s %10s %10s %s" lane endpoints "slack(ns)" "worst endpoint"]
+puts $channel [format "%-6s %-8s %10s %10s %s" lane half pins "slack(ns)" "worst path"]
 set failed 0
+set worst [dict create]
 foreach lane [lsort -integer [dict keys $ends]] {
-  set pins [dict get $ends $lane]
-  set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
-  if { [llength $paths] == 0 } {
-    puts $channel [format "%-6s %10d %10s %s" $lane [llength $pins] - "no constrained path"]
-    set failed 1
-    continue
-  }
-  set path [lindex $paths 0]
-  set slack [expr { [get_property $path slack] }]
-  set endpoint [get_full_name [get_property $path endpoint]]
-  puts $channel [format "%-6s %10d %10.3f %s" $lane [llength $pins] $slack $endpoint]
-  if { $slack < $required } {
-    set failed 1
+  foreach half {decision update} {
+    if { $half eq "decision" } {
+      set pins [dict get $ends $lane]
+      set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    } else {
+      set pins [dict get $starts $lane]
+      set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1]
+    }
+    if { [llength $paths] == 0 } {
+      puts $channel [format "%-6s %-8s %10d %10s %s" $lane $half [llength $pins] - "no constrained path"]
+      set failed 1
+      continue
+    }
+    set path [lindex $paths 0]
+    dict set worst $lane $half $path
+    set slack [expr { [get_property $path slack] }]
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    puts $channel [format "%-6s %-8s %10d %10.3f %s -> %s" $lane $half [llength $pins] $slack $from $to]
+    if { $slack < $required } {
+      set failed 1
+    }
   }
 }
 close $channel
 
-# Append the worst path of each lane, with its clock paths
-foreach lane [lsort -integer [dict keys $ends]] {
-  set channel [open $::env(REPORT_FILE) a]
-  puts $channel "\nWorst loop-1 path of lane $lane"
-  close $channel
-  report_checks -to [dict get $ends $lane] -path_delay max -format full_clock_expanded \
-    -fields {fanout cap slew} -digits 3 >> $::env(REPORT_FILE)
+# Append the worst path of each lane and half, with its clock paths
+dict for {lane halves} $worst {
+  dict for {half path} $halves {
+    set channel [open $::env(REPORT_FILE) a]
+    puts $channel "\nWorst loop-1 $half path of lane $lane"
+    close $channel
+    if { $half eq "decision" } {
+      report_checks -to [dict get $ends $lane] -path_delay max -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3 >> $::env(REPORT_FILE)
+    } else {
+      report_checks -from [dict get $starts $lane] -path_delay max -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3 >> $::env(REPORT_FILE)
+    }
+  }
 }
 
 set channel [open $::env(REPORT_FILE)]
-puts [join [lrange [split [read $channel] "\n"] 0 [expr { [dict size $ends] + 1 }]] "\n"]
+puts [join [lrange [split [read $channel] "\n"] 0 [expr { 2 * [dict size $ends] + 1 }]] "\n"]
 close $channel
 if { $failed } {
   puts "loop1-report: FAIL, a lane keeps less than $required ns"
