@@ -66,6 +66,21 @@ sign-off and the flow read.
      - passed
      - 0.176 to 0.317
      - passed (110 s)
+   * - R9
+     - as R7, and the timing ECO on the routed database, setup to 0.1 ns (see
+       `Timing ECO on the routed database`_)
+     - 6
+     - 0.102 (ECO model)
+     - passed
+     - 0.725 to 0.915 (decision), 0.168 to 0.250 (update)
+     - passed (118 s)
+   * - R10
+     - as R9, with loop 1's update half bound to 0.6 ns in the ECO
+     - 6
+     - 0.101 (ECO model)
+     - passed (+0.159)
+     - 0.724 to 0.913 (decision), 0.395 to 0.433 (update)
+     - passed (92 s)
 
 Delay SRAM clock
 ----------------
@@ -171,10 +186,126 @@ The first loop-1 figures were taken with the kit's newer Liberty
 were 0.2 ns lower than those above and are not used. Synthesis still reads
 that Liberty.
 
+Timing ECO on the routed database
+---------------------------------
+
+Runs R9 and R10 add a stage between routing and fill (``flow/eco_repair.tcl``,
+``make eco``). It reads a copy of run R7's first routed database (the flow
+reran from the floorplan, since its settings file changed, and gave R7's routed
+DEF byte for byte) and times it with the wires extracted as sign-off extracts
+them: the technology LEF's via resistances (20 ohm a cut on Via1 to Via4,
+where the platform's estimate settings leave 2 ohm), and 1.12 and 0.88 times
+the nominal capacitance at the slow and fast corners, the RC corners that
+sign-off uses. On R7's database this model reads the worst setup slack at
+-0.045 ns where sign-off read +0.005 ns, and loop 1's decision half at 0.704
+ns where sign-off read 0.725 ns.
+
+The stage repairs by resizing, pin swaps and buffers, with the clock trees
+left as they are, legalizes the changed cells around the others, which stay
+locked, and routes again every net on a changed cell. Each trial below started
+from the same copy of R7's database and took about two minutes. Loop 1 has two
+halves: the decision, into the stage-C registers, and the update, from the
+pending-write register ``P`` into the table in the same cycle. The update half
+was first read in run R9's sign-off (see below); trials T1 to T6 report only
+the decision half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Loop-1 bound
+     - Moves; area per period
+     - Cells changed
+     - Setup WNS after (ns, ECO model)
+     - Loop 1 after, decision / update (ns, ECO model)
+   * - T1
+     - decision, 1.08 ns of slack (5.17 ns)
+     - size, swap, buffer, unbuffer; default
+     - 0
+     - -0.043
+     - 0.699 / -
+   * - T2
+     - decision, 1.08 ns
+     - as T1; 20
+     - 0
+     - -0.042
+     - 0.700 / -
+   * - T3
+     - decision, 1.08 ns
+     - as T1 and remap; 30
+     - 0
+     - -0.042
+     - 0.700 / -
+   * - T4
+     - decision, 0.9 ns (5.35 ns)
+     - size; 20
+     - 0
+     - -0.045
+     - 0.704 / -
+   * - T5
+     - none; setup margin 0.05 ns
+     - as T1; 20
+     - 6
+     - +0.062
+     - 0.704 / -
+   * - T6 (run R9)
+     - none; setup margin 0.1 ns
+     - as T1; 20
+     - 15
+     - +0.102
+     - 0.704 / 0.095 before
+   * - T7
+     - update, 1.08 ns, to every end, with the setup margin in the same
+       repair
+     - as T1; 20
+     - 107
+     - -0.045
+     - 0.703 / 0.322
+   * - T8
+     - update, 1.08 ns, to register ends, then setup to 0.1 ns
+     - as T1; 20
+     - 159
+     - +0.102
+     - 0.703 / 0.336
+   * - T9 (run R10)
+     - update, 0.6 ns (5.65 ns), to register ends, then setup to 0.1 ns
+     - as T1; 20
+     - 184
+     - +0.101
+     - 0.703 / 0.364
+
+With the decision half bound, the repair found no move on the 134 to 153
+endpoints below the bound that gained what it cost, even with the area per
+period raised to 30 and logic rebuilding allowed; with the default area per
+period it also took back every move on the other paths. T1 to T3 still
+rerouted the 585 nets that the repair had touched and taken back. This is the
+fourth attempt at the decision half, after the bound in placement alone, the
+bound through every repair and the tighter bound: sizing on the routed,
+extracted database has nothing left to give on run R7's decision path, whose
+cells the earlier bounds had already sized.
+
+The update half starts at ``pending_entry``, whose ``Q_N`` drives an
+``sg13g2_inv_1`` with a load of 0.16 pF and a slew of 0.84 ns at sign-off
+(run R9, lane 1, into ``neighbour_angle[17]``), and the earlier repairs, which
+bound only the decision half, had left it. In T7 the bound from ``P`` also
+reached the scan outputs behind it, which took the repair's effort, and the
+setup margin went unmet; T8 bounds register ends only and repairs setup in a
+second pass. A bound of 0.6 ns (T9), which the repair can nearly reach, gains
+more than the 1.08 ns bound, under which 4,174 endpoints miss and the repair
+stops early.
+
+Run R9 keeps T6's settings; run R10 keeps T9's (``ECO_*`` in
+``flow/config.mk``). Both leave no routing or antenna violation, and hold as
+it was. Their whole sign-off runs are recorded in *Sign-off run record: routed
+layouts R9 and R10*.
+
 Open points
 -----------
 
-* Loop 1 keeps 0.725 ns in its worst lane, short of 1 ns.
+* Loop 1 keeps 0.724 ns in its decision half and 0.395 ns in its update half
+  in the worst lane (run R10), short of 1 ns. The decision half did not move in
+  four layout attempts, and the decision path itself has to be shortened for
+  more.
 * Three delay SRAMs get 0.66 to 0.80 ns of clock advance, below the planned
   1.0 ns, so their inputs carry hold cells.
 * The placement figure before the tree is no guide: the same netlist gave
@@ -182,4 +313,6 @@ Open points
   R8) and -0.095 ns with 4.6 ns (run R7), while the tree stage repairs both.
   Repair's new cells that land over a stacked SRAM pair are legalized to either
   side of it.
-* The flow's own final report read -0.002 ns for run R7, where sign-off passes.
+* The flow's own final report read -0.002 ns for run R7, where sign-off passes:
+  the flow's extraction uses the platform's 2 ohm vias and nominal
+  capacitance. The ECO stage extracts as sign-off does.

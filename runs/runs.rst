@@ -161,3 +161,23 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - 2.295
      - ``closure.rst``
+   * - R9: R7 and a timing ECO on the routed database, setup to 0.1 ns
+     - ``e61e559``
+     - GDS, whole sign-off (``signoff-r10.rst``)
+     - +0.168 at sign-off; loop 1 +0.725 (decision), +0.168 (update)
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 2.404
+     - ``closure.rst``
+   * - R10: R9 with loop 1's update half bound to 0.6 ns in the ECO
+     - ``f7ddcb3``
+     - GDS, whole sign-off (``signoff-r10.rst``)
+     - +0.159 at sign-off (recovery; +0.177 register to register); loop 1 +0.724 (decision), +0.395 (update)
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 2.405
+     - ``closure.rst``
