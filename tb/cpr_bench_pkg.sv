@@ -371,6 +371,9 @@ package cpr_bench_pkg;
     int        frame_start_c_edge;
     bit        last_write_back;
     int        write_back_slot;
+    int        sequence_end_edge;
+    bit        frame_refused;
+    int        frames_refused;
 
     function new(int lane_in);
       lane = lane_in;
@@ -397,6 +400,7 @@ package cpr_bench_pkg;
       frame_start_c_edge = -1;
       last_write_back = 0;
       write_back_slot = 0;
+      frames_refused = 0;
       clear();
       counters_known = 1;
     endfunction
@@ -445,6 +449,8 @@ package cpr_bench_pkg;
         table_known[k] = 0;
       end
       foreach (ring_radius[j]) ring_radius[j] = 0;
+      sequence_end_edge = -1;
+      frame_refused = 0;
     endfunction
 
     function void core_reset();
@@ -682,14 +688,21 @@ package cpr_bench_pkg;
       record.point = 0;
       c_count = record.count;
 
-      // Write back, then load, at a frame boundary
+      // Write back, then load, at a frame boundary. A frame start that meets the write-back or load of
+      // the previous one leaves the sequencer and the slots alone, and its frame coasts.
       if (record.frame_start) begin
         last_write_back = 0;
-        if (last_learned) write_back(last_slot, last_map);
-        if (record.learn) load_slot(record.slot, record.map);
-        last_learned = record.learn;
-        last_slot = record.slot;
-        last_map = record.map;
+        frame_refused = edge_count <= sequence_end_edge;
+        if (frame_refused) begin
+          frames_refused++;
+        end else begin
+          sequence_end_edge = edge_count + (last_learned ? 32 : 0) + (record.learn ? 36 : 0);
+          if (last_learned) write_back(last_slot, last_map);
+          if (record.learn) load_slot(record.slot, record.map);
+          last_slot = record.slot;
+          last_map = record.map;
+        end
+        last_learned = record.learn && !frame_refused;
         angle_learn = 0;
         frame_start_c_edge = edge_count;
       end
@@ -705,7 +718,7 @@ package cpr_bench_pkg;
         pilot_symbols++;
         return;
       end
-      if (!record.learn) begin
+      if (!record.learn || frame_refused) begin
         pending_valid = 0;
         return;
       end

@@ -409,6 +409,103 @@ module mudskipper_cpr_tb;
     core_cycle++;
   end
 
+  // Count the snapshots of each lane's status handshake, from its reset synchronizers, two-flop crossings
+  // and four phases. The count is exact only while no edges of the two clocks meet, as in runs where
+  // clk_fabric has twice the clk_core period.
+  bit lane_reset_first;
+  bit lane_reset_done;
+  bit fabric_reset_first;
+  bit fabric_running;
+  bit core_reset_first;
+  bit core_running;
+  int snapshot_edges [LANES];
+
+  // Follow the resets into the other domain
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lane_reset_first <= 1'b0;
+      lane_reset_done <= 1'b0;
+    end else begin
+      lane_reset_first <= 1'b1;
+      lane_reset_done <= lane_reset_first;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    fabric_reset_first <= ahb_hresetn;
+    fabric_running <= fabric_reset_first;
+  end
+
+  always @(posedge clk_fabric) begin
+    core_reset_first <= rst_core_n;
+    core_running <= core_reset_first;
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_snapshot_reference
+    bit [1:0] reset_release;
+    bit [1:0] acknowledge_sync;
+    bit       loaded;
+    bit       request;
+    bit [1:0] request_sync;
+    bit       request_seen;
+    bit       acknowledge;
+    bit       load;
+    bit       capture;
+    int       edges;
+
+    assign load = reset_release[1] & ~loaded & ~request & ~acknowledge_sync[1] & fabric_running;
+    assign capture = request_sync[1] & ~request_seen & core_running;
+    assign snapshot_edges[n] = edges;
+
+    // Load a snapshot while idle, request it a cycle later and drop the request on the acknowledge
+    always @(posedge clk_core or negedge lane_reset_done) begin
+      if (!lane_reset_done) begin
+        reset_release <= 2'b00;
+        acknowledge_sync <= 2'b00;
+        loaded <= 1'b0;
+        request <= 1'b0;
+      end else begin
+        reset_release <= {reset_release[0], 1'b1};
+        acknowledge_sync <= {acknowledge_sync[0], acknowledge};
+        if (!fabric_running) begin
+          request <= 1'b0;
+        end else if (request) begin
+          if (acknowledge_sync[1]) begin
+            loaded <= 1'b0;
+            request <= 1'b0;
+          end
+        end else if (loaded) begin
+          if (!acknowledge_sync[1]) request <= 1'b1;
+        end else if (load) begin
+          loaded <= 1'b1;
+        end
+      end
+    end
+
+    // Take the snapshot on the first synchronized cycle of the request
+    always @(posedge clk_fabric or negedge ahb_hresetn) begin
+      if (!ahb_hresetn) begin
+        request_sync <= 2'b00;
+        request_seen <= 1'b0;
+        acknowledge <= 1'b0;
+      end else begin
+        request_sync <= {request_sync[0], request};
+        if (!core_running) begin
+          request_seen <= 1'b0;
+          acknowledge <= 1'b0;
+        end else begin
+          request_seen <= request_sync[1];
+          if (capture) begin
+            acknowledge <= 1'b1;
+            edges <= edges + 1;
+          end else if (!request_sync[1]) begin
+            acknowledge <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // AHB-Lite master with overlapping address and data phases, driven and sampled at the falling edge
   typedef struct {
     bit        select;
@@ -1731,7 +1828,8 @@ module mudskipper_cpr_tb;
       read_slot(1, 6);
     endtask
 
-    // MODCOD tags (late, unmapped, invalid slot, duplicate, in a bubble, with the frame start) and the event queue overflow
+    // MODCOD tags (late, unmapped, invalid slot, duplicate, in a bubble, with the frame start), the event queue overflow,
+    // a frame start during the write-back and the status snapshot edges
     task test_tags();
       frame_plan_t plan;
       standard_setup('0, 2);
@@ -1771,6 +1869,16 @@ module mudskipper_cpr_tb;
       source[1].add_frame(plan);
       source[1].add_frame(learning_frame(700, 1, 30, 250));
 
+      // Lane 1: a malformed learning frame of 50 symbols in slot 4, then an untagged one of 120 that starts
+      // while the write-back of slot 1 and the load of slot 4 still run. The slot 4 tag comes 150 symbols
+      // into the frame after them, because every frame start entering the delay clears the held tag.
+      plan = learning_frame(50, 4, -1, 0);
+      source[1].add_frame(plan);
+      plan = learning_frame(120, 1, -1, 0);
+      source[1].add_frame(plan);
+      plan = learning_frame(700, 4, 150, 0);
+      source[1].add_frame(plan);
+
       // Overflow the event queue of lane 2 with pilot toggles, then send ordinary frames
       plan = learning_frame(900, 2, 30, 0);
       plan.toggle_from = 300;
@@ -1794,8 +1902,69 @@ module mudskipper_cpr_tb;
       checks_directed++;
       if (!model[2].overflow) fail("directed", "the pilot toggles did not overflow the event queue of lane 2");
 
+      // Check that the frame start held off during the sequence left the written-back slot 1 alone. The
+      // table after the malformed frame is undefined, so slot 4 is not judged.
+      checks_directed++;
+      if (model[1].frames_refused != 1)
+        fail("directed", $sformatf("lane 1 met %0d frame starts during a write-back or load, 1 expected", model[1].frames_refused));
+      read_slot(1, 1);
+      $display("PROGRESS lane 1: slot 1 read back after a frame start during its write-back");
+
       // Poll every lane's snapshot through alternating learning and coasting frames
       for (int n = 0; n < LANES; n++) poll_snapshots(n);
+
+      // Watch each lane's snapshot edges while a carrier offset keeps its frequency estimate moving
+      for (int n = 0; n < LANES; n++) begin
+        carrier(n, 18.0, 1.0e-5, 0.0);
+        for (int f = 0; f < 7; f++) source[n].add_frame(learning_frame(FRAME_LENGTH, (n + 3 * (f % 2)) % 7, 40, 250));
+      end
+      wait_core(600);
+      for (int n = 0; n < LANES; n++) watch_snapshot_edges(n, 500);
+      while (sources_busy(ALL_LANES)) wait_core(500);
+      stop_lanes('1);
+    endtask
+
+    // Read STATUS of a lane in every clk_fabric cycle while it runs, and check that the value changes only
+    // after an edge where the handshake reference has the register block take a snapshot
+    task watch_snapshot_edges(int lane, int cycles);
+      bit [31:0] value;
+      bit [31:0] previous;
+      int edges;
+      int previous_edges;
+      int changes;
+      int taken;
+      changes = 0;
+      taken = 0;
+      previous = 0;
+      previous_edges = 0;
+      if (fabric_period != 2.0 * core_period) begin
+        fail("directed", $sformatf("snapshot edges of lane %0d need clk_fabric at twice the clk_core period", lane));
+        return;
+      end
+      @(negedge clk_fabric);
+      ahb_queue[0] = request(0, status_address(lane), 0);
+      drive_address(0);
+      for (int k = 1; k <= cycles; k++) begin
+        @(negedge clk_fabric);
+        value = ahb_hrdata;
+        edges = snapshot_edges[lane];
+        checks_protocol++;
+        if (ahb_hready !== 1'b1 || ahb_hresp !== 1'b0) fail("protocol", $sformatf("STATUS[%0d] read waited or got ERROR", lane));
+        if (k < cycles) drive_address(0);
+        else drive_address(-1);
+        if (k > 1) begin
+          checks_status++;
+          if (edges != previous_edges) taken++;
+          if (value != previous) changes++;
+          if (value != previous && edges == previous_edges)
+            fail("status", $sformatf("STATUS[%0d] changed from 0x%08h to 0x%08h at a clk_fabric edge without a snapshot", lane, previous, value));
+        end
+        previous = value;
+        previous_edges = edges;
+      end
+      $display("PROGRESS lane %0d: STATUS changed %0d times at %0d snapshot edges in %0d clk_fabric cycles", lane, changes, taken, cycles);
+      checks_directed++;
+      if (changes < 8) fail("directed", $sformatf("STATUS[%0d] changed only %0d times, too few to check the snapshot edges", lane, changes));
     endtask
 
     // Read FRAMES and STATUS of a lane alternately, back to back. Flags and counters come from one
