@@ -31,7 +31,7 @@ First review
      - Trial synthesis of ``cpr_centroid`` at 6.25 ns (``runs/``); placed
        loop-1 slack; bench comparison with the direct recurrence; RTL
        assertions on the bypass and the loop-2 latency.
-     - open: loop 1 keeps 0.725 to 0.915 ns at sign-off with its bound through every repair (run R7), short of 1 ns; bench comparison and assertions pass
+     - open: loop 1 keeps 0.724 to 0.913 ns in its decision half and 0.395 to 0.433 ns in its update half at sign-off (run R10), short of 1 ns, after four layout attempts; bench comparison and assertions pass
    * - R2
      - The late-change gate formed in series adds 3 to 5 ns to the loop;
        formed per entry it costs over 1% of the instances.
@@ -58,7 +58,7 @@ First review
      - serious
      - 5 um between the two rows of each band.
      - Floorplan check of macro spacing; DRC of the routed GDS.
-     - floorplan check passed (P1); router and sign-off routing check clean (R1 to R8); the kit's main DRC rules clean on R7
+     - floorplan check passed (P1); router and sign-off routing check clean (R1 to R10); the kit's main DRC rules clean on R7, R9 and R10
    * - R5
      - A fabric reset released through a synchronizer loses an AHB write in
        the first cycles after release, which still ends OKAY.
@@ -110,7 +110,7 @@ First review
        TopMetal2 crossings; the integration notes state that the chip's drop
        comes on top.
      - Sign-off IR check with feed points at the TopMetal2 crossings.
-     - passed: 0.09% on each rail at sign-off (R7)
+     - passed: 0.09% on each rail at sign-off (R7, R9 and R10)
    * - R11
      - A late-change flop near ``cpr_regs`` could join the ``clk_fabric``
        chain with no lockup latch.
