@@ -82,3 +82,16 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_lane_msym_per_s"
 min = 160.0
+
+# Outline fixed at RTL freeze: 61% starting utilization of the frozen
+# synthesis at 1.4:1 gives a die of 2519.52 x 1821.96 um (4,590,465 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 4590000.0
+max = 4591000.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.372
+max = 1.428
