@@ -47,6 +47,18 @@ set rows_per_lane [expr { round($target_height / ($lanes * $site_height)) }]
 set core_height [expr { $lanes * $rows_per_lane * $site_height }]
 set core_width [expr { ceil($target_area / $core_height / $site_width) * $site_width }]
 
+# Keep the core frozen at RTL freeze where it is given. The derivation above
+# is then only printed, against the frozen size.
+if { [info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne "" } {
+  puts [format "  derived core         %.2f x %.2f um, not used" $core_width $core_height]
+  lassign $::env(OUTLINE_CORE) core_width core_height
+  set rows_per_lane [expr { round($core_height / ($lanes * $site_height)) }]
+  if { abs($lanes * $rows_per_lane * $site_height - $core_height) > 1e-3 } {
+    puts "outline: FAIL, the frozen core height $core_height is no whole number of rows a lane"
+    exit 1
+  }
+}
+
 # Keep the core on the site and row grid inside a plain margin
 set margin_x [expr { ceil($::env(OUTLINE_MARGIN) / $site_width) * $site_width }]
 set margin_y [expr { ceil($::env(OUTLINE_MARGIN) / $site_height) * $site_height }]
