@@ -1,0 +1,848 @@
+# Late change on the routed database
+#
+# Adds the centroid-update gate to the signed-off layout: the GATE registers
+# of the register block and of each lane, and the gate itself, which cuts the
+# outputs of the pending-write registers that the changed decision unit
+# qualifies. The logic comes from the patch netlist (ECO_PATCH_CELLS); the
+# names of the new registers come from the synthesis of the changed RTL
+# (ECO_NEW_REGISTERS), so that both netlists compare register for register.
+# Clock trees, SRAMs, the power grid and the pins stay as they are. Existing
+# cells are locked while the new ones are legalized, and only the nets on new
+# cells are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final_base.odb 6_final_base.sdc
+set_propagated_clock [all_clocks]
+
+foreach name {ECO_PATCH_CELLS ECO_NEW_REGISTERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES
+              ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT RCX_RULES TECH_LEF FILL_CELLS SCAN_FLOP_CELL} {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    puts "eco-change: FAIL, $name is not set"
+    exit 1
+  }
+}
+
+set ::eco_report $::env(REPORTS_DIR)/6_0_change.rpt
+set ::eco_stem 6_0_change
+source [file join [file dirname [info script]] eco_timing.tcl]
+source $::env(ECO_PATCH_CELLS)
+
+# Read the GATE registers' names, one a line, and tell lane from register block
+set channel [open $::env(ECO_NEW_REGISTERS)]
+set new_registers {}
+foreach line [split [read $channel] "\n"] {
+  set name [string trim [string map {\\ {}} $line]]
+  if { $name eq "" } {
+    continue
+  }
+  if { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_control\.update_gate\[(\d+)\]\$} $name -> lane bit] } {
+    lappend new_registers [list lane $lane $bit $name]
+  } elseif { [regexp {^u_regs\.update_gate\[(\d+)\]\$} $name -> index] } {
+    lappend new_registers [list regs [expr { $index / 4 }] [expr { $index % 4 }] $name]
+  } else {
+    puts "eco-change: FAIL, $name is no GATE register"
+    exit 1
+  }
+}
+close $channel
+
+set block [ord::get_db_block]
+set ::prefix eco_gate_
+
+# Index registers by their RTL name, without the synthesis suffix
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [regexp {^(.*)\$_[A-Z0-9]+_[A-Z0-9]*_?$} $name -> base] } {
+    dict set registers $base $inst
+  }
+}
+
+proc register { name } {
+  if { ![dict exists $::registers $name] } {
+    puts "eco-change: FAIL, no register $name"
+    exit 1
+  }
+  return [dict get $::registers $name]
+}
+
+proc pin_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    puts "eco-change: FAIL, [$inst getName]/$pin has no net"
+    exit 1
+  }
+  return [$iterm getNet]
+}
+
+proc port_net { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm eq "NULL" } {
+    puts "eco-change: FAIL, no port $name"
+    exit 1
+  }
+  return [$bterm getNet]
+}
+
+# Net behind a port's input buffer, where the port drives one buffer only
+proc input_net { name } {
+  set net [port_net $name]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 } {
+    set inst [[lindex $loads 0] getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return [pin_net $inst X]
+    }
+  }
+  return $net
+}
+
+# Centre of an instance in microns
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc mean_centre { insts } {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    set x [expr { $x + $cx }]
+    set y [expr { $y + $cy }]
+  }
+  return [list [expr { $x / [llength $insts] }] [expr { $y / [llength $insts] }]]
+}
+
+proc is_scan_data { iterm } {
+  return [expr { [[$iterm getMTerm] getName] eq "SCD" }]
+}
+
+file delete $::eco_report
+eco_extract before
+eco_report "signed-off layout before the late change"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set base_count [dict size $before]
+
+remove_fillers
+global_route -start_incremental
+
+# Count lanes by their pending-write registers
+set lanes 0
+while { [dict exists $registers "g_lane\[$lanes\].u_lane.u_centroid.pending_valid"] } {
+  incr lanes
+}
+puts "eco-change: $lanes lanes"
+
+# Add the GATE registers: scan flops like every other, reset and scan enable
+# from a register of the same block, placed beside the logic they feed
+set flop_master [[ord::get_db] findMaster $::env(SCAN_FLOP_CELL)]
+set new_flops {}
+set flop_reference [dict create]
+set flop_place [dict create]
+set escaped [string match {*\\\[*} [[register "u_regs.control\[0\]"] getName]]
+foreach entry $new_registers {
+  lassign $entry role lane bit name
+  if { $escaped } {
+    set name [string map {\[ \\\[ \] \\\]} $name]
+  }
+  set flop [odb::dbInst_create $block $flop_master $name]
+  if { $flop eq "NULL" } {
+    puts "eco-change: FAIL, $name could not be created"
+    exit 1
+  }
+  lappend new_flops $flop
+  if { $role eq "lane" } {
+    set reference [register "g_lane\[$lane\].u_lane.u_control.kp\[0\]"]
+    set neighbours {}
+    for {set k 8} {$k < 16} {incr k} {
+      lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[$k\]"]
+    }
+  } else {
+    set reference [register "u_regs.control\[[expr { 12 * $lane }]\]"]
+    set neighbours {}
+    for {set k 0} {$k < 12} {incr k} {
+      lappend neighbours [register "u_regs.control\[[expr { 12 * $lane + $k }]\]"]
+    }
+  }
+  [$flop findITerm RESET_B] connect [pin_net $reference RESET_B]
+  [$flop findITerm SCE] connect [pin_net $reference SCE]
+  dict set flop_reference [$flop getName] $reference
+  dict set flop_place [$flop getName] [mean_centre $neighbours]
+  set q_net [odb::dbNet_create $block "${::prefix}${role}_gate_${lane}_${bit}"]
+  [$flop findITerm Q] connect $q_net
+  dict set ::patch_flop_q $role $lane $bit $q_net
+  dict set ::patch_flop $role $lane $bit $flop
+}
+puts "eco-change: [llength $new_flops] registers added"
+
+# Map each port of the patch to the net that it reads or drives
+proc patch_net { port } {
+  if { ![regexp {^(\w+)\[(\d+)\]$} $port -> bus index] } {
+    set bus $port
+    set index 0
+  }
+  switch -- $bus {
+    pending_valid {
+      return [pin_net [register "g_lane\[$index\].u_lane.u_centroid.pending_valid"] Q]
+    }
+    pending_error {
+      return [pin_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] Q]
+    }
+    pending_angle_select {
+      return [pin_net [register "g_lane\[[expr { $index / 8 }]\].u_lane.u_centroid.pending_angle_select\[[expr { $index % 8 }]\]"] Q]
+    }
+    pending_correct {
+      return [pin_net [register "g_lane\[[expr { $index / 32 }]\].u_lane.u_centroid.pending_correct\[[expr { $index % 32 }]\]"] Q]
+    }
+    lane_gate {
+      return [dict get $::patch_flop_q lane [expr { $index / 4 }] [expr { $index % 4 }]]
+    }
+    regs_gate {
+      return [dict get $::patch_flop_q regs [expr { $index / 4 }] [expr { $index % 4 }]]
+    }
+    ctrl_request_sync {
+      return [pin_net [register "g_lane\[$index\].u_lane.u_control.u_ctrl_request_sync.second_stage"] Q]
+    }
+    ctrl_request_seen {
+      return [pin_net [register "g_lane\[$index\].u_lane.u_control.ctrl_request_seen"] Q]
+    }
+    fabric_reset_stage {
+      return [pin_net [register "u_fabric_reset_core_sync.second_stage"] Q]
+    }
+    reset_held {
+      return [pin_net [register "u_regs.reset_held"] Q]
+    }
+    phase_valid {
+      return [pin_net [register "u_regs.phase_valid"] Q]
+    }
+    phase_write {
+      return [pin_net [register "u_regs.phase_write"] Q]
+    }
+    phase_word {
+      return [pin_net [register "u_regs.phase_word\[$index\]"] Q]
+    }
+    ready {
+      set driver [[port_net ahb_hreadyout] getFirstOutput]
+      set inst [$driver getInst]
+      if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        puts "eco-change: FAIL, ahb_hreadyout has no output buffer"
+        exit 1
+      }
+      return [pin_net $inst A]
+    }
+    scan_mode - ahb_hresetn {
+      return [input_net $bus]
+    }
+    ahb_hwdata {
+      return [input_net "ahb_hwdata\[$index\]"]
+    }
+  }
+  return ""
+}
+
+# Create the patch cells, a new net for each of their own nets
+set patch_insts {}
+set patch_nets [dict create]
+foreach cell $patch_cells {
+  lassign $cell name master_name pins
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    puts "eco-change: FAIL, no cell $master_name"
+    exit 1
+  }
+  set inst [odb::dbInst_create $block $master "${::prefix}$name"]
+  lappend patch_insts $inst
+  foreach {pin port} $pins {
+    if { ![dict exists $patch_nets $port] } {
+      set net [patch_net $port]
+      if { $net eq "" } {
+        set net [odb::dbNet_create $block "${::prefix}[string map {\[ _ \] {}} $port]"]
+      }
+      dict set patch_nets $port $net
+    }
+    [$inst findITerm $pin] connect [dict get $patch_nets $port]
+  }
+}
+puts "eco-change: [llength $patch_insts] patch cells added"
+
+proc patch_output { port } {
+  if { ![dict exists $::patch_nets $port] } {
+    puts "eco-change: FAIL, the patch drives no $port"
+    exit 1
+  }
+  return [dict get $::patch_nets $port]
+}
+
+# Trace the scan chains back from their outputs. A flop's scan input is the
+# output of the flop before it, through buffers, inverters and hold cells.
+proc scan_source { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_sdf* $master] } {
+      return $inst
+    }
+    if { ![regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+      set ::scan_stop "[$inst getName] $master"
+      return ""
+    }
+    set net [pin_net $inst A]
+  }
+}
+
+# Feed the scan successor of each register that the gate qualifies straight
+# from its output, so that the moved loads below take no scan path with them
+set gated {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend gated [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]
+  for {set k 0} {$k < 8} {incr k} {
+    lappend gated [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
+  }
+  for {set k 0} {$k < 32} {incr k} {
+    lappend gated [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
+  }
+}
+set gated_names [dict create]
+foreach inst $gated {
+  dict set gated_names [$inst getName] $inst
+}
+set bypassed 0
+set moved_from {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if { $scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0 } {
+    continue
+  }
+  set source [scan_source [$scan_in getNet]]
+  if { $source eq "" || ![dict exists $gated_names [$source getName]] } {
+    continue
+  }
+  set q_net [pin_net $source Q]
+  if { [$scan_in getNet] ne $q_net } {
+    lappend moved_from [[$scan_in getNet] getName]
+    $scan_in disconnect
+    $scan_in connect $q_net
+    incr bypassed
+  }
+}
+set chain 0
+while { [set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL" } {
+  set source [scan_source [$out_port getNet]]
+  if { $source ne "" && [dict exists $gated_names [$source getName]] && [$out_port getNet] ne [pin_net $source Q] } {
+    lappend moved_from [[$out_port getNet] getName]
+    $out_port connect [pin_net $source Q]
+    incr bypassed
+  }
+  incr chain
+}
+puts "eco-change: $bypassed scan inputs and outputs now fed straight from a gated register"
+
+# Move every load but the scan chain from a register output to a patch output
+set moved_loads 0
+proc move_loads { from to } {
+  lappend ::moved_from [$from getName]
+  foreach iterm [$from getITerms] {
+    if { ![$iterm isInputSignal] || [is_scan_data $iterm] } {
+      continue
+    }
+    if { [string match "${::prefix}*" [[$iterm getInst] getName]] } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $to
+    incr ::moved_loads
+  }
+}
+proc move_inverted_loads { register to } {
+  set net [[$register findITerm Q_N] getNet]
+  if { $net ne "NULL" } {
+    move_loads $net $to
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set valid [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]
+  move_loads [pin_net $valid Q] [patch_output "pending_write\[$lane\]"]
+  move_inverted_loads $valid [patch_output "pending_write_n\[$lane\]"]
+  for {set k 0} {$k < 8} {incr k} {
+    set select [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
+    move_loads [pin_net $select Q] [patch_output "step_select\[[expr { 8 * $lane + $k }]\]"]
+    move_inverted_loads $select [patch_output "step_select_n\[[expr { 8 * $lane + $k }]\]"]
+  }
+  for {set k 0} {$k < 32} {incr k} {
+    set correct [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
+    move_loads [pin_net $correct Q] [patch_output "correct_gated\[[expr { 32 * $lane + $k }]\]"]
+    move_inverted_loads $correct [patch_output "correct_gated_n\[[expr { 32 * $lane + $k }]\]"]
+  }
+  for {set bit 0} {$bit < 4} {incr bit} {
+    [[dict get $::patch_flop lane $lane $bit] findITerm D] connect [patch_output "lane_gate_next\[[expr { 4 * $lane + $bit }]\]"]
+    [[dict get $::patch_flop regs $lane $bit] findITerm D] connect [patch_output "regs_gate_next\[[expr { 4 * $lane + $bit }]\]"]
+  }
+}
+puts "eco-change: $moved_loads loads moved to the gated outputs"
+
+# Read GATE back: the port's driver now feeds the patch, which drives the port
+for {set bit 24} {$bit < 28} {incr bit} {
+  set port_net [port_net "ahb_hrdata\[$bit\]"]
+  set driver [$port_net getFirstOutput]
+  if { $driver eq "NULL" } {
+    puts "eco-change: FAIL, ahb_hrdata\[$bit\] has no driver"
+    exit 1
+  }
+  $driver disconnect
+  $driver connect [dict get $patch_nets "read_base\[$bit\]"]
+  set read_net [patch_output "read_data\[$bit\]"]
+  foreach iterm [$read_net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  dict set patch_nets "read_data\[$bit\]" $port_net
+  odb::dbNet_destroy $read_net
+}
+
+# Remove the old buffers, inverters and hold cells left without loads, working
+# back from the nets that lost loads
+set removed_cells {}
+set pending $moved_from
+while { [llength $pending] > 0 } {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [llength [$net getITerms]] > 1 } {
+    continue
+  }
+  set inst [$driver getInst]
+  if { ![dict exists $before [$inst getName]] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set input [pin_net $inst A]
+  lappend removed_cells [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend pending [$input getName]
+  lappend moved_from [$input getName]
+}
+puts "eco-change: [llength $removed_cells] old cells without loads removed: $removed_cells"
+
+# Sweep patch cells whose outputs are left without loads
+set swept 0
+set sweeping 1
+while { $sweeping } {
+  set sweeping 0
+  set kept {}
+  foreach inst $patch_insts {
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set net [$iterm getNet]
+        if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+          set used 1
+        }
+      }
+    }
+    if { $used } {
+      lappend kept $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$iterm isOutputSignal] } {
+        dict for {port patch_net} $patch_nets {
+          if { $patch_net eq $net } {
+            dict unset patch_nets $port
+          }
+        }
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr swept
+    set sweeping 1
+  }
+  set patch_insts $kept
+}
+puts "eco-change: $swept patch cells without loads removed, [llength $patch_insts] kept"
+
+set chain_of [dict create]
+set chain_length [dict create]
+set chain 0
+while { [set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL" } {
+  set flop [scan_source [$out_port getNet]]
+  set length 0
+  while { $flop ne "" } {
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set previous $flop
+    set flop [scan_source [pin_net $flop SCD]]
+    if { $flop eq "" && [info exists ::scan_stop] } {
+      append ::scan_stop " before [$previous getName]"
+    }
+  }
+  dict set chain_length $chain $length
+  if { [info exists ::scan_stop] } {
+    puts "eco-change: chain $chain traced back to $::scan_stop"
+    unset ::scan_stop
+  }
+  incr chain
+}
+puts "eco-change: $chain scan chains, [dict size $chain_of] flops traced"
+foreach flop $new_flops {
+  set reference [dict get $flop_reference [$flop getName]]
+  if { ![dict exists $chain_of [$reference getName]] } {
+    puts "eco-change: FAIL, [$reference getName] is on no scan chain"
+    exit 1
+  }
+}
+
+# Stitch each new flop in ahead of the nearest flop of a shortest chain of
+# its own clock domain, so that the chains stay within one flop of each other.
+# The register block's chain is the clk_fabric one; every other is on clk_core.
+set fabric_chain [dict get $chain_of [[register "u_regs.control\[0\]"] getName]]
+foreach flop $new_flops {
+  set reference [dict get $flop_reference [$flop getName]]
+  set fabric [expr { [dict get $chain_of [$reference getName]] == $fabric_chain }]
+  set domain_chains {}
+  dict for {chain length} $chain_length {
+    if { ($chain == $fabric_chain) == $fabric } {
+      lappend domain_chains $chain
+    }
+  }
+  set shortest 1e9
+  foreach chain $domain_chains {
+    set shortest [expr { min($shortest, [dict get $chain_length $chain]) }]
+  }
+  lassign [dict get $flop_place [$flop getName]] x y
+  set best ""
+  set best_distance 1e18
+  dict for {name chain} $chain_of {
+    if { [dict get $chain_length $chain] != $shortest || [lsearch -exact $domain_chains $chain] < 0 } {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [centre $inst] cx cy
+    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set chain [dict get $chain_of [$best getName]]
+  set scan_in [$best findITerm SCD]
+  set scan_net [$scan_in getNet]
+  $scan_in disconnect
+  [$flop findITerm SCD] connect $scan_net
+  $scan_in connect [pin_net $flop Q]
+  dict set chain_of [$flop getName] $chain
+  dict incr chain_length $chain
+  puts [format "eco-change: %s stitched into chain %d ahead of %s, %.0f um away" [$flop getName] $chain [$best getName] \
+    [ord::dbu_to_microns [expr { round($best_distance) }]]]
+}
+set lengths {}
+dict for {chain length} $chain_length {
+  lappend lengths $length
+}
+puts "eco-change: chain lengths $lengths"
+
+# Hang each new flop on the leaf of its reference flop's clock tree nearest
+# the logic it feeds that has room under ECO_CLOCK_LEAF_LIMIT sinks, and place
+# it among that leaf's sinks, so that the clock wires stay short
+proc leaf_tree { net } {
+  regsub {^clknet_leaf_[0-9]+_} [$net getName] {} tree
+  return $tree
+}
+set leaves {}
+foreach net [$block getNets] {
+  if { [string match clknet_leaf_* [$net getName]] } {
+    lappend leaves $net
+  }
+}
+set leaf_limit $::env(ECO_CLOCK_LEAF_LIMIT)
+set touched_leaves {}
+foreach flop $new_flops {
+  set reference [dict get $flop_reference [$flop getName]]
+  set tree [leaf_tree [pin_net $reference CLK]]
+  lassign [dict get $flop_place [$flop getName]] x y
+  set best ""
+  set best_distance 1e18
+  foreach net $leaves {
+    if { [leaf_tree $net] ne $tree } {
+      continue
+    }
+    set sinks [expr { [llength [$net getITerms]] - 1 }]
+    if { $sinks >= $leaf_limit } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    lassign [centre [$driver getInst]] cx cy
+    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    puts "eco-change: FAIL, no leaf of $tree has room for [$flop getName]"
+    exit 1
+  }
+  set sinks {}
+  foreach iterm [$best getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  dict set flop_place [$flop getName] [mean_centre $sinks]
+  [$flop findITerm CLK] connect $best
+  lappend touched_leaves $best
+  puts [format "eco-change: %s on %s, now %d sinks, %.0f um from its driver" [$flop getName] [$best getName] \
+    [expr { [llength [$best getITerms]] - 1 }] [ord::dbu_to_microns [expr { round($best_distance) }]]]
+}
+
+# Supplies of the new cells
+source [file join [file dirname [info script]] supplies.tcl]
+
+# Place the new flops, the gating cells at the registers whose outputs they
+# take over, and every other patch cell at the mean of the cells it connects
+foreach flop $new_flops {
+  lassign [dict get $flop_place [$flop getName]] x y
+  $flop setLocation [expr { round($x) }] [expr { round($y) }]
+  $flop setPlacementStatus PLACED
+}
+set placed [dict create]
+foreach inst [concat $new_flops [$block getInsts]] {
+  if { ![dict exists $before [$inst getName]] && [lsearch -exact $new_flops $inst] < 0 } {
+    continue
+  }
+  dict set placed [$inst getName] [centre $inst]
+}
+set positions [dict create]
+set anchored [dict create]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set anchors [list "pending_write\[$lane\]" [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] \
+    "pending_write_n\[$lane\]" [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]]
+  for {set k 0} {$k < 8} {incr k} {
+    set select [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
+    lappend anchors "step_select\[[expr { 8 * $lane + $k }]\]" $select "step_select_n\[[expr { 8 * $lane + $k }]\]" $select
+  }
+  for {set k 0} {$k < 32} {incr k} {
+    set correct [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
+    lappend anchors "correct_gated\[[expr { 32 * $lane + $k }]\]" $correct "correct_gated_n\[[expr { 32 * $lane + $k }]\]" $correct
+  }
+  foreach {port register} $anchors {
+    if { ![dict exists $patch_nets $port] } {
+      continue
+    }
+    set driver [[dict get $patch_nets $port] getFirstOutput]
+    if { $driver ne "NULL" } {
+      set name [[$driver getInst] getName]
+      dict set anchored $name 1
+      dict set positions $name [centre $register]
+    }
+  }
+}
+puts "eco-change: [dict size $anchored] gating cells placed at their registers"
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $patch_insts {
+    if { [dict exists $anchored [$inst getName]] } {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set others [$net getITerms]
+      if { [llength $others] > 40 } {
+        continue
+      }
+      foreach other $others {
+        set name [[$other getInst] getName]
+        if { $name eq [$inst getName] } {
+          continue
+        }
+        if { [dict exists $placed $name] } {
+          lassign [dict get $placed $name] ox oy
+        } elseif { [dict exists $positions $name] } {
+          lassign [dict get $positions $name] ox oy
+        } else {
+          continue
+        }
+        set sum_x [expr { $sum_x + $ox }]
+        set sum_y [expr { $sum_y + $oy }]
+        incr count
+      }
+    }
+    if { $count > 0 } {
+      dict set positions [$inst getName] [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+    }
+  }
+}
+foreach inst $patch_insts {
+  if { ![dict exists $positions [$inst getName]] } {
+    puts "eco-change: FAIL, [$inst getName] connects to no placed cell"
+    exit 1
+  }
+  lassign [dict get $positions [$inst getName]] x y
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells around the locked old ones
+proc legalize_new { } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+legalize_new
+
+# Buffer and size the new nets for slew, capacitance and fanout on the
+# placement's wire estimate, before any wire is routed
+estimate_parasitics -placement
+repair_design -verbose
+legalize_new
+
+# Route again every net on a new or changed cell, and the clock leaves that
+# took a new sink
+proc route_changed { } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr { ![dict exists $::before $name] }]
+    if { !$changed } {
+      lassign [dict get $::before $name] master location
+      if { $master ne [[$inst getMaster] getName] } {
+        set changed 1
+      } elseif { $location ne [$inst getLocation] } {
+        set changed 1
+        incr moved
+      }
+    }
+    if { !$changed } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $::moved_from {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      dict set nets $name $net
+    }
+  }
+  puts "eco-change: $moved old cells moved, [dict size $nets] nets to route again"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_change_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_args
+
+  set iterations 0
+  while { [check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iterations
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_0_change_antennas.log
+  if { ![design_is_routed] } {
+    puts "eco-change: FAIL, the design has unrouted nets"
+    exit 1
+  }
+}
+route_changed
+eco_extract change
+eco_report "late change routed, before repair"
+
+# Repair setup and hold where the change took them below their margins, by
+# the moves that leave the clock trees as they are
+set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+if { $setup * 1e9 < $::env(ECO_SETUP_MARGIN) || $hold * 1e9 < $::env(ECO_HOLD_MARGIN) } {
+  global_route -start_incremental
+  set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+  if { $setup * 1e9 < $::env(ECO_SETUP_MARGIN) } {
+    repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
+  set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+  if { $hold * 1e9 < $::env(ECO_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  legalize_new
+  route_changed
+  eco_extract after
+  eco_report "late change routed, after repair"
+}
+
+# Count what the change added, moved and resized
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match sg13g2_fill* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { ![dict exists $before $name] } {
+    incr added
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if { $master ne [[$inst getMaster] getName] } {
+    incr resized
+  } elseif { $location ne [$inst getLocation] } {
+    incr moved
+  }
+}
+set channel [open $::eco_report a]
+puts $channel [format "instances: %d before, %d added, %d moved, %d resized" $base_count $added $moved $resized]
+close $channel
+puts [format "eco-change: instances %d before, %d added, %d moved, %d resized" $base_count $added $moved $resized]
+
+# Fill and write the database of the change's own flow variant
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
