@@ -145,3 +145,70 @@ eco-trial: $(ECO_BASE_NETLIST) $(ECO_NETLIST)
 	  fi; \
 	done; \
 	echo "eco-trial: PASS, $$added instances new by name and $$difference more in all, both under 1% of $$base"
+
+# Late change on the routed database of the base. The patch logic is
+# synthesized on its own; the new registers take the names that synthesis of
+# the changed RTL gives them, so that the two netlists compare register for
+# register.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/cpr_gate_patch.v
+ECO_PATCH_CELLS := $(ECO_PATCH_DIR)/cells.tcl
+ECO_NEW_REGISTERS := $(ECO_PATCH_DIR)/registers.txt
+ECO_LAYOUT_DIR := build/layout/change
+ECO_LAYOUT_FINAL := $(ECO_LAYOUT_DIR)/mudskipper_cpr
+ECO_CHANGE_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/mudskipper_cpr/change
+ECO_CHANGE_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=change
+
+.PHONY: eco-patch eco-change eco-change-gds
+
+eco-patch: $(ECO_PATCH_CELLS) $(ECO_NEW_REGISTERS)
+
+$(ECO_PATCH_NETLIST): eco/cpr_gate_patch.sv tools/eco_patch.tcl $(ECO_DIR)/lanes.txt
+	mkdir -p $(ECO_PATCH_DIR)
+	set -o pipefail; gatesyn tools/eco_patch.tcl $(ECO_LANES) $(ECO_PATCH_DIR) 2>&1 | tee $(ECO_PATCH_DIR)/synth.log
+
+$(ECO_PATCH_CELLS): $(ECO_PATCH_NETLIST) scripts/patch_netlist.py
+	python3 scripts/patch_netlist.py $< --output $@
+
+# Registers of the changed netlist that the base netlist lacks
+$(ECO_NEW_REGISTERS): $(ECO_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(ECO_PATCH_DIR)
+	grep -o '^ *sg13g2_dfrbp_1 [^ ]*' $(SYNTH_NETLIST) | awk '{ print $$2 }' | sort > $@.base
+	grep -o '^ *sg13g2_dfrbp_1 [^ ]*' $(ECO_NETLIST) | awk '{ print $$2 }' | sort > $@.changed
+	comm -13 $@.base $@.changed > $@.new
+	comm -23 $@.base $@.changed > $@.lost
+	@test -s $@.new || { echo "eco-change: FAIL, the changed netlist has no new register"; exit 1; }
+	@test ! -s $@.lost || { echo "eco-change: FAIL, the changed netlist lost registers:"; head $@.lost; exit 1; }
+	mv $@.new $@
+	@echo "eco-change: $$(wc -l < $@) new registers"
+
+# The change on a copy of the base's final database, then its final stage and GDS
+ECO_CHANGE_INPUTS := $(LAYOUT_FINAL).def $(ECO_PATCH_CELLS) $(ECO_NEW_REGISTERS) flow/eco_change.tcl flow/eco_timing.tcl \
+	flow/supplies.tcl $(LAYOUT_SETTINGS)
+
+$(ECO_LAYOUT_DIR)/change.inputs: layout-force $(ECO_CHANGE_INPUTS)
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	@sha256sum $(ECO_CHANGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: change inputs changed"; fi
+
+eco-change: $(ECO_LAYOUT_FINAL).def
+
+$(ECO_LAYOUT_FINAL).def: $(ECO_LAYOUT_DIR)/change.inputs
+	rm -rf $(ECO_CHANGE_RESULTS)
+	mkdir -p $(ECO_CHANGE_RESULTS)
+	cp $(LAYOUT_ECO_RESULTS)/6_final.odb $(ECO_CHANGE_RESULTS)/6_final_base.odb
+	cp $(LAYOUT_ECO_RESULTS)/6_final.sdc $(ECO_CHANGE_RESULTS)/6_final_base.sdc
+	$(ECO_CHANGE_MAKE) run RUN_SCRIPT=$(abspath flow/eco_change.tcl) RUN_LOG_NAME_STEM=6_0_change \
+	  ECO_PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) ECO_NEW_REGISTERS=$(abspath $(ECO_NEW_REGISTERS)) \
+	  ECO_CLOCK_LEAF_LIMIT=8
+	@test -f $(ECO_CHANGE_RESULTS)/6_1_fill.odb || { echo "layout: the late change wrote no database"; exit 1; }
+	cp $(ECO_CHANGE_RESULTS)/6_1_fill.sdc $(ECO_CHANGE_RESULTS)/6_final.sdc
+	$(ECO_CHANGE_MAKE) do-6_report
+	mkdir -p $(ECO_LAYOUT_DIR)
+	cp $(ECO_CHANGE_RESULTS)/6_final.def $@
+
+eco-change-gds: $(ECO_LAYOUT_FINAL).gds
+
+$(ECO_LAYOUT_FINAL).gds: $(ECO_LAYOUT_FINAL).def
+	$(ECO_CHANGE_MAKE) do-gds
+	cp $(ECO_CHANGE_RESULTS)/6_final.gds $@
