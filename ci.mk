@@ -2,10 +2,17 @@
 
 CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early ci-layout ci-scan ci-loop1 ci-equiv
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-steps $(CI_STEPS)
 
-ci: $(CI_STEPS)
+# Run independent steps side by side. Each tool keeps its own fixed thread
+# count; the layout flow itself runs one stage at a time.
+CI_JOBS ?= 5
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-steps: $(CI_STEPS)
 
 # Run the reference model's tests
 ci-model:
@@ -20,13 +27,13 @@ ci-function:
 # Build the layout at full size as far as it goes
 ci-flow: ci-model
 	@echo "ci: layout flow at full size"
-	$(MAKE) synth
-	$(MAKE) $(CI_LAYOUT_TARGET)
+	$(MAKE) -j 1 synth
+	$(MAKE) -j 1 $(CI_LAYOUT_TARGET)
 
 # Hold the placed design to the floorplan and scan targets
 ci-floorplan: ci-flow
 	@echo "ci: floorplan and scan targets"
-	$(MAKE) check-floorplan
+	$(MAKE) -j 1 check-floorplan
 
 # Judge the constraints and taps on the placed layout
 ci-early: ci-flow
@@ -42,20 +49,21 @@ ci-layout: ci-flow
 # Shift through every scan chain of the final netlist, and check the reset
 ci-scan: ci-flow
 	@echo "ci: scan shift and reset checks"
-	$(MAKE) scan-shift reset-check
+	$(MAKE) -j 1 scan-shift reset-check
 
 # Hold loop 1 to its slack for the late change, with the extracted wires of
 # ci-layout. A miss passes only while signoff/pending lists it.
 ci-loop1: ci-layout
 	@echo "ci: loop-1 slack of the routed layout"
-	@if $(MAKE) loop1-report SIGNOFF_DIR=build/signoff-ci-layout; then :; \
+	@if $(MAKE) -j 1 loop1-report SIGNOFF_DIR=build/signoff-ci-layout; then :; \
 	elif grep -q '^loop1-report ' signoff/pending; then echo "ci: loop1-report failed and is listed in signoff/pending"; \
 	else echo "ci: loop1-report failed and is not listed in signoff/pending"; exit 1; fi
 
-# Prove the last netlist of the flow equal to the RTL
-ci-equiv: ci-flow
+# Prove the last netlist of the flow equal to the RTL, after the scan step,
+# which writes the netlist that both read
+ci-equiv: ci-scan
 	@echo "ci: equivalence of the netlist with the RTL"
-	$(MAKE) $(CI_EQUIV_TARGET)
+	$(MAKE) -j 1 $(CI_EQUIV_TARGET)
 
 CI_LAYOUT_TARGET ?= final
 CI_EQUIV_TARGET ?= equiv-final
