@@ -451,3 +451,66 @@ Open points of run D
   the patched RTL in run D.
 * The interface description still lists ``CTRL[27:24]`` as reserved and
   reading zero.
+
+Routed trial on run R10
+-----------------------
+
+The late change was then tried on the routed database, as the final ECO will
+make it: ``flow/eco_change.tcl`` on a copy of run R10's final database (commit
+``f7ddcb3``), with the patch logic of ``eco/cpr_gate_patch.sv`` synthesized on
+its own (``make eco-patch``) and the register names of the changed RTL's
+synthesis. The script adds the 32 ``GATE`` registers on existing leaves of
+their own clock and stitches them into the scan chains, moves every load but
+the scan path from the outputs of the 164 registers that the gate qualifies
+(``pending_valid``, ``pending_angle_select``, ``pending_correct``) to the
+gated outputs, routes the touched nets, extracts as sign-off does and
+repairs. Trial T3 (the third run of the script, commit ``9cc41f4``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, sign-off extraction (ns)
+     - R10 before the change
+     - Change routed
+     - After one repair round
+   * - worst setup slack
+     - +0.101
+     - -4.668
+     - -2.536
+   * - loop 1, decision half
+     - +0.703
+     - -4.425
+     - -2.388
+   * - loop 1, update half
+     - +0.364
+     - -3.593
+     - -2.409
+   * - worst hold slack, fast corner
+     - +0.052
+     - +0.048
+     - +0.049
+
+The change added 816 instances (660 patch cells, 32 registers and 124 buffers
+of the design repair), removed 15 buffers that had fed only scan paths, and
+moved 22 and resized 247, together 0.7% of the base's 156,204. The scan chains stayed
+within one flop of each other (980 or 981 flops on ``clk_core``, 675 on
+``clk_fabric``), and every new register joined a leaf that then had at most 8
+sinks.
+
+The worst path after repair runs from lane 1's ``pending_error[15]``
+(output at 2.66 ns) through 3.0 ns of patch logic to the gated
+``pending_correct`` output (5.71 ns) and on through the boundary compares,
+where the base path leaves the register at once. The ``GATE`` registers of
+the lanes had to join leaves of the ungated tree 85 to 634 um from the gate
+logic, because no leaf of that tree with room lies nearer, so their paths
+start 0.87 ns after the clock through 0.24 pF of wire. Even a compact gate
+(six levels to ``gate_open``, two buffer levels to its 82 loads a lane, and
+the cutting gate) takes about 1.0 ns at the slow corner, where the decision
+half keeps 0.70 ns. Synthesis of the changed RTL absorbs the compare into
+loop 1 and spends 0.36 ns (run C); a gate added on the routed database at the
+head of loop 1 cannot.
+
+The provision of 1 ns is therefore not restated from this trial: the trial
+does not meet setup. The decision path has to be shortened in the RTL, and
+the late change's script has to place the gate where the boundary compares
+can absorb it, before the late change can close on the routed database.
