@@ -299,6 +299,46 @@ Run R9 keeps T6's settings; run R10 keeps T9's (``ECO_*`` in
 it was. Their whole sign-off runs are recorded in *Sign-off run record: routed
 layouts R9 and R10*.
 
+One Liberty at every step
+-------------------------
+
+Synthesis reads the kit's Liberty (``libs.ref``, revision 0.1.4), while the
+layout, the timing ECO and sign-off read the flow platform's (revision 0.1.3).
+Two rebuilds tried synthesis on the platform's files, with every other script
+as in run R10 and the core held at its frozen size (``OUTLINE_CORE``, since the
+new netlist is 2.2% larger in cell area and the outline is now locked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesis
+     - Cells
+     - Setup after the timing ECO (ns)
+     - Loop 1, decision / update (ns)
+   * - R10
+     - kit's Liberty
+     - 120,890
+     - +0.101
+     - +0.703 / +0.364
+   * - R11
+     - platform's Liberty
+     - 123,506
+     - -0.346
+     - +0.314 / -0.192
+   * - R12
+     - platform's Liberty, high effort
+     - -
+     - -0.320
+     - +0.741 / -0.049
+
+The figures are the ECO stage's own, with sign-off's extraction. In R11 the
+worst paths are lane 3's loop-1 copies of the error (``quarter_error``), which
+the loop-1 report does not name, and the update half. The repair found no
+move that closed them. Synthesis was therefore returned to the kit's Liberty,
+so that the base rebuilds as run R10, and the item stays open in
+``signoff/pending``.
+
 Open points
 -----------
 
@@ -308,6 +348,12 @@ Open points
   more.
 * Three delay SRAMs get 0.66 to 0.80 ns of clock advance, below the planned
   1.0 ns, so their inputs carry hold cells.
+* Synthesis reads a newer Liberty than the layout and sign-off. With the same
+  files at every step, runs R11 and R12 missed setup after the timing ECO.
+* The loop-1 report names the ``pending_*`` and ``stage_*`` registers, not
+  the error copies ``quarter_error`` that close the same loop, so their slack
+  is only bounded by the design's worst (+0.159 ns at sign-off of R10), not
+  checked against the loop-1 provision.
 * The placement figure before the tree is no guide: the same netlist gave
   -2.634 ns after placement repair with a bound of 4.85 ns (runs R3 to R6 and
   R8) and -0.095 ns with 4.6 ns (run R7), while the tree stage repairs both.

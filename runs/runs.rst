@@ -181,3 +181,33 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - 2.405
      - ``closure.rst``
+   * - R11: R10's scripts, synthesis on the platform's Liberty
+     - ``e465a6a``
+     - GDS, flow reports
+     - -0.346 after the timing ECO (flow's sign-off extraction); loop 1 +0.314 (decision), -0.192 (update)
+     - -17.98
+     - +0.059
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - R12: R11 with synthesis at high effort
+     - uncommitted, R11 and one line of ``tools/synth.tcl``
+     - GDS, flow reports
+     - -0.320 after the timing ECO; loop 1 +0.741 (decision), -0.049 (update)
+     - -6.65
+     - +0.050
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - T3: late change on R10's final database, one repair round
+     - ``9cc41f4``
+     - routed ECO, extracted
+     - -2.536; loop 1 -2.388 (decision), -2.409 (update)
+     - -5,896
+     - +0.049
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
