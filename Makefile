@@ -11,7 +11,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
-.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report signoff clean
+.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report clock-report signoff clean
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -75,15 +75,30 @@ loop1-report:
 	LEF_DIR=$(LAYOUT_LEF) DEF_FILE=$(LAYOUT_FINAL).def SPEF_FILE=$(LOOP1_SPEF) LIB_FILES="$(LOOP1_LIBS)" \
 	  REPORT_FILE=build/checks/loop1.rpt openroad -no_init -no_splash -exit scripts/loop1_report.tcl
 
+# Clock arrivals of the final layout per clock, at the port registers and at
+# the SRAM clock pins, as the final stage wrote them
+CLOCK_REPORT = build/layout/reports/ihp-sg13g2/mudskipper_cpr/eco/final_clocks.rpt
+
+clock-report: $(LAYOUT_FINAL).def
+	@test -s $(CLOCK_REPORT) || { echo "clock-report: FAIL, $(CLOCK_REPORT) is missing"; exit 1; }
+	@for section in "clk_core   registers, slow late" "clk_core   port registers, slow late" "SRAM clock pin" \
+	  "clk_fabric registers, slow late" "clk_fabric port registers, slow late"; do \
+	  grep -q "^$$section" $(CLOCK_REPORT) || { echo "clock-report: FAIL, no '$$section' in $(CLOCK_REPORT)"; exit 1; }; \
+	done
+	@cat $(CLOCK_REPORT)
+	@echo "clock-report: PASS"
+
 # Rebuild the layout from the RTL, run the whole sign-off and the project's own
-# checks, and fail if any of them fails
+# checks, and fail if any of them fails. SIGNOFF_ARGS can add --record.
+SIGNOFF_CHECKS = check-floorplan clock-report reset-check scan-shift loop1-report equiv-final
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) final gds
 	$(MAKE) power-sources
 	status=0; \
-	signoff run signoff/mudskipper_cpr.toml --out $(SIGNOFF_DIR) || status=1; \
-	for check in reset-check scan-shift loop1-report; do $(MAKE) $$check || status=1; done; \
+	signoff run signoff/mudskipper_cpr.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { status=1; echo "signoff: $$check failed"; }; done; \
 	exit $$status
 
 clean:
