@@ -3,7 +3,7 @@
 # The caller sets ::eco_report, the report file, and ::eco_stem, the stem of
 # the SPEF files in the results folder.
 
-set ::eco_loop1_ends [get_pins -hierarchical {*u_centroid.pending_*/D *u_centroid.stage_*/D}]
+set ::eco_loop1_ends [get_pins -hierarchical {*u_centroid.pending_*/D *u_centroid.quarter_*/D *u_centroid.stage_*/D}]
 set ::eco_update_starts [get_pins -hierarchical {*u_centroid.pending_*/CLK}]
 if { [llength $::eco_loop1_ends] == 0 || [llength $::eco_update_starts] == 0 } {
   puts "eco: FAIL, no loop-1 register found"

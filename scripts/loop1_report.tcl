@@ -28,8 +28,8 @@ read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 # timer keeps the net models that it built for them
 read_spef $::env(SPEF_FILE)
 
-# Collect each lane's stage-C registers (the pending write P and the other
-# decision registers) as the ends of the decision, and the clock pins of P as
+# Collect each lane's stage-C registers (the pending write P, its quarter
+# copies of the error and shift, and the other decision registers) as the ends of the decision, and the clock pins of P as
 # the starts of the update, which writes the table from P in the same cycle
 set required [expr { [info exists ::env(LOOP1_SLACK)] ? $::env(LOOP1_SLACK) : 1.0 }]
 set ends [dict create]
@@ -37,7 +37,7 @@ set starts [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set pending [string match *u_centroid.pending_* $name]
-  if { !$pending && ![string match *u_centroid.stage_* $name] } {
+  if { !$pending && ![string match *u_centroid.quarter_* $name] && ![string match *u_centroid.stage_* $name] } {
     continue
   }
   if { ![regexp {g_lane\\?\[([0-9]+)\\?\]} $name -> lane] } {
