@@ -1,7 +1,6 @@
 # Mudskipper-CPR loop-1 margin
 
-# Hold the stage-C registers of every lane (the pending write, its quarter
-# copies and the stage registers) to 4.6 ns, 1.65 ns inside the
+# Hold the stage-C registers of every lane to 4.6 ns, 1.65 ns inside the
 # clk_core period, while placement repairs setup, so that loop 1 keeps as much
 # as it can of the 1 ns that the late change's update gate spends. Synthesis
 # sets loop1_bound to a looser bound of its own before it reads this file,
@@ -11,5 +10,5 @@
 if {![info exists loop1_bound]} {
     set loop1_bound 4.6
 }
-set loop1_ends [get_pins -hierarchical {*u_centroid.pending_*/D *u_centroid.quarter_*/D *u_centroid.stage_*/D}]
+set loop1_ends [get_pins -hierarchical {*u_centroid.pending_*/D *u_centroid.stage_*/D}]
 set_max_delay $loop1_bound -to $loop1_ends
