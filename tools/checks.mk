@@ -102,5 +102,5 @@ equiv-final: scan-layout-netlist
 	  --remove-port scan_out --findings $(EQUIV_FINAL_DIR)/inputs/reference.found \
 	  -o $(EQUIV_FINAL_DIR)/inputs/reference.v $(SYNTH_RTL)
 	python3 tools/eqcheck/remove_port.py scan_out $(SCAN_LAYOUT_NETLIST) $(EQUIV_FINAL_DIR)/inputs/mudskipper_cpr.v
-	envsubst '$$FLOW_HOME' < tools/eqcheck/final.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	envsubst '$$PDK_ROOT' < tools/eqcheck/final.yaml > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && /usr/bin/time -f "equiv-final: %e s wall, %M kB" eqcheck --config job.yaml

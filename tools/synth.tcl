@@ -1,15 +1,16 @@
 # Mudskipper-CPR synthesis
 
 lassign $argv lanes out
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 puts "synth: mudskipper_cpr with LANES=$lanes into $out"
 set_thread_count 4
 
-# Read the slow corner of the views that the layout and sign-off read, SRAM views last
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Read the slow corner, SRAM views last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams {
-    read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

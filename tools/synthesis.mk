@@ -5,9 +5,9 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mudskipper_cpr.v
 SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-SYNTH_LIBERTY := $(SYNTH_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach sram,$(SYNTH_SRAMS),$(SYNTH_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+SYNTH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_LIBERTY := $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(SYNTH_SRAMS),$(SYNTH_KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 .PHONY: synth sta-synth equiv-synth synth-lanes
 
@@ -76,5 +76,5 @@ equiv-synth: $(SYNTH_NETLIST)
 	  --remove-port scan_out --findings $(SYNTH_DIR)/eqcheck/inputs/reference.found \
 	  -o $(SYNTH_DIR)/eqcheck/inputs/reference.v $(SYNTH_RTL)
 	python3 tools/eqcheck/remove_port.py scan_out $(SYNTH_NETLIST) $(SYNTH_DIR)/eqcheck/inputs/mudskipper_cpr.v
-	envsubst '$$FLOW_HOME' < tools/eqcheck/synth.yaml > $(SYNTH_DIR)/eqcheck/job.yaml
+	envsubst '$$PDK_ROOT' < tools/eqcheck/synth.yaml > $(SYNTH_DIR)/eqcheck/job.yaml
 	cd $$(realpath $(SYNTH_DIR)/eqcheck) && /usr/bin/time -f "equiv-synth: %e s wall, %M kB" eqcheck --config job.yaml
