@@ -398,9 +398,12 @@ The base design keeps bits 27:24 of each lane's control register reserved
 write and bypass alike) is cancelled unless ``(|e[w]| >> 8) < GATE``, where
 ``|e[w]|`` is the magnitude of the winner's phase error held in ``P``
 (``|-32768|`` reads as 32767). A bound of 1 LSB of ``GATE`` is 256 angle LSB,
-about 1.4 degrees. ``GATE = 0`` keeps the base behaviour. The gate acts on the
-output of ``P``, one cycle after the decision, and does not change the phase
-error that the loop filter receives.
+about 1.4 degrees. ``GATE = 0`` keeps the base behaviour. The gate is judged in the cycle of the
+decision, with the ``GATE`` value in force in that cycle, and registered
+beside ``P``. It acts on the output of ``P``, one cycle after the decision, and
+does not change the phase error that the loop filter receives. A ``GATE``
+captured in the cycle after a decision therefore applies from the next
+decision on.
 
 Floorplan
 ---------

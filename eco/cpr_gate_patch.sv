@@ -3,9 +3,12 @@
 module cpr_gate_patch #(
   parameter int LANES = 4
 ) (
-  // Pending-write registers of each lane's decision unit, both polarities
+  // Pending-write registers of each lane's decision unit, both polarities,
+  // and the decided symbol's error at their inputs
   input  logic [LANES-1:0]       pending_valid,
-  input  logic [LANES-1:0][15:0] pending_error,
+  input  logic [LANES-1:0][15:0] symbol_error,
+  input  logic [LANES-1:0][2:0]  pending_open,
+  output logic [LANES-1:0]       shut_next,
   input  logic [LANES-1:0][7:0]  pending_angle_select,
   input  logic [LANES-1:0][31:0] pending_correct,
   output logic [LANES-1:0]       pending_write,
@@ -42,25 +45,27 @@ module cpr_gate_patch #(
   logic hold_reset;
   logic [27:24] read_gate;
 
-  // Open the gate of each lane, as the changed decision unit does
+  // Judge the decided symbol's error, as the changed decision unit does
   for (genvar n = 0; n < LANES; n++) begin : lane
     logic [4:0] gate_sum;
     logic       gate_positive;
     logic       gate_negative;
-    logic       gate_open;
     logic       ctrl_capture;
 
-    assign gate_sum = {1'b0, pending_error[n][11:8]} + {1'b0, lane_gate[n]} + 5'(|pending_error[n][7:0]);
-    assign gate_positive = (pending_error[n][15:12] == 4'h0) & (pending_error[n][11:8] < lane_gate[n]);
-    assign gate_negative = (pending_error[n][15:12] == 4'hf) & (gate_sum > 5'd16);
-    assign gate_open = (lane_gate[n] == 4'd0) | gate_positive | gate_negative;
+    assign gate_sum = {1'b0, symbol_error[n][11:8]} + {1'b0, lane_gate[n]} + 5'(|symbol_error[n][7:0]);
+    assign gate_positive = (symbol_error[n][15:12] == 4'h0) & (symbol_error[n][11:8] < lane_gate[n]);
+    assign gate_negative = (symbol_error[n][15:12] == 4'hf) & (gate_sum > 5'd16);
+    assign shut_next[n] = ~((lane_gate[n] == 4'd0) | gate_positive | gate_negative);
 
-    // Gate the pending write, the angle step and the correction marks
-    assign pending_write[n] = pending_valid[n] & gate_open;
+    // Gate the pending write, the angle step and the correction marks with the registered judgement,
+    // taken inverted from the judgement registers' second output
+    assign pending_write[n] = pending_valid[n] & pending_open[n][0];
     assign pending_write_n[n] = ~pending_write[n];
-    assign step_select[n] = pending_angle_select[n] & {8{gate_open}};
+    assign step_select[n] = pending_angle_select[n] & {8{pending_open[n][0]}};
     assign step_select_n[n] = ~step_select[n];
-    assign correct_gated[n] = pending_correct[n] & {32{gate_open}};
+    for (genvar k = 0; k < 32; k++) begin : mark
+      assign correct_gated[n][k] = pending_correct[n][k] & pending_open[n][1 + k / 16];
+    end
     assign correct_gated_n[n] = ~correct_gated[n];
 
     // Capture GATE on the rising edge of the lane's synchronized request

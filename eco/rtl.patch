@@ -1,6 +1,6 @@
 diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
---- a/rtl/cpr_centroid.sv
-+++ b/rtl/cpr_centroid.sv
+--- a/rtl/cpr_centroid.sv	2026-12-21 23:06:24.748814489 +0000
++++ b/rtl/cpr_centroid.sv	2026-12-21 23:06:32.767074431 +0000
 @@ -8,6 +8,7 @@
    input  logic         clear,
    input  logic         test_mode,
@@ -9,7 +9,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    input  logic [183:0] slot_map,
    input  logic         d_valid,
    input  logic [15:0]  d_radius,
-@@ -126,6 +127,12 @@
+@@ -126,6 +127,13 @@
  
    // Pending write
    logic                  pending_valid;
@@ -17,22 +17,24 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 +  logic                  gate_positive;
 +  logic                  gate_negative;
 +  logic                  gate_open;
++  logic [2:0]            pending_shut;
 +  logic                  pending_write;
 +  logic [7:0]            pending_step_select;
    logic [31:0]           pending_winner;
    logic [31:0]           pending_correct;
    logic [31:0]           pending_entry;
-@@ -398,10 +405,18 @@
+@@ -398,10 +406,19 @@
      end
    end
  
-+  // Open the update gate where the pending error lies inside GATE units of 256. A negative error e
-+  // passes when e[11:8] + GATE + (e[7:0] != 0) exceeds 16, which keeps a negation out of loop 1.
-+  assign gate_sum = {1'b0, pending_error[11:8]} + {1'b0, update_gate} + 5'(|pending_error[7:0]);
-+  assign gate_positive = (pending_error[15:12] == 4'h0) & (pending_error[11:8] < update_gate);
-+  assign gate_negative = (pending_error[15:12] == 4'hf) & (gate_sum > 5'd16);
++  // Judge the decided symbol's error against GATE in units of 256, with the bound in force at the
++  // decision, and hold the result beside the pending write. A negative error e passes when
++  // e[11:8] + GATE + (e[7:0] != 0) exceeds 16, which keeps a negation out of loop 1.
++  assign gate_sum = {1'b0, symbol_error[11:8]} + {1'b0, update_gate} + 5'(|symbol_error[7:0]);
++  assign gate_positive = (symbol_error[15:12] == 4'h0) & (symbol_error[11:8] < update_gate);
++  assign gate_negative = (symbol_error[15:12] == 4'hf) & (gate_sum > 5'd16);
 +  assign gate_open = (update_gate == 4'd0) | gate_positive | gate_negative;
-+  assign pending_write = pending_valid & gate_open;
++  assign pending_write = pending_valid & ~pending_shut[0];
 +
    // Expand pending write
    for (genvar k = 0; k < 32; k++) begin : hit_decode
@@ -42,14 +44,14 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
      assign entry_write[k] = pending_hit[k] | load_hit[k];
    end
  
-@@ -410,10 +425,12 @@
+@@ -410,10 +427,12 @@
      assign pending_radius_select[i] = pending_learn == 3'(i);
    end
  
 -  // Round the pending angle step, zero without angle learning or without a pending write
 +  // Round the pending angle step, zero without angle learning, without a pending write or with the
 +  // gate closed
-+  assign pending_step_select = pending_angle_select & {8{gate_open}};
++  assign pending_step_select = pending_angle_select & {8{~pending_shut[0]}};
    assign pending_error_extended = {pending_error[15], pending_error};
 -  assign pending_step = shift_step(pending_error_extended, pending_angle_select);
 -  assign pending_round = |(pending_angle_select & pending_error_extended[10:3]);
@@ -58,7 +60,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
  
    // Read the pending entry back from the table, its valid bit being needed only by the write
    always_comb begin
-@@ -511,7 +528,7 @@
+@@ -511,7 +530,7 @@
      end
  
      assign ring_radius[j] = radius_register;
@@ -67,7 +69,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    end
  
    // Decode learning shifts, the angle one only while angle learning is on
-@@ -614,8 +631,9 @@
+@@ -614,8 +633,9 @@
      assign theta_sum = row_theta ^ row_neighbour ^ row_self;
      assign theta_carry = {(row_theta[18:0] & row_neighbour[18:0]) | (row_theta[18:0] & row_self[18:0]) | (row_neighbour[18:0] & row_self[18:0]), correction & ~correction_round[k / 8]};
  
@@ -75,13 +77,39 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 -    assign correction = pending_correct[k];
 +    // Subtract the pending step from the angles it moves, the step being zero without a pending write.
 +    // The gate clears the mark rather than the quarter step, which is already on the longest path.
-+    assign correction = pending_correct[k] & gate_open;
++    assign correction = pending_correct[k] & ~pending_shut[1 + k / 16];
      assign row_correction = correction ? correction_row[k / 8] : 20'd0;
      assign corrected_sum = theta_sum ^ theta_carry ^ row_correction;
      assign corrected_carry = {(theta_sum[18:0] & theta_carry[18:0]) | (theta_sum[18:0] & row_correction[18:0]) | (theta_carry[18:0] & row_correction[18:0]), 1'b1};
+@@ -760,6 +780,7 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       pending_valid <= 1'b0;
++      pending_shut <= '0;
+       pending_winner <= '0;
+       pending_correct <= '0;
+       pending_entry <= '0;
+@@ -777,6 +798,7 @@
+       stage_angle <= '0;
+     end else begin
+       pending_valid <= decide;
++      pending_shut <= {3{~gate_open}};
+       pending_winner <= winner;
+       pending_correct <= correct_next;
+       pending_entry <= winner;
+@@ -869,6 +891,9 @@
+     end
+   end
+ 
++  // Check the copies of the gate
++  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) pending_shut == {3{pending_shut[0]}});
++
+   // Check quarter copies against the pending write
+   for (genvar q = 0; q < 4; q++) begin : quarter_check
+     assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
 diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
---- a/rtl/cpr_lane.sv
-+++ b/rtl/cpr_lane.sv
+--- a/rtl/cpr_lane.sv	2026-12-21 23:06:24.751023168 +0000
++++ b/rtl/cpr_lane.sv	2026-12-21 23:06:24.783754347 +0000
 @@ -40,6 +40,7 @@
    logic [3:0]   kp;
    logic [3:0]   ki;
@@ -107,8 +135,8 @@ diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
      .d_valid       (d_valid),
      .d_radius      (d_radius),
 diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
---- a/rtl/cpr_lane_ctrl.sv
-+++ b/rtl/cpr_lane_ctrl.sv
+--- a/rtl/cpr_lane_ctrl.sv	2026-12-21 23:06:24.751177701 +0000
++++ b/rtl/cpr_lane_ctrl.sv	2026-12-21 23:06:24.783938378 +0000
 @@ -27,6 +27,7 @@
    output logic [3:0]   kp,
    output logic [3:0]   ki,
@@ -133,8 +161,8 @@ diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
      end
    end
 diff -ru a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
---- a/rtl/cpr_regs.sv
-+++ b/rtl/cpr_regs.sv
+--- a/rtl/cpr_regs.sv	2026-12-21 23:06:24.751770995 +0000
++++ b/rtl/cpr_regs.sv	2026-12-21 23:06:24.784152182 +0000
 @@ -92,6 +92,7 @@
  
    // Hold the register contents and status snapshots

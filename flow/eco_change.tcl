@@ -1,9 +1,9 @@
 # Late change on the routed database
 #
 # Adds the centroid-update gate to the signed-off layout: the GATE registers
-# of the register block and of each lane, and the gate itself, which cuts the
-# outputs of the pending-write registers that the changed decision unit
-# qualifies. The logic comes from the patch netlist (ECO_PATCH_CELLS); the
+# of the register block and of each lane, the judgement of the decided
+# symbol's error, registered beside the pending write, and the gates that cut
+# the outputs of the pending-write registers with it. The logic comes from the patch netlist (ECO_PATCH_CELLS); the
 # names of the new registers come from the synthesis of the changed RTL
 # (ECO_NEW_REGISTERS), so that both netlists compare register for register.
 # Clock trees, SRAMs, the power grid and the pins stay as they are. Existing
@@ -15,7 +15,7 @@ load_design 6_final_base.odb 6_final_base.sdc
 set_propagated_clock [all_clocks]
 
 foreach name {ECO_PATCH_CELLS ECO_NEW_REGISTERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES
-              ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT RCX_RULES TECH_LEF FILL_CELLS SCAN_FLOP_CELL} {
+              ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT ECO_CLOCK_ARRIVAL_TOLERANCE RCX_RULES TECH_LEF FILL_CELLS SCAN_FLOP_CELL} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco-change: FAIL, $name is not set"
     exit 1
@@ -27,7 +27,8 @@ set ::eco_stem 6_0_change
 source [file join [file dirname [info script]] eco_timing.tcl]
 source $::env(ECO_PATCH_CELLS)
 
-# Read the GATE registers' names, one a line, and tell lane from register block
+# Read the new registers' names, one a line: GATE in the lanes and the
+# register block, and the registered judgement beside each pending write
 set channel [open $::env(ECO_NEW_REGISTERS)]
 set new_registers {}
 foreach line [split [read $channel] "\n"] {
@@ -37,10 +38,12 @@ foreach line [split [read $channel] "\n"] {
   }
   if { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_control\.update_gate\[(\d+)\]\$} $name -> lane bit] } {
     lappend new_registers [list lane $lane $bit $name]
+  } elseif { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_centroid\.pending_shut\[(\d+)\]\$} $name -> lane bit] } {
+    lappend new_registers [list shut $lane $bit $name]
   } elseif { [regexp {^u_regs\.update_gate\[(\d+)\]\$} $name -> index] } {
     lappend new_registers [list regs [expr { $index / 4 }] [expr { $index % 4 }] $name]
   } else {
-    puts "eco-change: FAIL, $name is no GATE register"
+    puts "eco-change: FAIL, $name is no register of the gate"
     exit 1
   }
 }
@@ -156,7 +159,20 @@ foreach entry $new_registers {
     exit 1
   }
   lappend new_flops $flop
-  if { $role eq "lane" } {
+  if { $role eq "shut" } {
+    set reference [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]
+    set neighbours {}
+    if { $bit == 0 } {
+      lappend neighbours $reference
+      for {set k 0} {$k < 8} {incr k} {
+        lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
+      }
+    } else {
+      for {set k [expr { 16 * ($bit - 1) }]} {$k < 16 * $bit} {incr k} {
+        lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
+      }
+    }
+  } elseif { $role eq "lane" } {
     set reference [register "g_lane\[$lane\].u_lane.u_control.kp\[0\]"]
     set neighbours {}
     for {set k 8} {$k < 16} {incr k} {
@@ -176,9 +192,20 @@ foreach entry $new_registers {
   set q_net [odb::dbNet_create $block "${::prefix}${role}_gate_${lane}_${bit}"]
   [$flop findITerm Q] connect $q_net
   dict set ::patch_flop_q $role $lane $bit $q_net
+  if { $role eq "shut" } {
+    set qn_net [odb::dbNet_create $block "${::prefix}${role}_gate_${lane}_${bit}_n"]
+    [$flop findITerm Q_N] connect $qn_net
+    dict set ::patch_flop_qn $role $lane $bit $qn_net
+  }
   dict set ::patch_flop $role $lane $bit $flop
 }
 puts "eco-change: [llength $new_flops] registers added"
+foreach role {lane regs shut} {
+  if { ![dict exists $::patch_flop $role] } {
+    puts "eco-change: FAIL, no new register of role $role"
+    exit 1
+  }
+}
 
 # Map each port of the patch to the net that it reads or drives
 proc patch_net { port } {
@@ -190,8 +217,11 @@ proc patch_net { port } {
     pending_valid {
       return [pin_net [register "g_lane\[$index\].u_lane.u_centroid.pending_valid"] Q]
     }
-    pending_error {
-      return [pin_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] Q]
+    symbol_error {
+      return [pin_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] D]
+    }
+    pending_open {
+      return [dict get $::patch_flop_qn shut [expr { $index / 3 }] [expr { $index % 3 }]]
     }
     pending_angle_select {
       return [pin_net [register "g_lane\[[expr { $index / 8 }]\].u_lane.u_centroid.pending_angle_select\[[expr { $index % 8 }]\]"] Q]
@@ -382,6 +412,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     move_loads [pin_net $correct Q] [patch_output "correct_gated\[[expr { 32 * $lane + $k }]\]"]
     move_inverted_loads $correct [patch_output "correct_gated_n\[[expr { 32 * $lane + $k }]\]"]
   }
+  for {set bit 0} {$bit < 3} {incr bit} {
+    [[dict get $::patch_flop shut $lane $bit] findITerm D] connect [patch_output "shut_next\[$lane\]"]
+  }
   for {set bit 0} {$bit < 4} {incr bit} {
     [[dict get $::patch_flop lane $lane $bit] findITerm D] connect [patch_output "lane_gate_next\[[expr { 4 * $lane + $bit }]\]"]
     [[dict get $::patch_flop regs $lane $bit] findITerm D] connect [patch_output "regs_gate_next\[[expr { 4 * $lane + $bit }]\]"]
@@ -557,11 +590,21 @@ dict for {chain length} $chain_length {
 puts "eco-change: chain lengths $lengths"
 
 # Hang each new flop on the leaf of its reference flop's clock tree nearest
-# the logic it feeds that has room under ECO_CLOCK_LEAF_LIMIT sinks, and place
-# it among that leaf's sinks, so that the clock wires stay short
+# the logic it feeds that has room under ECO_CLOCK_LEAF_LIMIT sinks and clocks
+# registers of the reference's own module at the reference's arrival, within
+# ECO_CLOCK_ARRIVAL_TOLERANCE at the slow corner (failing that, any leaf of the
+# tree at that arrival, then any leaf of the tree), and place it among that
+# leaf's sinks, so that the clock wires stay short
 proc leaf_tree { net } {
   regsub {^clknet_leaf_[0-9]+_} [$net getName] {} tree
   return $tree
+}
+proc clock_arrival { inst } {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if { $pin eq "" || $pin eq "NULL" } {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
 }
 set leaves {}
 foreach net [$block getNets] {
@@ -574,23 +617,49 @@ set touched_leaves {}
 foreach flop $new_flops {
   set reference [dict get $flop_reference [$flop getName]]
   set tree [leaf_tree [pin_net $reference CLK]]
+  regsub {\.[^.]*$} [string map {\\ {}} [$reference getName]] {} module
+  set reference_arrival [clock_arrival $reference]
   lassign [dict get $flop_place [$flop getName]] x y
   set best ""
-  set best_distance 1e18
-  foreach net $leaves {
-    if { [leaf_tree $net] ne $tree } {
-      continue
+  foreach strict {2 1 0} {
+    set best_distance 1e18
+    foreach net $leaves {
+      if { [leaf_tree $net] ne $tree } {
+        continue
+      }
+      set sinks [expr { [llength [$net getITerms]] - 1 }]
+      if { $sinks >= $leaf_limit } {
+        continue
+      }
+      set sink_clock ""
+      set same_module 0
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set sink_clock [$iterm getInst]
+        if { [string first "$module." [string map {\\ {}} [$sink_clock getName]]] == 0 } {
+          set same_module 1
+          break
+        }
+      }
+      if { $sink_clock eq "" || ($strict == 2 && !$same_module) } {
+        continue
+      }
+      set arrival [clock_arrival $sink_clock]
+      if { $strict >= 1 && ($arrival eq "" || abs($arrival - $reference_arrival) > $::env(ECO_CLOCK_ARRIVAL_TOLERANCE)) } {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      lassign [centre [$driver getInst]] cx cy
+      set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+      if { $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
     }
-    set sinks [expr { [llength [$net getITerms]] - 1 }]
-    if { $sinks >= $leaf_limit } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    lassign [centre [$driver getInst]] cx cy
-    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+    if { $best ne "" } {
+      break
     }
   }
   if { $best eq "" } {
@@ -653,6 +722,38 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 puts "eco-change: [dict size $anchored] gating cells placed at their registers"
+
+# Keep the judgement of each lane beside the pending-error registers, whose
+# inputs it reads at the end of loop 1
+set judged 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set error_registers {}
+  for {set k 0} {$k < 16} {incr k} {
+    lappend error_registers [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[$k\]"]
+  }
+  set spot [mean_centre $error_registers]
+  set driver [[patch_output "shut_next\[$lane\]"] getFirstOutput]
+  set queue [list [$driver getInst]]
+  while { [llength $queue] > 0 } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $anchored [$inst getName]] || ![string match "${::prefix}*" [$inst getName]] } {
+      continue
+    }
+    dict set anchored [$inst getName] 1
+    dict set positions [$inst getName] $spot
+    incr judged
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set source [[$iterm getNet] getFirstOutput]
+        if { $source ne "NULL" } {
+          lappend queue [$source getInst]
+        }
+      }
+    }
+  }
+}
+puts "eco-change: $judged judgement cells placed beside the pending-error registers"
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $patch_insts {
     if { [dict exists $anchored [$inst getName]] } {
