@@ -21,7 +21,8 @@ create_clock -name patch -period 6.25
 set_input_delay 0 -clock patch [all_inputs]
 set_output_delay 5.45 -clock patch [all_outputs]
 set_driving_cell -lib_cell sg13g2_sdfrbp_1 -pin Q [all_inputs]
-set_load 0.02 [all_outputs]
+set_load 0.04 [all_outputs]
+set_load 0.08 [get_ports shut_next*]
 synthesize -goal speed
 
 file mkdir $out
