@@ -143,3 +143,108 @@ def test_gate_cancels_pending_write(gate, expected):
     print(f"\nGATE={gate}: symbol n + 1 error {second.error}")
     assert second.point == first.point == 0
     assert second.error == expected
+
+
+def edge_errors(gate):
+    """Errors just below, at and just above a bound, on both sides of zero."""
+    unit = 256 * gate
+    return [unit - 1, unit, unit + 1, -(unit - 1), -unit, -(unit + 1)]
+
+
+def gate_passes(error, gate):
+    return gate == 0 or (min(abs(error), 32767) >> 8) < gate
+
+
+@pytest.mark.parametrize("gate", [1, 3, 8, 15])
+def test_gate_bound_edges_on_entry(gate):
+    # Entry 0 of ring 0 sits at 8192; its upper boundary with entry 1 is 16384
+    for error in edge_errors(gate):
+        centroid = ring_centroid((1000, 3000))
+        centroid.angle_learn = True
+        control = Control(1 | (gate << 24), gate_field=True)
+        anchor = data_symbol(1000, (8192 + error) % 65536)
+        centroid.step(anchor, control, 1, None)
+        assert anchor.point == 0 and anchor.error == error
+        step = learning_round(error, 4)
+
+        # The next symbol lies just past the old boundary on the side the step moves it
+        probe = data_symbol(1000, 16384 + (1 if step > 0 else -1))
+        centroid.step(probe, control, 2, None)
+        moved = gate_passes(error, gate)
+        expected = (0 if step > 0 else 1) if moved else (1 if step > 0 else 0)
+        print(f"\nGATE={gate} error {error}: step {step}, "
+              f"{'written' if moved else 'cancelled'}, next symbol point {probe.point}")
+        assert probe.point == expected
+
+        # The table took the write, or kept the old entry
+        assert centroid.angle[0] == (8192 + step if moved else 8192)
+
+
+@pytest.mark.parametrize("gate", [1, 3, 8, 15])
+def test_gate_bound_edges_on_ring_radius(gate):
+    # A symbol of radius 1 pulls ring 0 down by 62, so the threshold falls from 2000 to 1969
+    for error in edge_errors(gate):
+        centroid = ring_centroid((1000, 3000))
+        control = Control(1 | (gate << 24), gate_field=True)
+        anchor = data_symbol(1, (8192 + error) % 65536)
+        centroid.step(anchor, control, 1, None)
+        assert anchor.point == 0 and anchor.error == error
+
+        probe = data_symbol(1980, 8192)
+        centroid.step(probe, control, 2, None)
+        moved = gate_passes(error, gate)
+        print(f"\nGATE={gate} error {error}: {'written' if moved else 'cancelled'}, "
+              f"symbol of radius 1980 decides point {probe.point}")
+        assert probe.point == (4 if moved else 0)
+        assert centroid.ring_radius[0] == (938 if moved else 1000)
+        assert centroid.radius[0] == (938 if moved else 1000)
+
+
+def shifted_ring_centroid():
+    # Ring 1 lies more than half a turn past one turn, so a symbol below its window falls to
+    # entry 4, the ring's first entry, whatever its distance
+    seeds = []
+    for k in range(4):
+        seeds.append(statistics_word(1000, 8192 + 16384 * k, k, 1000 if k == 0 else 0))
+    for k in range(4):
+        seeds.append(statistics_word(3000, 100000 + 8192 * k, 4 + k, 3000 if k == 0 else 0))
+    seeds += [0] * 24
+    return loaded_centroid(slot_map_word(0x21, [4, 8]), seeds)
+
+
+@pytest.mark.parametrize("gate", range(16))
+def test_gate_fails_every_bound_at_minus_half_turn(gate):
+    centroid = shifted_ring_centroid()
+    centroid.angle_learn = True
+    control = Control(1 | (gate << 24), gate_field=True)
+    anchor = data_symbol(3000, 100000 - 98304)
+    centroid.step(anchor, control, 1, None)
+    assert anchor.point == 4 and anchor.error == -32768
+
+    # Entry 4 would step down by 2048 and take the symbol below its old boundary with entry 5
+    probe = data_symbol(3000, (100000 + 108192) // 2 - 65536 - 1)
+    centroid.step(probe, control, 2, None)
+    print(f"\nGATE={gate}: error -32768 {'written' if gate == 0 else 'cancelled'}, "
+          f"next symbol point {probe.point}, error {probe.error}")
+    assert probe.point == (5 if gate == 0 else 4)
+    assert centroid.angle[4] == (100000 - 2048 if gate == 0 else 100000)
+
+
+def test_gate_keeps_the_loop_error():
+    # The error of a cancelled symbol still goes to the loop filter
+    for gate in (0, 1):
+        centroid = ring_centroid((1000, 3000))
+        control = Control(1 | (gate << 24), gate_field=True)
+        anchor = data_symbol(1000, 8192 + 3000)
+        centroid.step(anchor, control, 1, None)
+        assert anchor.error == 3000
+
+
+def test_gate_acts_on_the_pending_register():
+    # The bound is read when the pending write leaves the register, a cycle after the decision
+    centroid = ring_centroid((1000, 3000))
+    centroid.angle_learn = True
+    anchor = data_symbol(1000, 8192 + 1400)
+    centroid.step(anchor, Control(1, gate_field=True), 1, None)
+    centroid.step(None, Control(1 | (3 << 24), gate_field=True), 2, None)
+    assert centroid.angle[0] == 8192

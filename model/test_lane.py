@@ -433,3 +433,76 @@ def test_pilotless_qpsk_holds_its_angle():
     assert max(windows) - min(windows) < 1.0
     assert abs(drift) < 2.0
     assert lane.centroid.angle[:4] == [8192 + 16384 * k for k in range(4)]
+
+
+def noisy_qpsk_samples(seed, frames=3):
+    rng = np.random.default_rng(seed)
+    stream = qpsk_stream(rng, esn0_db=14.0)
+    for _ in range(frames):
+        stream.add_frame(Frame(QPSK, 7, rng))
+    return stream.samples + [bubble()] * 600
+
+
+def final_lane_state(lane):
+    centroid = lane.centroid
+    return (list(centroid.radius), list(centroid.angle), list(centroid.ring_radius),
+            list(centroid.sram), lane.loop.phi, lane.loop.acc)
+
+
+def test_gate_zero_keeps_the_base():
+    points, slot = exact_qpsk_slot()
+    samples = noisy_qpsk_samples(21)
+    results = {}
+    for name, gate_field, gate in (("base", False, 0), ("base, GATE bits written", False, 5),
+                                   ("late change, GATE=0", True, 0), ("late change, GATE=5", True, 5)):
+        lane = seeded_lane([slot], control_word(kp=4, ki=12, learn=1, gate=gate), gate_field)
+        outputs = run(lane, samples)
+        results[name] = (outputs, final_lane_state(lane))
+        print(f"\n{name}: control gate {lane.control.gate}, "
+              f"{sum(o[0] for o in outputs)} symbols out")
+    base = results["base"]
+    assert results["base, GATE bits written"] == base
+    assert results["late change, GATE=0"] == base
+
+    # The stream has errors past 5 units, so a bound of 5 changes the outcome
+    assert results["late change, GATE=5"] != base
+
+
+def test_gate_register_field():
+    for gate_field, expected in ((False, 0x00000FFE), (True, 0x0F000FFE)):
+        model = MudskipperCpr(2, gate_field=gate_field)
+        assert model.write(CTRL + 0x20, 0xFFFFFFFE)
+        ok, value = model.read(CTRL + 0x20)
+        print(f"\ngate field {gate_field}: CTRL[1] reads 0x{value:08x}")
+        assert ok and value == expected
+        assert model.lanes[1].control.gate == (expected >> 24)
+
+
+@pytest.mark.parametrize("carried", ["with the disable", "while disabled"])
+def test_gate_changed_while_disabled(carried):
+    lane, points = pilot_lane(control_word(kp=15, ki=15, learn=0, gate=15), gate_field=True)
+    on_entry = exact_iq(ENTRY_ANGLE)
+    off_angle = nearest_angle(ENTRY_ANGLE + 1400)
+    off_entry = exact_iq(off_angle)
+    offset = off_angle - ENTRY_ANGLE
+
+    # Disable, bring the bound from 15 down to 2, and enable again
+    run(lane, [sample(*on_entry)] * 50)
+    if carried == "with the disable":
+        lane.configure(control_word(kp=15, ki=15, learn=0, gate=2) & ~1)
+    else:
+        lane.configure(control_word(kp=15, ki=15, learn=0, gate=15) & ~1)
+        lane.configure(control_word(kp=15, ki=15, learn=0, gate=2) & ~1)
+    lane.configure(control_word(kp=15, ki=15, learn=0, gate=2))
+    assert lane.control.gate == 2
+
+    # An error of 5 units now is cancelled, so n + 1 reads the old entry
+    samples = [sample(*on_entry, start=1, tag=QPSK_TAG)]
+    samples += [sample(*on_entry)] * (HEADER_SYMBOLS - 1)
+    samples += [sample(*on_entry, pilot=1)]
+    samples += [sample(*off_entry), sample(*on_entry)] + [sample(*on_entry)] * 600
+    outputs, errors = run_with_errors(lane, samples)
+    n = HEADER_SYMBOLS + 1
+    print(f"\nbound changed {carried}: errors of n and n + 1 are {errors[n]} and {errors[n + 1]}")
+    assert errors[n] == offset and offset >> 8 == 5
+    assert errors[n + 1] == 0
