@@ -303,6 +303,7 @@ class Centroid:
         self.frames_learned = 0
         self.frames_coasted = 0
         self.sequence_end = 0
+        self.gated_writes = 0
         self.clear()
 
     def clear(self):
@@ -319,6 +320,7 @@ class Centroid:
             return
         index, radius, angle, ring, ring_radius, error = pending
         if gate and (min(abs(error), 32767) >> 8) >= gate:
+            self.gated_writes += 1
             return
         self.radius[index] = radius
         self.angle[index] = angle

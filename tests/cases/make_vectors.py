@@ -42,8 +42,14 @@ SETS = {
                  seed=202),
 }
 
+# Sets for the late change, with the update gate of each lane in CTRL[27:24]
+GATE_SETS = {
+    "gate": dict(cycles=12000, rates=(0.7, 0.95), coasting={}, seed=303, gates=(1, 3, 6, 15)),
+}
+SETS.update(GATE_SETS)
 
-def configuration():
+
+def configuration(gates=None):
     """Return the register writes that set up the slot map, seeds and lanes."""
     writes = []
     for slot, constellation in enumerate(CONSTELLATIONS):
@@ -60,7 +66,8 @@ def configuration():
 
     control = 1 | (KP << 1) | (KI << 5) | (LEARN << 9)
     for lane in range(LANES):
-        writes.append((CTRL + LANE_STRIDE * lane, control))
+        gate = gates[lane] if gates else 0
+        writes.append((CTRL + LANE_STRIDE * lane, control | (gate << 24)))
     return writes
 
 
@@ -128,9 +135,10 @@ def check_lanes(model, streams, coasting, points):
         frames_word = model.lanes[lane].frames_word()
         learned = frames_word & 0xFFFF
         coasted = frames_word >> 16
+        gated = model.lanes[lane].centroid.gated_writes
         print(f"  lane {lane}: {count} symbols out, {learned} frames learned, "
               f"{coasted} coasted, data decided right {100 * rate:.2f}%, "
-              f"overflow {status >> 2 & 1}")
+              f"{gated} updates gated, overflow {status >> 2 & 1}")
         if rate < 0.97 or not coast_ok or status & 4:
             failed = True
     return not failed
@@ -139,8 +147,9 @@ def check_lanes(model, streams, coasting, points):
 def generate(name, settings, folder):
     print(f"{name}: building streams")
     rng = np.random.default_rng(settings["seed"])
-    model = MudskipperCpr(LANES)
-    writes = configuration()
+    gates = settings.get("gates")
+    model = MudskipperCpr(LANES, gate_field=gates is not None)
+    writes = configuration(gates)
     for address, data in writes:
         if not model.write(address, data):
             raise SystemExit(f"{name}: write {address:03x} got an ERROR response")
