@@ -48,7 +48,12 @@ root.
    * - ``bench.patch``
      - ``mudskipper_cpr_tb``
      - ``GATE`` joins the readable bits of ``CTRL``, so that its read-back is
-       compared with the value written
+       compared with the value written; the test ``gate``; a run takes a
+       comma-separated list of tests
+   * -
+     - ``cpr_bench_pkg``
+     - the reference keeps the update of each data decision as formed, and
+       the values it replaces, whether the gate writes it or not
 
 The compare is written without negating the error, because the gate feeds the
 boundary compares at the head of loop 1. A negative error ``e`` passes when
@@ -77,3 +82,82 @@ behind each step.
 ::
 
     make -f tools/eco.mk eco-trial
+
+Bench of the late change
+------------------------
+
+The late change is checked by the base bench with ``bench.patch``, run on the
+patched RTL. ``make eco-sources`` writes both copies under ``build/eco/``
+(``rtl/`` and ``tb/``), and ``make eco-bench`` runs every run of
+``design_eco.json`` in the simulator (``ECO_RUN='+test=gate'`` runs one).
+Sign-off's function checks read the same copies through
+``signoff/mudskipper_cpr_eco.toml``, so you make them first::
+
+    make eco-sources
+    signoff run signoff/mudskipper_cpr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
+
+The twelve runs are those of the base design, with ``loops`` and the new test
+``gate`` in one run (``+test=loops,gate``), since sign-off takes at most
+twelve. The base runs set ``GATE = 0``, apart from the last lane of ``loops``,
+which the base bench already sets to 3. The bench's reference takes the bound
+from the ``CTRL`` value read back, so in the base design that lane runs
+ungated and here gated.
+
+The test ``gate`` first plays the vectors ``tests/cases/gate.*.hex`` (12,000
+cycles with bubbles, ``GATE`` 1, 3, 6 and 15 on lanes 0 to 3), which the
+reference model writes (``python3 tests/cases/make_vectors.py gate``). The
+outputs are compared with the files and with the bench's reference, which
+implements the gate on its own.
+
+It then runs two passes of directed cases. In each pass every lane runs one
+frame in slot 5, which is seeded with rings of 4, 8 and 4 entries. The outer
+ring lies more than half a turn past one turn, so that a symbol below its
+window falls to its first entry with an error of -32768. With every ring in
+rising angle, no other symbol is decided with that error. After the pilot block the frame holds 80
+groups of four fillers, an anchor and a probe, the probe of every other group
+behind one to three bubbles. A copy of the reference runs ahead and places
+each anchor on an entry with an error one below, at or one above ``256 *
+GATE`` on either sign, or -32768, at a radius far from its ring radius. The
+probe after it is placed where the anchor's update, written or cancelled,
+decides it differently: at a radius between the two places of the moved ring
+threshold, between the two places of the moved entry boundary, or on the same
+point with an error that differs by 16 or more. The loop gains are ``KP = 0``
+and ``KI = 15``, so such an error difference moves the phase of every later
+symbol by at least one output LSB. The filler four symbols ahead of an anchor
+sets the phase that the anchor meets, and is chosen so that -32768 can be
+placed. A lane with ``GATE = 0`` takes its errors from a nominal bound (15,
+then 1), and every update is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - First pass
+     - Second pass
+     - Bound changed
+   * - 0
+     - 1
+     - 0 (nominal 1)
+     - in the write that disables the lane
+   * - 1
+     - 3
+     - 8
+     - in the write that disables the lane
+   * - 2
+     - 15
+     - 2
+     - in a write of its own while the lane is disabled
+   * - 3
+     - 0 (nominal 15)
+     - 5
+     - in a write of its own while the lane is disabled
+
+A pass fails unless every lane has each of the seven errors with a ring probe
+and an entry probe, both straight after the anchor and behind bubbles, and,
+at ``GATE = 3``, the design review's case (R2) of an error of five units
+decided twice on the same point. The reference's verdict on every anchor is
+checked against the rule of the specification, each lane must end its frame
+as planned, and the written-back slot is read through the mailbox. In the
+second pass some case of every lane must be decided differently by the bound
+before the change. The record of the runs is ``runs/eco-bench.rst``.
+
