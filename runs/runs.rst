@@ -181,3 +181,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - 2.405
      - ``closure.rst``
+   * - B1: late-change bench, sign-off's function checks on the patched RTL
+     - ``584711b``
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-bench.rst``
