@@ -41,7 +41,7 @@ First review
      - Trial patch synthesized against the base; the late-change bench case
        (bound 3, error of 5, same point decided twice); the model test of the
        gate.
-     - trial passed (E1, 457 instances, 0.38%, on the retimed unit); bench case open
+     - trial passed (E1, 457 instances, 0.38%, on the retimed unit); bench case and model test passed on the patched RTL (B1)
    * - R3
      - The decision cluster does not fit under a 256x64 and spreads about
        1 mm, adding wire to the one-cycle select.
