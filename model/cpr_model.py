@@ -313,13 +313,13 @@ class Centroid:
         self.angle_learn = False
 
     # Pending write
-    def commit(self, gate):
+    def commit(self):
         pending = self.pending
         self.pending = None
         if pending is None:
             return
-        index, radius, angle, ring, ring_radius, error = pending
-        if gate and (min(abs(error), 32767) >> 8) >= gate:
+        index, radius, angle, ring, ring_radius, shut = pending
+        if shut:
             self.gated_writes += 1
             return
         self.radius[index] = radius
@@ -372,7 +372,7 @@ class Centroid:
             self.frames_learned = (self.frames_learned + 1) & MASK16
 
     # Decision and speculative update
-    def decide(self, symbol, shift):
+    def decide(self, symbol, shift, gate):
         r = symbol.radius
         theta = symbol.theta_c
         rings = self.rings
@@ -411,12 +411,14 @@ class Centroid:
         new_ring_radius = (ring_radius[ring]
                            + learning_round(r - ring_radius[ring], shift)) & MASK16
 
-        self.pending = (winner, radius, new_angle, ring, new_ring_radius, error)
+        # Judge the error against the bound in force at the decision
+        shut = gate != 0 and (min(abs(error), 32767) >> 8) >= gate
+        self.pending = (winner, radius, new_angle, ring, new_ring_radius, shut)
         symbol.point = self.label[winner]
         symbol.error = error
 
     def step(self, symbol, control, cycle, slot_map):
-        self.commit(control.gate)
+        self.commit()
         if symbol is None:
             return
         if symbol.frame_start:
@@ -427,7 +429,7 @@ class Centroid:
             symbol.error = signed16(symbol.theta_c - PILOT_ANGLE)
             self.angle_learn = True
         elif kind == DATA and self.frame_slot is not None:
-            self.decide(symbol, control.learn + 4)
+            self.decide(symbol, control.learn + 4, control.gate)
 
 
 class Lane:

@@ -55,7 +55,7 @@ def test_decision_against_nearest_point(constellation):
     for n in range(count):
         radius, theta = cordic(int(i[n]), int(q[n]))
         symbol = data_symbol(radius, theta)
-        centroid.decide(symbol, 6)
+        centroid.decide(symbol, 6, 0)
         centroid.pending = None
         agree += symbol.point == nearest[n]
     print(f"\n{constellation.name} at 20 dB: decision agrees with the nearest "
@@ -73,9 +73,9 @@ def test_zero_angle_entry_learns_below_zero():
     angles = []
     for _ in range(20):
         symbol = data_symbol(radius, 65520)
-        centroid.decide(symbol, 4)
+        centroid.decide(symbol, 4, 0)
         assert symbol.point == 0
-        centroid.commit(0)
+        centroid.commit()
         angles.append(centroid.angle[0])
     print(f"\nentry 0 angle after each symbol: {angles}")
     assert angles[0] == -1
@@ -86,7 +86,7 @@ def test_zero_angle_entry_learns_below_zero():
     for theta, point in ((65535, 0), (0, 0), (8, 0), (4000, 0),
                          (61500, 0), (61380, 7), (57344, 7)):
         symbol = data_symbol(radius, theta)
-        centroid.decide(symbol, 4)
+        centroid.decide(symbol, 4, 0)
         centroid.pending = None
         assert symbol.point == point, theta
 
@@ -240,11 +240,12 @@ def test_gate_keeps_the_loop_error():
         assert anchor.error == 3000
 
 
-def test_gate_acts_on_the_pending_register():
-    # The bound is read when the pending write leaves the register, a cycle after the decision
-    centroid = ring_centroid((1000, 3000))
-    centroid.angle_learn = True
-    anchor = data_symbol(1000, 8192 + 1400)
-    centroid.step(anchor, Control(1, gate_field=True), 1, None)
-    centroid.step(None, Control(1 | (3 << 24), gate_field=True), 2, None)
-    assert centroid.angle[0] == 8192
+def test_gate_is_judged_at_the_decision():
+    # The bound in force in the decision cycle decides; a bound captured a cycle later does not
+    for decided, committed, moved in ((0, 3, True), (3, 0, False)):
+        centroid = ring_centroid((1000, 3000))
+        centroid.angle_learn = True
+        anchor = data_symbol(1000, 8192 + 1400)
+        centroid.step(anchor, Control(1 | (decided << 24), gate_field=True), 1, None)
+        centroid.step(None, Control(1 | (committed << 24), gate_field=True), 2, None)
+        assert (centroid.angle[0] != 8192) == moved
