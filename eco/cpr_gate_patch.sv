@@ -3,20 +3,9 @@
 module cpr_gate_patch #(
   parameter int LANES = 4
 ) (
-  // Pending-write registers of each lane's decision unit, both polarities,
-  // and the decided symbol's error at their inputs
-  input  logic [LANES-1:0]       pending_valid,
+  // Judgement of the decided symbol's error, at the pending-error inputs
   input  logic [LANES-1:0][15:0] symbol_error,
-  input  logic [LANES-1:0][2:0]  pending_open,
   output logic [LANES-1:0]       shut_next,
-  input  logic [LANES-1:0][7:0]  pending_angle_select,
-  input  logic [LANES-1:0][31:0] pending_correct,
-  output logic [LANES-1:0]       pending_write,
-  output logic [LANES-1:0]       pending_write_n,
-  output logic [LANES-1:0][7:0]  step_select,
-  output logic [LANES-1:0][7:0]  step_select_n,
-  output logic [LANES-1:0][31:0] correct_gated,
-  output logic [LANES-1:0][31:0] correct_gated_n,
 
   // GATE in each lane, captured with the rest of CTRL
   input  logic [LANES-1:0][3:0]  lane_gate,
@@ -56,17 +45,6 @@ module cpr_gate_patch #(
     assign gate_positive = (symbol_error[n][15:12] == 4'h0) & (symbol_error[n][11:8] < lane_gate[n]);
     assign gate_negative = (symbol_error[n][15:12] == 4'hf) & (gate_sum > 5'd16);
     assign shut_next[n] = ~((lane_gate[n] == 4'd0) | gate_positive | gate_negative);
-
-    // Gate the pending write, the angle step and the correction marks with the registered judgement,
-    // taken inverted from the judgement registers' second output
-    assign pending_write[n] = pending_valid[n] & pending_open[n][0];
-    assign pending_write_n[n] = ~pending_write[n];
-    assign step_select[n] = pending_angle_select[n] & {8{pending_open[n][0]}};
-    assign step_select_n[n] = ~step_select[n];
-    for (genvar k = 0; k < 32; k++) begin : mark
-      assign correct_gated[n][k] = pending_correct[n][k] & pending_open[n][1 + k / 16];
-    end
-    assign correct_gated_n[n] = ~correct_gated[n];
 
     // Capture GATE on the rising edge of the lane's synchronized request
     assign ctrl_capture = ctrl_request_sync[n] & ~ctrl_request_seen[n] & fabric_reset_core_n;

@@ -214,20 +214,8 @@ proc patch_net { port } {
     set index 0
   }
   switch -- $bus {
-    pending_valid {
-      return [pin_net [register "g_lane\[$index\].u_lane.u_centroid.pending_valid"] Q]
-    }
     symbol_error {
       return [pin_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] D]
-    }
-    pending_open {
-      return [dict get $::patch_flop_qn shut [expr { $index / 3 }] [expr { $index % 3 }]]
-    }
-    pending_angle_select {
-      return [pin_net [register "g_lane\[[expr { $index / 8 }]\].u_lane.u_centroid.pending_angle_select\[[expr { $index % 8 }]\]"] Q]
-    }
-    pending_correct {
-      return [pin_net [register "g_lane\[[expr { $index / 32 }]\].u_lane.u_centroid.pending_correct\[[expr { $index % 32 }]\]"] Q]
     }
     lane_gate {
       return [dict get $::patch_flop_q lane [expr { $index / 4 }] [expr { $index % 4 }]]
@@ -376,7 +364,13 @@ while { [set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL" } {
 }
 puts "eco-change: $bypassed scan inputs and outputs now fed straight from a gated register"
 
-# Move every load but the scan chain from a register output to a patch output
+# Cut each qualified register's outputs with the registered judgement, taken
+# inverted from the judgement register's second output: an AND for the loads
+# of Q and a NAND for those of Q_N, each beside its register. Every load but
+# the scan path moves to the cut output.
+set and_master [[ord::get_db] findMaster sg13g2_and2_2]
+set nand_master [[ord::get_db] findMaster sg13g2_nand2_2]
+set gate_anchor [dict create]
 set moved_loads 0
 proc move_loads { from to } {
   lappend ::moved_from [$from getName]
@@ -392,25 +386,42 @@ proc move_loads { from to } {
     incr ::moved_loads
   }
 }
-proc move_inverted_loads { register to } {
-  set net [[$register findITerm Q_N] getNet]
-  if { $net ne "NULL" } {
-    move_loads $net $to
+proc cut_register { register copy lane master pin } {
+  set net [[$register findITerm $pin] getNet]
+  if { $net eq "NULL" } {
+    return
   }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![is_scan_data $iterm] } {
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    return
+  }
+  set name "${::prefix}cut_[incr ::cut_count]"
+  set cell [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block "${name}_out"]
+  move_loads $net $output
+  [$cell findITerm A] connect [pin_net $register Q]
+  [$cell findITerm B] connect [dict get $::patch_flop_qn shut $lane $copy]
+  [$cell findITerm [expr { [$master getName] eq "sg13g2_and2_2" ? "X" : "Y" }]] connect $output
+  lappend ::patch_insts $cell
+  dict set ::gate_anchor $name $register
 }
+set cut_count 0
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set valid [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]
-  move_loads [pin_net $valid Q] [patch_output "pending_write\[$lane\]"]
-  move_inverted_loads $valid [patch_output "pending_write_n\[$lane\]"]
+  set qualified [list [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] 0]
   for {set k 0} {$k < 8} {incr k} {
-    set select [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
-    move_loads [pin_net $select Q] [patch_output "step_select\[[expr { 8 * $lane + $k }]\]"]
-    move_inverted_loads $select [patch_output "step_select_n\[[expr { 8 * $lane + $k }]\]"]
+    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"] 0
   }
   for {set k 0} {$k < 32} {incr k} {
-    set correct [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
-    move_loads [pin_net $correct Q] [patch_output "correct_gated\[[expr { 32 * $lane + $k }]\]"]
-    move_inverted_loads $correct [patch_output "correct_gated_n\[[expr { 32 * $lane + $k }]\]"]
+    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"] [expr { 1 + $k / 16 }]
+  }
+  foreach {register copy} $qualified {
+    cut_register $register $copy $lane $and_master Q
+    cut_register $register $copy $lane $nand_master Q_N
   }
   for {set bit 0} {$bit < 3} {incr bit} {
     [[dict get $::patch_flop shut $lane $bit] findITerm D] connect [patch_output "shut_next\[$lane\]"]
@@ -420,7 +431,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     [[dict get $::patch_flop regs $lane $bit] findITerm D] connect [patch_output "regs_gate_next\[[expr { 4 * $lane + $bit }]\]"]
   }
 }
-puts "eco-change: $moved_loads loads moved to the gated outputs"
+puts "eco-change: $cut_count cutting gates, $moved_loads loads moved to their outputs"
 
 # Read GATE back: the port's driver now feeds the patch, which drives the port
 for {set bit 24} {$bit < 28} {incr bit} {
@@ -698,30 +709,11 @@ foreach inst [concat $new_flops [$block getInsts]] {
 }
 set positions [dict create]
 set anchored [dict create]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set anchors [list "pending_write\[$lane\]" [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] \
-    "pending_write_n\[$lane\]" [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]]
-  for {set k 0} {$k < 8} {incr k} {
-    set select [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
-    lappend anchors "step_select\[[expr { 8 * $lane + $k }]\]" $select "step_select_n\[[expr { 8 * $lane + $k }]\]" $select
-  }
-  for {set k 0} {$k < 32} {incr k} {
-    set correct [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
-    lappend anchors "correct_gated\[[expr { 32 * $lane + $k }]\]" $correct "correct_gated_n\[[expr { 32 * $lane + $k }]\]" $correct
-  }
-  foreach {port register} $anchors {
-    if { ![dict exists $patch_nets $port] } {
-      continue
-    }
-    set driver [[dict get $patch_nets $port] getFirstOutput]
-    if { $driver ne "NULL" } {
-      set name [[$driver getInst] getName]
-      dict set anchored $name 1
-      dict set positions $name [centre $register]
-    }
-  }
+dict for {name register} $gate_anchor {
+  dict set anchored $name 1
+  dict set positions $name [centre $register]
 }
-puts "eco-change: [dict size $anchored] gating cells placed at their registers"
+puts "eco-change: [dict size $anchored] cutting gates placed at their registers"
 
 # Keep the judgement of each lane beside the pending-error registers, whose
 # inputs it reads at the end of loop 1
