@@ -7,11 +7,25 @@ LAYOUT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECK_LEFS := $(addprefix --lef $(LAYOUT_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef \
 	RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
+# Hand-off views of one revision of the block, built from its final DEF,
+# netlist and GDS; the ECO revision names its own
+VIEWS_REVISION ?= base
+VIEWS_DESIGN ?= mudskipper_cpr
+VIEWS_DIR = build/views/$(VIEWS_REVISION)
+VIEWS_DEF ?= $(LAYOUT_FINAL).def
+VIEWS_NETLIST ?= $(LAYOUT_ECO_RESULTS)/6_final.v
+VIEWS_GDS ?= $(LAYOUT_FINAL).gds
+VIEWS_CONSTRAINTS ?= constraints
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_THREADS ?= 4
+
 include tools/synthesis.mk
 include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
-.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report clock-report signoff clean
+.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report clock-report signoff clean \
+	views views-sdc-bad
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -100,6 +114,110 @@ signoff:
 	signoff run signoff/mudskipper_cpr.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { status=1; echo "signoff: $$check failed"; }; done; \
 	exit $$status
+
+# Hand-off views: GDS, LEF abstract, Liberty models and SPEF at each corner,
+# netlist, and stand-alone constraints for each mode. Sign-off's corners scale
+# the nominal capacitance as the timing ECO does. The SRAMs' fast view is
+# characterized at -55 C, the cells' at -40 C.
+VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEWS_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+VIEWS_TECH_LEF = $(LAYOUT_LEF)/sg13g2_tech.lef
+VIEWS_LEFS = $(addprefix $(LAYOUT_LEF)/,sg13g2_stdcell.lef $(addsuffix .lef,$(VIEWS_SRAMS)))
+VIEWS_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+views_libs = $(VIEWS_LIB_DIR)/sg13g2_stdcell_$(1).lib $(foreach sram,$(VIEWS_SRAMS),$(VIEWS_LIB_DIR)/$(sram)_$(subst m40C,m55C,$(1)).lib)
+VIEWS_CAP_slow_1p08V_125C := $(shell sed -n 's/^export ECO_CAP_SLOW *= *//p' flow/config.mk)
+VIEWS_CAP_typ_1p20V_25C := 1
+VIEWS_CAP_fast_1p32V_m40C := $(shell sed -n 's/^export ECO_CAP_FAST *= *//p' flow/config.mk)
+VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef)
+VIEWS_ENV = VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(VIEWS_DEF) \
+	VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+	$(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBS_$(corner)="$(call views_libs,$(corner))" \
+	VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v \
+	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode).sdc $(VIEWS_DIR)/timing/$(mode).check)
+
+# Keep each mode's timing from its original constraints
+.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/timing/$(mode).signoff.rpt)
+
+# Run one step of the views into its log, and keep its wall time
+define views_run
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/times
+	@echo "views: $(1), log in $(VIEWS_DIR)/logs/$(1).log"
+	@/usr/bin/time -f "$(1) %e s %M kB" -o $(VIEWS_DIR)/times/$(1).txt $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; rm -f $(VIEWS_DIR)/times/$(1).txt; echo "views: FAIL, $(1)"; exit 1; }
+	@echo "views: $$(cat $(VIEWS_DIR)/times/$(1).txt)"
+endef
+
+# Build the views two steps at a time, and list the time of each
+views:
+	@for file in $(VIEWS_DEF) $(VIEWS_NETLIST) $(VIEWS_GDS); do \
+	  test -f $$file || { echo "views: FAIL, $$file is missing"; exit 1; }; done
+	@grep -m 1 -qx 'DESIGN $(VIEWS_DESIGN) ;' $(VIEWS_DEF) || { echo "views: FAIL, $(VIEWS_DEF) is not the design $(VIEWS_DESIGN)"; exit 1; }
+	@test -n "$(VIEWS_CAP_slow_1p08V_125C)" -a -n "$(VIEWS_CAP_fast_1p32V_m40C)" \
+	  || { echo "views: FAIL, flow/config.mk gives no ECO_CAP_SLOW or ECO_CAP_FAST"; exit 1; }
+	@echo "views: revision $(VIEWS_REVISION) from $(VIEWS_DEF)"
+	$(MAKE) --no-print-directory -j2 $(VIEWS_FILES)
+	@cat $(VIEWS_DIR)/times/*.txt | tee $(VIEWS_DIR)/times.txt
+	@echo "views: PASS, $(words $(VIEWS_FILES)) views and checks in $(VIEWS_DIR)"
+
+# Copy the final GDS
+$(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS)
+	$(call views_run,gds,cp $< $@)
+
+# Extract the routed wires as sign-off does, at nominal capacitance
+$(VIEWS_DIR)/parasitics/nominal.spef: $(VIEWS_DEF) scripts/views_parasitics.tcl
+	@mkdir -p $(dir $@)
+	$(call views_run,parasitics,env $(VIEWS_ENV) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) SPEF_FILE=$@ \
+	  openroad -no_init -no_splash -exit scripts/views_parasitics.tcl)
+
+# Scale the capacitance unit to the corner
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.spef: $(VIEWS_DIR)/parasitics/nominal.spef
+	@test -n "$(VIEWS_CAP_$*)" || { echo "views: FAIL, no capacitance scale for the corner $*"; exit 1; }
+	cp $< $@.new
+	$(call views_run,spef-$*,sed -i 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_$*) PF/' $@.new)
+	@test "$$(grep -c '^\*C_UNIT $(VIEWS_CAP_$*) PF$$' $@.new)" = 1 \
+	  || { echo "views: FAIL, no capacitance unit to scale in $<"; rm $@.new; exit 1; }
+	mv $@.new $@
+
+# Expand each mode's constraints into a stand-alone copy, and time both with
+# every corner loaded
+$(VIEWS_DIR)/%.sdc $(VIEWS_DIR)/timing/%.signoff.rpt: $(VIEWS_CONSTRAINTS)/%.sdc scripts/views_sdc.tcl $(VIEWS_SPEFS) $(VIEWS_DEF)
+	@mkdir -p $(VIEWS_DIR)/timing
+	$(call views_run,sdc-$*,env $(VIEWS_ENV) SDC_FILE=$< SDC_OUTPUT=$(VIEWS_DIR)/$*.sdc \
+	  METRICS_FILE=$(VIEWS_DIR)/timing/$*.signoff.rpt openroad -no_init -no_splash -exit scripts/views_sdc.tcl)
+
+# Time a stand-alone copy in a session of its own; its clocks, slacks, port
+# slacks, worst endpoints and constraint checks must equal the original's
+views_check = env $(VIEWS_ENV) SDC_FILE=$(1) METRICS_FILE=$(2) openroad -no_init -no_splash -exit scripts/views_sdc.tcl
+
+$(VIEWS_DIR)/timing/%.check: $(VIEWS_DIR)/%.sdc $(VIEWS_DIR)/timing/%.signoff.rpt
+	$(call views_run,check-$*,$(call views_check,$<,$(VIEWS_DIR)/timing/$*.standalone.rpt))
+	@if diff -u $(VIEWS_DIR)/timing/$*.signoff.rpt $(VIEWS_DIR)/timing/$*.standalone.rpt > $@.diff; then \
+	  echo "views: $*.sdc gives the timing of $(VIEWS_CONSTRAINTS)/$*.sdc, $$(wc -l < $(VIEWS_DIR)/timing/$*.signoff.rpt) report lines equal" | tee $@; \
+	else \
+	  head -n 20 $@.diff; echo "views: FAIL, $*.sdc times differently from $(VIEWS_CONSTRAINTS)/$*.sdc (see $@.diff)"; exit 1; fi
+
+# Time a copy of the functional constraints without their reference
+# registers, which must fail the check above
+views-sdc-bad: $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/timing/func.signoff.rpt
+	@mkdir -p $(VIEWS_DIR)/bad
+	sed -f tests/cases/views/no_reference_pin.sed $(VIEWS_DIR)/func.sdc > $(VIEWS_DIR)/bad/func.sdc
+	@! cmp -s $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/bad/func.sdc || { echo "views-sdc-bad: FAIL, the bad input equals the good one"; exit 1; }
+	$(call views_run,check-bad,$(call views_check,$(VIEWS_DIR)/bad/func.sdc,$(VIEWS_DIR)/bad/func.standalone.rpt))
+	@mv $(VIEWS_DIR)/times/check-bad.txt $(VIEWS_DIR)/bad/time.txt
+	@if diff -u $(VIEWS_DIR)/timing/func.signoff.rpt $(VIEWS_DIR)/bad/func.standalone.rpt > $(VIEWS_DIR)/bad/func.diff; then \
+	  echo "views-sdc-bad: FAIL, the check passed constraints without reference registers"; exit 1; \
+	else \
+	  echo "views-sdc-bad: PASS, the check caught the bad input, $$(grep -c '^[-+][^-+]' $(VIEWS_DIR)/bad/func.diff) lines differ"; fi
+
+# Take the driving cells out of the functional constraints for the timing
+# models, which would else count the clock port's driver into every arc
+$(VIEWS_DIR)/model/func.sdc: $(VIEWS_DIR)/func.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell ' $< > $@
+	@test $$(grep -c '^set_driving_cell ' $<) -gt 0 -a $$(grep -c 'set_driving_cell' $@) -eq 0 \
+	  || { echo "views: FAIL, $< has no driving cell lines to take out, or keeps one"; exit 1; }
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)
