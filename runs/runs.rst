@@ -221,3 +221,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco-bench.rst``
+   * - V1: hand-off views of R10, stand-alone constraints
+     - ``8394f33``
+     - views
+     - +0.1586 (stand-alone ``func.sdc``, slow)
+     - 0
+     - +0.0554 (stand-alone ``func.sdc``, fast)
+     - -
+     - -
+     - -
+     - ``views.rst``

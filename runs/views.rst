@@ -1,0 +1,208 @@
+Hand-off views run record: R10
+==============================
+
+Run V1 built the hand-off views (*Integration notes*, section "Views") of
+the routed layout of run R10 with ``make views`` at commit ``8394f33``, from an
+empty ``build/views/base/``::
+
+   make views VIEWS_REVISION=base \
+       VIEWS_DEF=.../r10/eco-results/6_final.def \
+       VIEWS_NETLIST=.../r10/eco-results/6_final.v \
+       VIEWS_GDS=.../r10/eco-results/6_final.gds
+
+The DEF, netlist and GDS are the final results of R10's ``eco`` flow variant,
+the layout that passed the whole sign-off run (*Sign-off run record: routed
+layouts R9 and R10*). The machine was shared with other runs, at a load
+average of 19 to 30 on its 15 cores.
+
+Parasitics
+----------
+
+The sign-off parasitics kept with R10's results do not belong to its final
+DEF: 15,943 of the instances named in them have another master in the DEF and
+29,090 are missing from it, and OpenROAD gave 5,005 warnings of missing nets
+and pins when it read them onto R10's netlist. The views therefore extract the wires
+again, as sign-off does. With one corner loaded this extraction gives
+sign-off's recorded figures of R10 exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS, this extraction (ns)
+     - Setup WNS, sign-off (ns)
+     - Hold WNS, this extraction (ns)
+     - Hold WNS, sign-off (ns)
+   * - slow
+     - 0.158560
+     - 0.1586
+     - 0.198497
+     - 0.1985
+   * - typical
+     - 1.160640
+     - 1.1606
+     - 0.102984
+     - 0.1030
+   * - fast
+     - 1.448057
+     - 1.4481
+     - 0.054833
+     - 0.0548
+
+Build times
+-----------
+
+Each step ran with 4 threads, two steps at a time, in the order that make
+chose. The whole target took 915 s (15.2 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Views
+     - Tool
+     - Wall time (s)
+     - Peak memory (GB)
+   * - ``gds``
+     - ``mudskipper_cpr.gds``
+     - copy
+     - 0.5
+     - 0.0
+   * - ``abstract``
+     - ``mudskipper_cpr.lef``, and the DEF's netlist that
+       ``mudskipper_cpr.v`` is held to
+     - the layout tool
+     - 3.9
+     - 0.5
+   * - ``parasitics``
+     - nominal extraction
+     - OpenROAD
+     - 163.5
+     - 0.6
+   * - ``spef-*``
+     - ``mudskipper_cpr_CORNER.spef``, one scaling each
+     - sed
+     - 2.5 to 3.1
+     - 0.0
+   * - ``sdc-func``, ``sdc-shift``
+     - ``func.sdc``, ``shift.sdc``, and the original's timing
+     - OpenROAD
+     - 380.0 and 382.3
+     - 3.6
+   * - ``check-func``, ``check-shift``
+     - the stand-alone copy's timing, compared
+     - OpenROAD
+     - 305.4 and 291.4
+     - 3.4
+   * - ``model-*``
+     - ``mudskipper_cpr_CORNER.lib``, one corner each
+     - the layout tool
+     - 22.3 to 24.5
+     - 1.0
+
+Stand-alone constraints
+-----------------------
+
+The helper chose the same reference registers for both modes, with the three
+corners loaded::
+
+   views-sdc: core_edge is clk_core from g_lane[0].u_lane.u_phase.phi[2]$_DFFE_PP0P_/CLK
+   views-sdc: fabric_edge is clk_fabric from u_regs.g_lane[2].frames[2]$_DFFE_PN0P_/CLK
+
+Both stand-alone copies gave the original's report line for line::
+
+   views: func.sdc gives the timing of constraints/func.sdc, 1913 report lines equal
+   views: shift.sdc gives the timing of constraints/shift.sdc, 1757 report lines equal
+
+The worst slacks of ``func`` in that comparison::
+
+   corner slow_1p08V_125C setup 0.158560 total 0.000000 hold 0.198497 total 0.000000
+   corner typ_1p20V_25C setup 1.161355 total 0.000000 hold 0.102984 total 0.000000
+   corner fast_1p32V_m40C setup 1.447436 total 0.000000 hold 0.055395 total 0.000000
+
+``make views-sdc-bad`` ran the same check on ``func.sdc`` with its 22
+reference registers removed by ``tests/cases/views/no_reference_pin.sed``, and
+the check failed as it should (300 s)::
+
+   +corner slow_1p08V_125C setup -1.031796 total -44.973920 hold -1.581867 total -119.155700
+   +corner typ_1p20V_25C setup 0.100589 total 0.000000 hold -1.034492 total -53.570751
+   +corner fast_1p32V_m40C setup 0.752547 total 0.000000 hold -0.737420 total -18.008269
+   views-sdc-bad: PASS, the check caught the bad input, 1528 lines differ
+
+With three corners loaded the reference register is the one nearest the mean
+at all of them, while sign-off loads one corner a session and picks the
+nearest at that corner. Sessions with one corner loaded, by the same script
+on the views of an earlier build from the same scripts, compared the original
+constraints with the stand-alone ``func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Reference registers with this corner alone
+     - Largest change of a port's slack
+     - Worst slacks
+   * - slow
+     - ``g_lane[0].u_lane.u_phase.d_radius[4]``,
+       ``u_regs.g_lane[3].frequency[0]``
+     - 0.13 ps
+     - equal
+   * - typical
+     - ``g_lane[0].u_lane.u_polar.side[6][0]``,
+       ``u_regs.g_lane[2].flags[5]``
+     - 0.90 ps
+     - setup 1.161355 against 1.160640 ns
+   * - fast
+     - ``g_lane[0].u_lane.u_centroid.request_data[11]``,
+       ``u_regs.control[35]``
+     - 0.79 ps
+     - setup 1.447436 against 1.448057 ns, hold 0.055395 against 0.054833 ns
+
+Clock arrival
+-------------
+
+The integration notes give the clock arrival at the reference registers and
+the SRAM clock pins. They were read with ``report_arrival`` in the layout
+tool, one corner a session, from the views' DEF, SPEF and stand-alone
+``func.sdc`` (early and late arrival, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core`` reference register
+     - 1.80:1.99
+     - 1.16:1.28
+     - 0.79:0.88
+   * - ``clk_core`` at the 8 SRAMs, least and most
+     - 0.74:0.82, 1.16:1.28
+     - 0.49:0.54, 0.77:0.85
+     - 0.34:0.38, 0.54:0.59
+   * - ``clk_fabric`` reference register
+     - 0.56:0.62
+     - 0.38:0.42
+     - 0.28:0.31
+
+Scan chains
+-----------
+
+The chain lengths in the integration notes were traced on the views' netlist
+by ``python3 scripts/scan_chains.py``: chains 0 to 13 hold 979 flops, chain 14
+holds 980 (all on ``clk_core``) and chain 15 holds 659 on ``clk_fabric``,
+15,345 flops in all, every chain from its ``scan_in`` to its ``scan_out``.
+
+Not checked
+-----------
+
+* The LEF abstract and the timing models were not tried in a chip: no top
+  level read them, and the models were not compared with flat timing of the
+  block.
+* The layout tool's model writer warned that it leaves out path exceptions
+  with ``-to`` or ``-through``, which bound the two resets (integration notes,
+  section "Known limitations").
+* The GDS is a byte copy of R10's; its layers and top cell were not read.
+* The IR drop was not analysed again; the integration notes quote R10's
+  sign-off figure.
