@@ -510,7 +510,53 @@ half keeps 0.70 ns. Synthesis of the changed RTL absorbs the compare into
 loop 1 and spends 0.36 ns (run C); a gate added on the routed database at the
 head of loop 1 cannot.
 
-The provision of 1 ns is therefore not restated from this trial: the trial
-does not meet setup. The decision path has to be shortened in the RTL, and
-the late change's script has to place the gate where the boundary compares
-can absorb it, before the late change can close on the routed database.
+The loop-1 report of T3 named only the ``pending_*`` and ``stage_*``
+registers. The quarter copies of the pending error (``quarter_error``,
+``quarter_select``) close the same loop and are now named too. With them,
+run R10 keeps 0.291 ns in the decision half, not 0.703 ns: the copies stand
+beside their quarter of the table, and the decided error reaches them last.
+
+The change was therefore rebuilt so that no compare stands at the head of
+loop 1. The changed RTL (``eco/rtl.patch``) judges the decided symbol's error
+in the decision cycle, with the bound then in force, and registers the
+judgement beside the pending write in three copies a lane
+(``pending_shut``); each qualified register's outputs are then cut by one
+AND (the loads of ``Q``) and one NAND (the loads of ``Q_N``) from the
+judgement register's inverted output. The model and the late-change bench
+judge at the decision as well. The routed-database script chooses for each
+new register a clock leaf whose sinks' arrival lies within 0.1 ns of its
+reference register's, since the nearest leaves of a lane's gated tree differ
+by up to 0.66 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (commit)
+     - Change
+     - Setup after repair (ns)
+     - Decision / update half (ns)
+     - Added / moved / resized
+   * - T3 (``9cc41f4``)
+     - compare on the pending error at the head of loop 1
+     - -2.536
+     - -2.388 / -2.409
+     - 816 / 22 / 247
+   * - T6 (``11d73dd``)
+     - judgement registered at the decision, cut gates from the patch netlist
+     - -2.865
+     - -1.098 / -2.537
+     - 824 / 18 / 183
+   * - T7 (``1fda371``)
+     - one AND or NAND (x2) beside each register, leaves by arrival
+     - -2.845
+     - -0.343 / -2.471
+     - 830 / 38 / 233
+
+In T7 the decision half loses 0.63 ns to the cut gates and the buffers of
+their 34 loads a copy. The worst path is the judgement: the decided error
+reaches the ``pending_error`` inputs with 0.29 ns in hand in the worst lane,
+and the compare and the drive of the three judgement registers take 2.3 ns
+after it. Even a compare of five gate levels needs about 0.6 ns there. The
+late change therefore cannot close on the base's loop 1 as it stands, whatever
+the ECO's placement: the provision of 1 ns is not restated, and the decision
+path has to be shortened in the RTL first.
