@@ -212,3 +212,29 @@ eco-change-gds: $(ECO_LAYOUT_FINAL).gds
 $(ECO_LAYOUT_FINAL).gds: $(ECO_LAYOUT_FINAL).def
 	$(ECO_CHANGE_MAKE) do-gds
 	cp $(ECO_CHANGE_RESULTS)/6_final.gds $@
+
+# Equivalence of the late change's final netlist with the changed RTL, with
+# scan_en held at 0 and scan_out taken off both sides, guided by the stages of
+# the changed RTL's synthesis
+ECO_FINAL_DEF ?= $(ECO_LAYOUT_FINAL).def
+ECO_EQUIV_DIR ?= build/checks/eco-equiv
+ECO_EQUIV_RTL ?= $(sort $(wildcard $(ECO_DIR)/rtl/*.sv))
+ECO_FINAL_NETLIST = $(ECO_EQUIV_DIR)/layout.v
+
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_NETLIST) $(ECO_DIR)/rtl.stamp
+	@test -f $(ECO_FINAL_DEF) || { echo "eco-equiv: FAIL, $(ECO_FINAL_DEF) is missing"; exit 1; }
+	@test -d $(ECO_DIR)/synth/eqcheck/stages || { echo "eco-equiv: FAIL, the changed RTL's synthesis stages are missing"; exit 1; }
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/inputs
+	printf '%s\n' $(foreach lef,$(SCAN_LEFS),"read_lef $(lef)") "read_def $(ECO_FINAL_DEF)" \
+	  "write_verilog $(ECO_FINAL_NETLIST)" > $(ECO_EQUIV_DIR)/write_netlist.tcl
+	openroad -no_init -no_splash -exit $(ECO_EQUIV_DIR)/write_netlist.tcl > $(ECO_EQUIV_DIR)/write_netlist.log 2>&1 \
+	  || { cat $(ECO_EQUIV_DIR)/write_netlist.log; echo "eco-equiv: FAIL, the netlist was not written"; exit 1; }
+	cp -r $(ECO_DIR)/synth/eqcheck/stages $(ECO_EQUIV_DIR)/stages
+	gatesyn ref --top mudskipper_cpr $(addprefix --lib ,$(SYNTH_LIBERTY)) -G LANES=$(ECO_LANES) \
+	  --remove-port scan_out --findings $(ECO_EQUIV_DIR)/inputs/reference.found \
+	  -o $(ECO_EQUIV_DIR)/inputs/reference.v $(ECO_EQUIV_RTL)
+	python3 tools/eqcheck/remove_port.py scan_out $(ECO_FINAL_NETLIST) $(ECO_EQUIV_DIR)/inputs/mudskipper_cpr.v
+	envsubst '$$PDK_ROOT' < tools/eqcheck/final.yaml > $(ECO_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(ECO_EQUIV_DIR)) && /usr/bin/time -f "eco-equiv: %e s wall, %M kB" eqcheck --config job.yaml
