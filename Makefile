@@ -25,7 +25,7 @@ include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
 .PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report clock-report signoff clean \
-	views views-sdc-bad
+	views views-sdc-bad eco-frozen eco-reset-check eco-scan-shift eco-loop1-report signoff-eco
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -84,10 +84,13 @@ LOOP1_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 LOOP1_LIBS = $(foreach lib,sg13g2_stdcell RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(lib)_slow_1p08V_125C.lib)
 
+LOOP1_DEF ?= $(LAYOUT_FINAL).def
+LOOP1_REPORT ?= build/checks/loop1.rpt
+
 loop1-report:
-	mkdir -p build/checks
-	LEF_DIR=$(LAYOUT_LEF) DEF_FILE=$(LAYOUT_FINAL).def SPEF_FILE=$(LOOP1_SPEF) LIB_FILES="$(LOOP1_LIBS)" \
-	  REPORT_FILE=build/checks/loop1.rpt openroad -no_init -no_splash -exit scripts/loop1_report.tcl
+	mkdir -p $(dir $(LOOP1_REPORT))
+	LEF_DIR=$(LAYOUT_LEF) DEF_FILE=$(LOOP1_DEF) SPEF_FILE=$(LOOP1_SPEF) LIB_FILES="$(LOOP1_LIBS)" \
+	  REPORT_FILE=$(LOOP1_REPORT) openroad -no_init -no_splash -exit scripts/loop1_report.tcl
 
 # Clock arrivals of the final layout per clock, at the port registers and at
 # the SRAM clock pins, as the final stage wrote them
@@ -218,6 +221,33 @@ $(VIEWS_DIR)/model/func.sdc: $(VIEWS_DIR)/func.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@test $$(grep -c '^set_driving_cell ' $<) -gt 0 -a $$(grep -c 'set_driving_cell' $@) -eq 0 \
 	  || { echo "views: FAIL, $< has no driving cell lines to take out, or keeps one"; exit 1; }
+
+# Late change: the frozen parts of the base, which sign-off's frozen check
+# does not judge
+eco-frozen:
+	python3 scripts/check_frozen.py $(LAYOUT_FINAL).def $(ECO_LAYOUT_FINAL).def
+
+# Late change on the routed base: build it, run its whole sign-off and its own
+# checks on the changed netlist and layout
+ECO_SIGNOFF_DIR ?= build/signoff/mudskipper_cpr_eco
+ECO_CHECKS = eco-frozen eco-equiv eco-scan-shift eco-reset-check eco-loop1-report
+
+eco-reset-check:
+	$(MAKE) reset-check CHECKS_DIR=build/checks-eco RESET_CHECK_RTL="$(sort $(wildcard $(ECO_DIR)/rtl/*.sv))" \
+	  RESET_CHECK_NETLIST=build/checks-eco/scan/mudskipper_cpr.v
+
+eco-scan-shift:
+	$(MAKE) scan-shift CHECKS_DIR=build/checks-eco SCAN_LAYOUT_DEF=$(ECO_LAYOUT_FINAL).def
+
+eco-loop1-report:
+	$(MAKE) loop1-report SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LOOP1_DEF=$(ECO_LAYOUT_FINAL).def LOOP1_REPORT=build/checks-eco/loop1.rpt
+
+signoff-eco:
+	$(MAKE) eco-sources eco-change eco-change-gds
+	status=0; \
+	signoff run signoff/mudskipper_cpr_eco.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) $$check || { status=1; echo "signoff-eco: $$check failed"; }; done; \
+	exit $$status
 
 clean:
 	rm -rf $(LAYOUT_DIR) $(SYNTH_DIR)

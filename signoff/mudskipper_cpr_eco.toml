@@ -1,5 +1,5 @@
 # Mudskipper-CPR sign-off, late change (centroid-update gate)
-include = ["signoff/mudskipper_cpr.limits.toml"]
+include = ["signoff/mudskipper_cpr.limits.toml", "signoff/power_sources.toml"]
 design = "design_eco.json"
 patience = 4
 
@@ -59,9 +59,30 @@ scheme = "qualified"
 from = ["g_lane[*].u_lane.u_control.mbox_read_data", "g_lane[*].u_lane.u_control.mbox_error", "g_lane[*].u_lane.u_control.status_data"]
 reason = "mailbox response and status snapshot are held stable while the lane's acknowledge or request is high, and the register block captures them only on the rising edge of that line after its synchronizer"
 
-# Layout of the late change: [files] (synth, def, gds), [frozen] and the
-# supplies' feed points (signoff/power_sources.toml among the includes) go
-# here once the changed layout exists.
+# The resynthesized changed RTL, and the base's routed database with the
+# late change
+[files]
+synth = "build/eco/synth/mudskipper_cpr.v"
+def = "build/layout/change/mudskipper_cpr.def"
+gds = "build/layout/change/mudskipper_cpr.gds"
+
+# The base's final database: its pins, outline and the cells, places and sinks
+# of its clock trees stay, and so do the TopMetal1 straps and their vias, which
+# only the grid uses. The new registers are the only new sinks on the trees.
+# The SRAM places, the grid below TopMetal1 and the new registers' leaves and
+# chains are checked by 'make eco-frozen'.
+[frozen]
+start = "build/layout/final/mudskipper_cpr.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["*update_gate*", "*pending_shut*"]
+reason = "the late change adds the GATE registers and the registered judgement of the gate as new sinks on existing leaves of their own clock trees"
+
+# At most 1% of the base's 156,204 instances added or moved
+[[goal]]
+figure = "eco_cells_touched"
+value = "cells_added + cells_moved"
+max = 1562
 
 # The kit's extra DRC rules are left out, as for the base design (Sign-off run
 # record: routed layout R7). Density is not checked: the layout has no metal
