@@ -1,0 +1,7 @@
+# Mudskipper-CPR late change settings (flow/eco_change.tcl)
+
+# A new register joins a clock leaf that then has at most the fanout limit of
+# 8 sinks, and whose sinks' arrival lies within 0.1 ns of its reference
+# register's at the slow corner
+export ECO_CLOCK_LEAF_LIMIT         = 8
+export ECO_CLOCK_ARRIVAL_TOLERANCE  = 0.1
