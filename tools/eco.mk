@@ -183,8 +183,10 @@ $(ECO_NEW_REGISTERS): $(ECO_NETLIST) $(SYNTH_NETLIST)
 	@echo "eco-change: $$(wc -l < $@) new registers"
 
 # The change on a copy of the base's final database, then its final stage and GDS
+include flow/change.mk
+
 ECO_CHANGE_INPUTS := $(LAYOUT_FINAL).def $(ECO_PATCH_CELLS) $(ECO_NEW_REGISTERS) flow/eco_change.tcl flow/eco_timing.tcl \
-	flow/supplies.tcl $(LAYOUT_SETTINGS)
+	flow/supplies.tcl flow/change.mk $(LAYOUT_SETTINGS)
 
 $(ECO_LAYOUT_DIR)/change.inputs: layout-force $(ECO_CHANGE_INPUTS)
 	@mkdir -p $(ECO_LAYOUT_DIR)
@@ -199,8 +201,7 @@ $(ECO_LAYOUT_FINAL).def: $(ECO_LAYOUT_DIR)/change.inputs
 	cp $(LAYOUT_ECO_RESULTS)/6_final.odb $(ECO_CHANGE_RESULTS)/6_final_base.odb
 	cp $(LAYOUT_ECO_RESULTS)/6_final.sdc $(ECO_CHANGE_RESULTS)/6_final_base.sdc
 	$(ECO_CHANGE_MAKE) run RUN_SCRIPT=$(abspath flow/eco_change.tcl) RUN_LOG_NAME_STEM=6_0_change \
-	  ECO_PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) ECO_NEW_REGISTERS=$(abspath $(ECO_NEW_REGISTERS)) \
-	  ECO_CLOCK_LEAF_LIMIT=8
+	  ECO_PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) ECO_NEW_REGISTERS=$(abspath $(ECO_NEW_REGISTERS))
 	@test -f $(ECO_CHANGE_RESULTS)/6_1_fill.odb || { echo "layout: the late change wrote no database"; exit 1; }
 	cp $(ECO_CHANGE_RESULTS)/6_1_fill.sdc $(ECO_CHANGE_RESULTS)/6_final.sdc
 	$(ECO_CHANGE_MAKE) do-6_report
