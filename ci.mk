@@ -1,6 +1,7 @@
 # Continuous integration
 
-CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early ci-layout ci-scan ci-loop1 ci-equiv
+CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early ci-layout ci-scan ci-loop1 ci-equiv \
+	ci-eco-bench ci-eco ci-eco-equiv
 
 .PHONY: ci ci-steps $(CI_STEPS)
 
@@ -67,3 +68,21 @@ ci-equiv: ci-scan
 
 CI_LAYOUT_TARGET ?= final
 CI_EQUIV_TARGET ?= equiv-final
+
+# Run the late change's bench on the changed RTL
+ci-eco-bench:
+	@echo "ci: late change's bench"
+	$(MAKE) -j 1 eco-bench
+
+# Make the late change on the routed base that ci-flow built, after the bench
+# has written the changed RTL that both read, and check the
+# parts that stay frozen
+ci-eco: ci-flow ci-eco-bench
+	@echo "ci: late change on the routed database"
+	$(MAKE) -j 1 eco-change
+	$(MAKE) -j 1 eco-frozen
+
+# Prove the late change's netlist equal to the changed RTL
+ci-eco-equiv: ci-eco
+	@echo "ci: equivalence of the late change's netlist with the changed RTL"
+	$(MAKE) -j 1 eco-equiv
