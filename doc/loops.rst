@@ -41,12 +41,17 @@ compares:
   share the fan-out to the 32 entries.
 
 The winner's phase error is registered with its index. The late change (the
-centroid-update gate) is then one compare on that register, whose result
+centroid-update gate) judges the decided symbol's error against the bound in
+the decision cycle and registers the judgement beside the pending write, in
+three copies a lane; an AND or NAND beside each pending-write register then
 cancels the pending write and every form of its bypass together.
 
-The stage-C registers are held to 4.85 ns while placement repairs setup (a
-margin that synthesis and placement read and sign-off does not), so that the
-placed loop 1 keeps about 1 ns of slack for the gate.
+The pending-write and stage registers are held to 4.6 ns while placement
+repairs setup and to 4.4 ns through the tree and global route stages (a margin
+that synthesis and the flow read and sign-off does not), so that the placed
+loop 1 keeps slack for the gate. The quarter copies of the pending error and
+step are not bounded: bound with the rest, they took setup after the timing
+ECO to -1.12 ns (run R13).
 
 Loop 2: phase correction
 ------------------------
