@@ -454,6 +454,18 @@ to the pins. Each lane keeps room for about 100 cells next to its pending-write
 register, and the register block for about 60, as placement blockages that the
 late change removes.
 
+During global placement, each lane that shares a band has its rows in the
+other lane's SRAM column closed (a band guard), but for 40 um next to its own
+SRAMs and 30 um at the core edge, so that its logic does not spill past the
+band's inner end, where its nets would run round the band. The guards are
+released before timing repair, and the rows they held stay nearly empty, about
+0.2 mm2 a guard. A trial measured each (*Trial run record: delay SRAM clock and
+band guards*): the east guards, in the statistics SRAM column of lanes 0 and
+3, keep the global route from overflowing at the corners of those SRAMs, while
+the west guards, in the delay SRAM column of lanes 1 and 2, showed no benefit
+and close 0.33 mm2 at the west edge. The frozen base keeps all four; releasing
+the west pair is left to a later revision of the layout.
+
 The grid has Metal1 rails, Metal5 straps over the rows and over each SRAM
 (crossing its Metal4 supply pins), and TopMetal1 straps, which are the block's
 supply pins. Signals route on Metal1 to Metal5; TopMetal2 belongs to the chip.
@@ -473,6 +485,15 @@ buffers of its own from the tree net that brings it nearest 1 ns ahead of the
 mean register arrival. The delay SRAM runs on the lane's gated clock, so its
 chain starts in that gate's own subtree and the SRAM stops with the lane. The
 statistics SRAM runs on the ungated ``clk_core``.
+
+In the frozen base the delay SRAMs get 0.65 to 0.88 ns of advance at the slow
+corner, not 1.0 ns, and their inputs carry hold cells. Each lane's clock gate
+is placed among the registers it clocks, 700 to 1,400 um from its delay SRAM,
+and the chain over that distance takes 0.41 to 0.64 ns, so no tap of the gated
+subtree reaches 1.0 ns. In the trial, a gate fixed halfway towards its SRAM
+before the tree gave 0.97 to 1.06 ns at the final layout and removed all but
+4 of the 102 hold cells in front of the delay SRAMs. The plan of 1.0 ns stands
+for a later revision of the layout.
 
 Each lane has one clock gate for its enable, one for each table entry's write
 and one for each CORDIC stage's valid. Every gate is ``sg13g2_slgcp_1`` behind

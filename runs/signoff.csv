@@ -4,6 +4,7 @@ mudskipper_cpr,bench_lane_msym_per_s,160
 mudskipper_cpr,cell_area_um2,2.40462e+06
 mudskipper_cpr,core_area_um2,4.49705e+06
 mudskipper_cpr,die_area_um2,4.59046e+06
+mudskipper_cpr,die_aspect,1.38286
 mudskipper_cpr,excepted_endpoints,5553
 mudskipper_cpr,exceptions,17
 mudskipper_cpr,hold_slack_ns,0.054833
