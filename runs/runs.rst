@@ -231,3 +231,53 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``views.rst``
+   * - R13: R11 with the quarter copies of the pending error in the flow's loop-1 bound
+     - ``a33235b``
+     - GDS, flow reports
+     - -1.116 after the timing ECO; loop 1 -1.116 (decision), -0.972 (update)
+     - -213.5
+     - +0.053
+     - -
+     - -
+     - -
+     - ``closure.rst``
+   * - T6, T7: late change with the judgement registered at the decision, on R10
+     - ``11d73dd``, ``1fda371``
+     - routed ECO, extracted
+     - -2.865 and -2.845; loop 1 -1.098 and -0.343 (decision), -2.537 and -2.471 (update)
+     - -369.2 and -30.2
+     - +0.051 and +0.052
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - F1: netlist freeze, ``make signoff`` from a clean checkout (R10's layout)
+     - ``67cb537`` (tag ``netlist-freeze``)
+     - GDS, whole sign-off (``signoff-f1.rst``)
+     - +0.159 at sign-off (recovery; +0.177 register to register); loop 1 +0.332 (decision), +0.395 (update)
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 2.405
+     - ``signoff-f1.rst``
+   * - C1: late change on F1's final database
+     - ``67cb537``, arrival tolerance 0.1 ns on the command line
+     - routed ECO, fill, GDS, equivalence proved
+     - -2.845 (the change's extraction); loop 1 -0.343 (decision), -2.471 (update)
+     - -30.2
+     - +0.052
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - D0 to D2, G1 to G12, K1 to K4: delay SRAM clock and band guard trials
+     - trial branch on ``86e5641``
+     - global route, D1 and D2 to GDS
+     - D2 +0.103 at sign-off's slack check
+     - -
+     - +0.087
+     - 0
+     - 0
+     - -
+     - ``clock-guards.rst``
