@@ -560,3 +560,29 @@ after it. Even a compare of five gate levels needs about 0.6 ns there. The
 late change therefore cannot close on the base's loop 1 as it stands, whatever
 the ECO's placement: the provision of 1 ns is not restated, and the decision
 path has to be shortened in the RTL first.
+
+The late change on the frozen base
+----------------------------------
+
+Run C1 made the change of T7 on run F1's final database, the netlist-freeze
+rebuild of R10 (``make eco-change eco-change-gds`` in F1's clone, with the
+arrival tolerance of ``flow/change.mk`` given on the command line). It gave
+T7's figures exactly and wrote the final database and GDS of the changed
+layout in five minutes. Its netlist is proved equal to the changed RTL
+(``make eco-equiv``: the reference from the patched RTL, 139 s), and
+``scripts/check_frozen.py`` finds the SRAM places, the grid's special wiring,
+the pins and the outline unchanged, the 44 new registers on leaves of the base
+with at most 8 sinks, and every chain tracing, within one flop of the others
+of its clock::
+
+   check-frozen: 8 SRAMs compared
+   check-frozen: SPECIALNETS equal, 88468 lines
+   check-frozen: PINS equal, 1914 lines
+   check-frozen: 44 new registers
+   check-frozen: chain lengths [981, 981, 981, 981, 981, 981, 981, 981, 981, 981, 981, 981, 981, 981, 980, 675]
+   check-frozen: PASS
+
+Both checks were seen to fail on a bad input: the changed netlist against the
+base RTL is not equivalent (eqcheck exit 1), and a copy of the changed DEF
+with one delay SRAM moved by 0.1 um fails the frozen-part check ("SRAM places
+differ").
