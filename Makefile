@@ -106,7 +106,8 @@ clock-report: $(LAYOUT_FINAL).def
 	@echo "clock-report: PASS"
 
 # Rebuild the layout from the RTL, run the whole sign-off and the project's own
-# checks, and fail if any of them fails. SIGNOFF_ARGS can add --record.
+# checks, then make and sign off the late change on that layout, and fail if
+# any of them fails. SIGNOFF_ARGS can add --record.
 SIGNOFF_CHECKS = check-floorplan clock-report reset-check scan-shift loop1-report equiv-final
 
 signoff:
@@ -116,6 +117,7 @@ signoff:
 	status=0; \
 	signoff run signoff/mudskipper_cpr.toml --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { status=1; echo "signoff: $$check failed"; }; done; \
+	$(MAKE) signoff-eco || { status=1; echo "signoff: the late change failed"; }; \
 	exit $$status
 
 # Hand-off views: GDS, LEF abstract, Liberty models and SPEF at each corner,
