@@ -375,18 +375,22 @@ less.
 Known limitations
 -----------------
 
-The block is not signed off. These points are open:
+The base revision passes the sign-off command from a clean checkout (run F1,
+tag ``netlist-freeze``), but not the project's own loop-1 target, and the ECO
+revision does not meet timing. These points are open:
 
-* Loop 1 keeps 0.724 ns in its decision half and 0.395 ns in its update half
-  at sign-off (run R10), short of the 1 ns that the late change's update gate
-  may spend.
+* Loop 1 keeps 0.332 ns in its worst decision half and 0.395 ns in its worst
+  update half at sign-off (run F1), short of the 1 ns kept for the late change.
+* The ECO revision, made on the frozen base's routed database, is proved equal
+  to its RTL but misses setup by 2.8 ns at the slow corner (run C1). Use the
+  base revision; the ECO revision's views are not built.
 * The kit's extra DRC rules were left out of the whole sign-off run, and
-  density was not checked, because the block has no metal fill.
-* Three delay SRAMs get 0.66 to 0.80 ns of clock advance, below the planned
-  1.0 ns, so their inputs carry hold cells.
-* Run R10 was synthesized from the kit's Liberty (revision 0.1.4), while its
-  layout, its views and sign-off read the flow platform's (0.1.3). Synthesis
-  reads the platform's from commit ``86e5641`` on.
+  density was not checked, because the block has no metal fill. Fill and
+  density are the chip's.
+* The delay SRAMs get 0.65 to 0.88 ns of clock advance at the slow corner,
+  below the planned 1.0 ns, so their inputs carry hold cells.
+* Synthesis reads the kit's Liberty (revision 0.1.4), while the layout, the
+  views and sign-off read the flow platform's (0.1.3).
 * The layout flow's own extraction (``6_final.spef``) takes the platform's
   via resistance of 2 ohm and nominal capacitance. Use the SPEF of the views,
   which is extracted as sign-off extracts it.
