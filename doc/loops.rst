@@ -71,7 +71,17 @@ Results
 
 The loop-1 stage's slack is recorded in ``runs/`` with the run that measured
 it: the trial of ``cpr_centroid`` alone, the synthesized block, and the placed
-block. The reference model's tests show the decision agreeing with a
+block. At sign-off of the frozen base (run F1) the worst lane keeps 0.332 ns in
+the decision half, at the quarter copies of the pending error, and 0.395 ns in
+the update half. With the late change made on that routed database (run C1),
+the decision half reads -0.343 ns and the update half, which now ends at the
+judgement registers, -2.471 ns at the change's own extraction.
+
+Both revisions run cycle for cycle against the reference model. Every bench
+run compares each lane's decisions, errors and table writes with the model;
+the sustained runs (``workload``, and ``loops,gate`` on the ECO revision)
+pass with zero mismatches, the latter over 259,768 lane-cycles with a nonzero
+bound on every lane (run B1). The reference model's tests show the decision agreeing with a
 nearest-point decision on 99.98% of 4+12+16APSK symbols and 99.09% of
 4+8+4+16APSK symbols at 20 dB Es/N0 with the table at its ideal points
 (``model/test_centroid.py``).
