@@ -25,7 +25,7 @@ include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
 .PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report clock-report signoff clean \
-	views views-sdc-bad eco-frozen eco-reset-check eco-scan-shift eco-loop1-report signoff-eco
+	views views-sdc-bad eco-frozen eco-reset-check eco-scan-shift eco-loop1-report signoff-eco views-eco
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -165,6 +165,11 @@ views:
 	$(MAKE) --no-print-directory -j2 $(VIEWS_FILES)
 	@cat $(VIEWS_DIR)/times/*.txt | tee $(VIEWS_DIR)/times.txt
 	@echo "views: PASS, $(words $(VIEWS_FILES)) views and checks in $(VIEWS_DIR)"
+
+# Views of the late change, from its own final database
+views-eco:
+	$(MAKE) views VIEWS_REVISION=eco VIEWS_DEF=$(ECO_LAYOUT_FINAL).def VIEWS_NETLIST=$(ECO_CHANGE_RESULTS)/6_final.v \
+	  VIEWS_GDS=$(ECO_LAYOUT_FINAL).gds
 
 # Copy the final GDS
 $(VIEWS_DIR)/$(VIEWS_DESIGN).gds: $(VIEWS_GDS)
