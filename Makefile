@@ -239,9 +239,11 @@ eco-frozen:
 ECO_SIGNOFF_DIR ?= build/signoff/mudskipper_cpr_eco
 ECO_CHECKS = eco-frozen eco-equiv eco-scan-shift eco-reset-check eco-loop1-report
 
+# The reset check reads the synthesized netlist, as for the base: in a layout
+# netlist scan_out shows the last flop of each chain, and some have no reset
 eco-reset-check:
 	$(MAKE) reset-check CHECKS_DIR=build/checks-eco RESET_CHECK_RTL="$(sort $(wildcard $(ECO_DIR)/rtl/*.sv))" \
-	  RESET_CHECK_NETLIST=build/checks-eco/scan/mudskipper_cpr.v
+	  RESET_CHECK_NETLIST=$(ECO_NETLIST)
 
 eco-scan-shift:
 	$(MAKE) scan-shift CHECKS_DIR=build/checks-eco SCAN_LAYOUT_DEF=$(ECO_LAYOUT_FINAL).def

@@ -51,6 +51,7 @@ close $channel
 
 set block [ord::get_db_block]
 set ::prefix eco_gate_
+set port_buffers {}
 
 # Index registers by their RTL name, without the synthesis suffix
 set registers [dict create]
@@ -87,16 +88,21 @@ proc port_net { name } {
   return [$bterm getNet]
 }
 
-# Net behind a port's input buffer, where the port drives one buffer only
+# Net behind an input buffer of the patch's own on a port, so that the port
+# meets a buffer first
 proc input_net { name } {
-  set net [port_net $name]
-  set loads [$net getITerms]
-  if { [llength $loads] == 1 } {
-    set inst [[lindex $loads 0] getInst]
-    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-      return [pin_net $inst X]
-    }
+  if { [info exists ::input_buffers($name)] } {
+    return $::input_buffers($name)
   }
+  set block [ord::get_db_block]
+  set port [port_net $name]
+  set label [string map {\[ _ \] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${::prefix}input_$label"]
+  set net [odb::dbNet_create $block "${::prefix}input_$label"]
+  [$buffer findITerm A] connect $port
+  [$buffer findITerm X] connect $net
+  lappend ::port_buffers $buffer
+  set ::input_buffers($name) $net
   return $net
 }
 
@@ -433,7 +439,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 puts "eco-change: $cut_count cutting gates, $moved_loads loads moved to their outputs"
 
-# Read GATE back: the port's driver now feeds the patch, which drives the port
+# Read GATE back: the port's driver now feeds the patch, which drives the
+# port through a buffer of its own
 for {set bit 24} {$bit < 28} {incr bit} {
   set port_net [port_net "ahb_hrdata\[$bit\]"]
   set driver [$port_net getFirstOutput]
@@ -443,13 +450,10 @@ for {set bit 24} {$bit < 28} {incr bit} {
   }
   $driver disconnect
   $driver connect [dict get $patch_nets "read_base\[$bit\]"]
-  set read_net [patch_output "read_data\[$bit\]"]
-  foreach iterm [$read_net getITerms] {
-    $iterm disconnect
-    $iterm connect $port_net
-  }
-  dict set patch_nets "read_data\[$bit\]" $port_net
-  odb::dbNet_destroy $read_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${::prefix}output_$bit"]
+  [$buffer findITerm A] connect [patch_output "read_data\[$bit\]"]
+  [$buffer findITerm X] connect $port_net
+  lappend ::port_buffers $buffer
 }
 
 # Remove the old buffers, inverters and hold cells left without loads, working
@@ -519,6 +523,8 @@ while { $sweeping } {
   set patch_insts $kept
 }
 puts "eco-change: $swept patch cells without loads removed, [llength $patch_insts] kept"
+set patch_insts [concat $patch_insts $port_buffers]
+puts "eco-change: [llength $port_buffers] port buffers added"
 
 set chain_of [dict create]
 set chain_length [dict create]
