@@ -98,7 +98,7 @@ proc input_net { name } {
   set port [port_net $name]
   set label [string map {\[ _ \] {}} $name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${::prefix}input_$label"]
-  set net [odb::dbNet_create $block "${::prefix}input_$label"]
+  set net [odb::dbNet_create $block "${::prefix}input_${label}_out"]
   [$buffer findITerm A] connect $port
   [$buffer findITerm X] connect $net
   lappend ::port_buffers $buffer
@@ -358,13 +358,23 @@ foreach inst [$block getInsts] {
     incr bypassed
   }
 }
+# A scan output keeps its port buffer, which then reads the register itself
+set scan_keep [dict create]
 set chain 0
 while { [set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL" } {
   set source [scan_source [$out_port getNet]]
-  if { $source ne "" && [dict exists $gated_names [$source getName]] && [$out_port getNet] ne [pin_net $source Q] } {
-    lappend moved_from [[$out_port getNet] getName]
-    $out_port connect [pin_net $source Q]
-    incr bypassed
+  set driver [[$out_port getNet] getFirstOutput]
+  if { $source ne "" && [dict exists $gated_names [$source getName]] && $driver ne "NULL" } {
+    set inst [$driver getInst]
+    set output [expr { [string match sg13g2_inv* [[$inst getMaster] getName]] ? "Q_N" : "Q" }]
+    set input [pin_net $inst A]
+    if { $input ne [pin_net $source $output] } {
+      lappend moved_from [$input getName]
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect [pin_net $source $output]
+      incr bypassed
+    }
+    dict set scan_keep [$inst getName] 1
   }
   incr chain
 }
@@ -384,7 +394,7 @@ proc move_loads { from to } {
     if { ![$iterm isInputSignal] || [is_scan_data $iterm] } {
       continue
     }
-    if { [string match "${::prefix}*" [[$iterm getInst] getName]] } {
+    if { [string match "${::prefix}*" [[$iterm getInst] getName]] || [dict exists $::scan_keep [[$iterm getInst] getName]] } {
       continue
     }
     $iterm disconnect
