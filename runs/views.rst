@@ -194,6 +194,23 @@ by ``python3 scripts/scan_chains.py``: chains 0 to 13 hold 979 flops, chain 14
 holds 980 (all on ``clk_core``) and chain 15 holds 659 on ``clk_fabric``,
 15,345 flops in all, every chain from its ``scan_in`` to its ``scan_out``.
 
+Late change
+-----------
+
+Run V2 is ``make views-eco`` on run C3's final database (the late change on
+the frozen base, ``runs/signoff-c1.rst``), in the clone of run F1 at commit
+``6dd3b92``. All 13 views and both stand-alone SDC checks passed, in 14
+minutes with a whole sign-off running beside it:
+
+::
+
+   parasitics 141.53 s      sdc-func 324.93 s      check-func 296.53 s
+   abstract     4.04 s      sdc-shift 320.76 s     check-shift 293.66 s
+   model-slow 18.68 s       model-typ 19.65 s      model-fast 24.95 s
+
+These views describe a layout that misses setup by 2.8 ns at the slow corner;
+they are for integration trials, not for tape-out.
+
 Not checked
 -----------
 
