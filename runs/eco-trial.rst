@@ -583,6 +583,6 @@ of its clock::
    check-frozen: PASS
 
 Both checks were seen to fail on a bad input: the changed netlist against the
-base RTL is not equivalent (eqcheck exit 1), and a copy of the changed DEF
+base RTL is not equivalent (the equivalence checker ends with exit code 1), and a copy of the changed DEF
 with one delay SRAM moved by 0.1 um fails the frozen-part check ("SRAM places
 differ").
