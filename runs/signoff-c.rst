@@ -1,5 +1,5 @@
-Sign-off run record: late change C1
-===================================
+Sign-off run record: late change C1 and C3
+==========================================
 
 Run C1 is ``make signoff-eco`` in run F1's clone, on F1's final database:
 the changed RTL and bench under ``build/eco/``, the late change on the routed
@@ -55,7 +55,7 @@ the changed RTL; the goals held the added and moved instances to 1% of the
 base's.
 
 The electrical failure is the change's own: its gates met six ports directly.
-Run C2 gives each such port a buffer of the change's own. The record check
+Run C3 gives each such port a buffer of the change's own. The record check
 fails because a failing run cannot be recorded.
 
 The setup failure is the gate. Its worst path runs from one judgement
@@ -94,3 +94,74 @@ Own checks
    1      decision        288     -2.616 g_lane[1].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N -> g_lane[1].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D
    2      decision        288     -1.813 g_lane[2].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N -> g_lane[2].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D
    3      decision        288     -2.825 g_lane[3].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/Q_N -> g_lane[3].u_lane.u_centroid.pending_shut[0]$_DFF_PP0_/D
+
+Run C3
+------
+
+Run C3 repeats ``make signoff-eco`` at commit ``6dd3b92``, where the change
+puts a buffer of its own at each port that its logic reads or drives, and the
+scan output whose chain ends on a qualified register keeps its port buffer
+(an intermediate run, C2, failed the ``parasitics`` check on the new buffers'
+nets, which bore their instances' names, and was stopped). The change added
+837 instances, and sign-off counts 105 moved, 14 removed and 221 resized,
+942 added or moved against the goal's 1,562 (1% of the base's 156,204), with
+3,628 nets routed again::
+
+   PASS  frozen       8 of 8 items passed, 1243 s
+   PASS  parasitics   3 of 3 items passed, 647 s
+   PASS  electrical   19 of 19 items passed, 649 s
+   PASS  equiv        6 of 6 items passed, 654 s
+   FAIL  slack        35 of 36 items passed, 661 s
+           fail setup/func/slow_1p08V_125C: -2.7935 ns (at least 0), g_lane[3].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N to g_lane[3].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D; 44 of 31312 endpoints miss, by 27.14 ns in all
+   PASS  ir           2 of 2 items passed, 2160 s
+   PASS  lvs          11 of 11 items passed, 2584 s
+   PASS  routing      6 of 6 items passed, 2927 s
+   PASS  drc          3 of 3 items passed, 2936 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mudskipper_cpr_eco (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+
+Every other check passed as in C1. The base beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (F1)
+     - Late change (C3)
+   * - setup, ``func``, slow / typical / fast (ns)
+     - +0.159 / +1.161 / +1.448
+     - -2.793 / +0.757 / +1.448
+   * - setup, ``shift``, slow / typical / fast (ns)
+     - +15.371 / +16.717 / +17.468
+     - +14.978 / +16.468 / +17.317
+   * - hold, both modes, slow / typical / fast (ns)
+     - +0.198 / +0.103 / +0.055
+     - +0.195 / +0.101 / +0.055
+   * - IR drop, VDD / VSS
+     - 0.095% / 0.087%
+     - 0.095% / 0.087%
+   * - loop 1, worst decision / update half (ns)
+     - +0.332 / +0.395
+     - -2.793 / -2.793
+   * - instances added / moved / removed / resized
+     - -
+     - 837 / 105 / 14 / 221
+   * - nets routed again
+     - -
+     - 3,628
+
+The late change's own checks passed but loop 1: the frozen parts, the
+equivalence with the changed RTL (78 s), the scan shift through all 16
+chains, and the reset check on the changed RTL and its synthesized netlist
+(1,704 checks, none failing). The loop-1 report::
+
+   0      decision        288     -1.798 g_lane[0].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/Q_N -> g_lane[0].u_lane.u_centroid.pending_shut[0]$_DFF_PP0_/D
+   1      decision        288     -2.403 g_lane[1].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N -> g_lane[1].u_lane.u_centroid.pending_shut[0]$_DFF_PP0_/D
+   2      decision        288     -1.855 g_lane[2].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N -> g_lane[2].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D
+   3      decision        288     -2.793 g_lane[3].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N -> g_lane[3].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D
+   loop1-report: FAIL, a lane keeps less than 1.0 ns
+
+The 44 missing endpoints are the judgement registers and the loop-1 registers
+behind them. The late change is not signed off, and the shorter decision path
+in the RTL comes first.
