@@ -281,3 +281,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - -
      - ``clock-guards.rst``
+   * - C3: late change on F1's final database with port buffers, whole sign-off
+     - ``6dd3b92``
+     - routed ECO, GDS, whole sign-off (``signoff-c.rst``)
+     - -2.793 at sign-off (``func``, slow); loop 1 -2.793 in both halves
+     - -27.14
+     - +0.055
+     - 0
+     - 0
+     - -
+     - ``signoff-c.rst``

@@ -198,7 +198,7 @@ Late change
 -----------
 
 Run V2 is ``make views-eco`` on run C3's final database (the late change on
-the frozen base, ``runs/signoff-c1.rst``), in the clone of run F1 at commit
+the frozen base, ``runs/signoff-c.rst``), in the clone of run F1 at commit
 ``6dd3b92``. All 13 views and both stand-alone SDC checks passed, in 14
 minutes with a whole sign-off running beside it:
 
