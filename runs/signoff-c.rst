@@ -162,6 +162,6 @@ chains, and the reset check on the changed RTL and its synthesized netlist
    3      decision        288     -2.793 g_lane[3].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N -> g_lane[3].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D
    loop1-report: FAIL, a lane keeps less than 1.0 ns
 
-The 44 missing endpoints are the judgement registers and the loop-1 registers
-behind them. The late change is not signed off, and the shorter decision path
-in the RTL comes first.
+The worst of the 44 missing endpoints are the judgement registers. The late
+change is not signed off, and the shorter decision path in the RTL comes
+first.
