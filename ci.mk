@@ -75,9 +75,10 @@ ci-eco-bench:
 	$(MAKE) -j 1 eco-bench
 
 # Make the late change on the routed base that ci-flow built, after the bench
-# has written the changed RTL that both read, and check the
-# parts that stay frozen
-ci-eco: ci-flow ci-eco-bench
+# has written the changed RTL that both read, and check the parts that stay
+# frozen. It waits for ci-floorplan too, since both bring the layout stages'
+# input lists up to date, and two makes must not write them at once.
+ci-eco: ci-flow ci-eco-bench ci-floorplan
 	@echo "ci: late change on the routed database"
 	$(MAKE) -j 1 eco-change
 	$(MAKE) -j 1 eco-frozen
