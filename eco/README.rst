@@ -42,11 +42,12 @@ root.
      - ``cpr_centroid``
      - new input ``update_gate[3:0]``; the compare of the decided symbol's
        error ``symbol_error`` with ``update_gate`` gives ``gate_open``, held
-       inverted in three copies of ``pending_shut`` beside the pending write;
+       inverted in six copies of ``pending_shut`` beside the pending write;
        ``pending_write = pending_valid & ~pending_shut[0]`` replaces
-       ``pending_valid`` in the entry write and the ring-radius hit, and the
-       other copies clear the correction marks, half of the table each, and
-       with the first the angle-step select of the pending entry's phase error
+       ``pending_valid`` in the entry write and the ring-radius hit, the
+       second copy clears the angle-step select of the pending entry's phase
+       error, and the other four clear the correction marks, a quarter of the
+       table each
    * - ``bench.patch``
      - ``mudskipper_cpr_tb``
      - ``GATE`` joins the readable bits of ``CTRL``, so that its read-back is
@@ -63,8 +64,9 @@ nonzero low byte, exceeds 16 with ``e[15:12]`` all ones. An error of -32768
 therefore fails every bound, as the specification requires. The compare is
 made on the decided symbol's error in the decision cycle, with the bound then
 in force, and registered, so that the gate adds one AND to the outputs of the
-pending-write registers instead of a compare at the head of loop 1. Three
-copies of the register share out its 82 loads a lane. The gate clears the
+pending-write registers instead of a compare at the head of loop 1. Six
+copies of the register share out its 82 loads a lane, one for each group of
+registers that it cuts. The gate clears the
 correction marks rather than the quarter copies of the step, which already lie
 on the longest loop-1 path.
 

@@ -1,6 +1,6 @@
 diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
---- a/rtl/cpr_centroid.sv	2026-12-21 23:06:24.748814489 +0000
-+++ b/rtl/cpr_centroid.sv	2026-12-21 23:06:32.767074431 +0000
+--- a/rtl/cpr_centroid.sv	2026-12-22 05:19:24.874659596 +0000
++++ b/rtl/cpr_centroid.sv	2026-12-22 05:19:25.097917150 +0000
 @@ -8,6 +8,7 @@
    input  logic         clear,
    input  logic         test_mode,
@@ -17,7 +17,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 +  logic                  gate_positive;
 +  logic                  gate_negative;
 +  logic                  gate_open;
-+  logic [2:0]            pending_shut;
++  logic [5:0]            pending_shut;
 +  logic                  pending_write;
 +  logic [7:0]            pending_step_select;
    logic [31:0]           pending_winner;
@@ -51,7 +51,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 -  // Round the pending angle step, zero without angle learning or without a pending write
 +  // Round the pending angle step, zero without angle learning, without a pending write or with the
 +  // gate closed
-+  assign pending_step_select = pending_angle_select & {8{~pending_shut[0]}};
++  assign pending_step_select = pending_angle_select & {8{~pending_shut[1]}};
    assign pending_error_extended = {pending_error[15], pending_error};
 -  assign pending_step = shift_step(pending_error_extended, pending_angle_select);
 -  assign pending_round = |(pending_angle_select & pending_error_extended[10:3]);
@@ -77,7 +77,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 -    assign correction = pending_correct[k];
 +    // Subtract the pending step from the angles it moves, the step being zero without a pending write.
 +    // The gate clears the mark rather than the quarter step, which is already on the longest path.
-+    assign correction = pending_correct[k] & ~pending_shut[1 + k / 16];
++    assign correction = pending_correct[k] & ~pending_shut[2 + k / 8];
      assign row_correction = correction ? correction_row[k / 8] : 20'd0;
      assign corrected_sum = theta_sum ^ theta_carry ^ row_correction;
      assign corrected_carry = {(theta_sum[18:0] & theta_carry[18:0]) | (theta_sum[18:0] & row_correction[18:0]) | (theta_carry[18:0] & row_correction[18:0]), 1'b1};
@@ -93,7 +93,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
        stage_angle <= '0;
      end else begin
        pending_valid <= decide;
-+      pending_shut <= {3{~gate_open}};
++      pending_shut <= {6{~gate_open}};
        pending_winner <= winner;
        pending_correct <= correct_next;
        pending_entry <= winner;
@@ -102,14 +102,14 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    end
  
 +  // Check the copies of the gate
-+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) pending_shut == {3{pending_shut[0]}});
++  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) pending_shut == {6{pending_shut[0]}});
 +
    // Check quarter copies against the pending write
    for (genvar q = 0; q < 4; q++) begin : quarter_check
      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
 diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
---- a/rtl/cpr_lane.sv	2026-12-21 23:06:24.751023168 +0000
-+++ b/rtl/cpr_lane.sv	2026-12-21 23:06:24.783754347 +0000
+--- a/rtl/cpr_lane.sv	2026-12-22 05:19:24.875178283 +0000
++++ b/rtl/cpr_lane.sv	2026-12-22 05:19:24.887762813 +0000
 @@ -40,6 +40,7 @@
    logic [3:0]   kp;
    logic [3:0]   ki;
@@ -135,8 +135,8 @@ diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
      .d_valid       (d_valid),
      .d_radius      (d_radius),
 diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
---- a/rtl/cpr_lane_ctrl.sv	2026-12-21 23:06:24.751177701 +0000
-+++ b/rtl/cpr_lane_ctrl.sv	2026-12-21 23:06:24.783938378 +0000
+--- a/rtl/cpr_lane_ctrl.sv	2026-12-22 05:19:24.875231307 +0000
++++ b/rtl/cpr_lane_ctrl.sv	2026-12-22 05:19:24.887986009 +0000
 @@ -27,6 +27,7 @@
    output logic [3:0]   kp,
    output logic [3:0]   ki,
@@ -161,8 +161,8 @@ diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
      end
    end
 diff -ru a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
---- a/rtl/cpr_regs.sv	2026-12-21 23:06:24.751770995 +0000
-+++ b/rtl/cpr_regs.sv	2026-12-21 23:06:24.784152182 +0000
+--- a/rtl/cpr_regs.sv	2026-12-22 05:19:24.875381914 +0000
++++ b/rtl/cpr_regs.sv	2026-12-22 05:19:24.888196510 +0000
 @@ -92,6 +92,7 @@
  
    // Hold the register contents and status snapshots

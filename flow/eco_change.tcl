@@ -106,6 +106,34 @@ proc input_net { name } {
   return $net
 }
 
+# Net ahead of the buffers that drive a net, where the logic that forms it
+# ends, so that the judgement reads the decided error before its fan-out to
+# the pending-write register and its quarter copies
+proc buffer_root { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+
+# Buffer of the patch's own on a bit of the decided error, beside the logic
+# that forms it, so that the judgement's wires load neither that logic nor the
+# loop's own paths
+set tap_buffers [dict create]
+proc error_tap { net index } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${::prefix}tap_$index"]
+  set output [odb::dbNet_create $block "${::prefix}tap_${index}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  dict set ::tap_buffers [$buffer getName] [[$net getFirstOutput] getInst]
+  lappend ::port_buffers $buffer
+  return $output
+}
+
 # Centre of an instance in microns
 proc centre { inst } {
   set box [$inst getBBox]
@@ -166,15 +194,17 @@ foreach entry $new_registers {
   }
   lappend new_flops $flop
   if { $role eq "shut" } {
+    # One copy for the write, one for the step select, one for each quarter's marks
     set reference [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]
     set neighbours {}
     if { $bit == 0 } {
       lappend neighbours $reference
+    } elseif { $bit == 1 } {
       for {set k 0} {$k < 8} {incr k} {
         lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
       }
     } else {
-      for {set k [expr { 16 * ($bit - 1) }]} {$k < 16 * $bit} {incr k} {
+      for {set k [expr { 8 * ($bit - 2) }]} {$k < 8 * ($bit - 1)} {incr k} {
         lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
       }
     }
@@ -221,7 +251,7 @@ proc patch_net { port } {
   }
   switch -- $bus {
     symbol_error {
-      return [pin_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] D]
+      return [error_tap [buffer_root [pin_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] D]] $index]
     }
     lane_gate {
       return [dict get $::patch_flop_q lane [expr { $index / 4 }] [expr { $index % 4 }]]
@@ -430,16 +460,16 @@ set cut_count 0
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set qualified [list [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] 0]
   for {set k 0} {$k < 8} {incr k} {
-    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"] 0
+    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"] 1
   }
   for {set k 0} {$k < 32} {incr k} {
-    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"] [expr { 1 + $k / 16 }]
+    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"] [expr { 2 + $k / 8 }]
   }
   foreach {register copy} $qualified {
     cut_register $register $copy $lane $and_master Q
     cut_register $register $copy $lane $nand_master Q_N
   }
-  for {set bit 0} {$bit < 3} {incr bit} {
+  foreach bit [dict keys [dict get $::patch_flop shut $lane]] {
     [[dict get $::patch_flop shut $lane $bit] findITerm D] connect [patch_output "shut_next\[$lane\]"]
   }
   for {set bit 0} {$bit < 4} {incr bit} {
@@ -464,6 +494,64 @@ for {set bit 24} {$bit < 28} {incr bit} {
   [$buffer findITerm A] connect [patch_output "read_data\[$bit\]"]
   [$buffer findITerm X] connect $port_net
   lappend ::port_buffers $buffer
+}
+
+# Give the judgement the strongest cell of each function, since it ends the
+# decision cycle
+set strongest [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [$master getName] -> function drive] && ![regexp {^sg13g2_(inv|buf)$} $function] } {
+      if { ![dict exists $strongest $function] || $drive > [lindex [dict get $strongest $function] 0] } {
+        dict set strongest $function [list $drive $master]
+      }
+    }
+  }
+}
+set upsized 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set net [patch_output "shut_next\[$lane\]"]
+  set queue [list [[$net getFirstOutput] getInst]]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$inst getName]] || ![string match "${::prefix}_*" [$inst getName]] } {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if { [regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> function drive] && [dict exists $strongest $function] } {
+      lassign [dict get $strongest $function] best master
+      if { $best > $drive && [$inst swapMaster $master] } {
+        incr upsized
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set source [[$iterm getNet] getFirstOutput]
+        if { $source ne "NULL" } {
+          lappend queue [$source getInst]
+        }
+      }
+    }
+  }
+}
+puts "eco-change: $upsized judgement cells given their strongest drive"
+
+# Keep the judgement registers together beside the logic that forms the
+# decided error, so that the judgement drives short wires at the end of the
+# decision, and each copy's output runs to its own cutting gates at the head
+# of the next
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set error_drivers {}
+  for {set k 0} {$k < 16} {incr k} {
+    set tap [[[dict get $patch_nets "symbol_error\[[expr { 16 * $lane + $k }]\]"] getFirstOutput] getInst]
+    lappend error_drivers [dict get $::tap_buffers [$tap getName]]
+  }
+  set ::error_spot($lane) [mean_centre $error_drivers]
+  foreach bit [dict keys [dict get $::patch_flop shut $lane]] {
+    dict set flop_place [[dict get $::patch_flop shut $lane $bit] getName] $::error_spot($lane)
+  }
 }
 
 # Remove the old buffers, inverters and hold cells left without loads, working
@@ -699,7 +787,9 @@ foreach flop $new_flops {
       lappend sinks [$iterm getInst]
     }
   }
-  dict set flop_place [$flop getName] [mean_centre $sinks]
+  if { ![string match "*pending_shut*" [$flop getName]] } {
+    dict set flop_place [$flop getName] [mean_centre $sinks]
+  }
   [$flop findITerm CLK] connect $best
   lappend touched_leaves $best
   puts [format "eco-change: %s on %s, now %d sinks, %.0f um from its driver" [$flop getName] [$best getName] \
@@ -729,17 +819,17 @@ dict for {name register} $gate_anchor {
   dict set anchored $name 1
   dict set positions $name [centre $register]
 }
+dict for {name driver} $tap_buffers {
+  dict set anchored $name 1
+  dict set positions $name [centre $driver]
+}
 puts "eco-change: [dict size $anchored] cutting gates placed at their registers"
 
-# Keep the judgement of each lane beside the pending-error registers, whose
-# inputs it reads at the end of loop 1
+# Keep the judgement of each lane beside the logic that forms the decided
+# error, whose outputs it reads at the end of loop 1
 set judged 0
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set error_registers {}
-  for {set k 0} {$k < 16} {incr k} {
-    lappend error_registers [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[$k\]"]
-  }
-  set spot [mean_centre $error_registers]
+  set spot $::error_spot($lane)
   set driver [[patch_output "shut_next\[$lane\]"] getFirstOutput]
   set queue [list [$driver getInst]]
   while { [llength $queue] > 0 } {
@@ -761,7 +851,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
   }
 }
-puts "eco-change: $judged judgement cells placed beside the pending-error registers"
+puts "eco-change: $judged judgement cells placed beside the drivers of the decided error"
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $patch_insts {
     if { [dict exists $anchored [$inst getName]] } {
