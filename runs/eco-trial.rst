@@ -586,3 +586,108 @@ Both checks were seen to fail on a bad input: the changed netlist against the
 base RTL is not equivalent (the equivalence checker ends with exit code 1), and a copy of the changed DEF
 with one delay SRAM moved by 0.1 um fails the frozen-part check ("SRAM places
 differ").
+
+Second round on the frozen base
+-------------------------------
+
+The trials below ran on 2026-12-22 on run F1's final database, each as
+``make eco-change`` (about five minutes, four threads) in a copy of the
+checkout whose build folder is F1's. T8 to T13 ran from uncommitted scripts;
+T14 is commit ``e4182dc``. Slacks are those of the change's own report
+(``6_0_change.rpt``) at the slow corner after its repair, with sign-off's
+capacitance scaling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup before / after repair (ns)
+     - Decision half after repair (ns)
+     - Added / moved / resized
+   * - T8
+     - judgement in the cycle that applies the write, from the held error, on
+       the write, the marks and the winner's error select
+     - -4.293 / -2.971
+     - -2.971
+     - 1,394 / 92 / 193
+   * - T9
+     - judgement registered at the decision (as C3), five copies, read at the
+       root of the decided error's fan-out
+     - -2.920 / -2.518
+     - -0.033
+     - 850 / 33 / 287
+   * - T10
+     - six copies, each beside the registers it cuts, strongest cells, one
+       buffer to the copies
+     - -4.190 / -3.575
+     - -0.840
+     - 1,050 / 33 / 166
+   * - T11
+     - six copies together beside the error logic, no buffer
+     - -2.818 / -2.725
+     - -0.110
+     - 867 / 23 / 256
+   * - T12
+     - as T11, each error bit read through a buffer of the change's own
+     - -2.633 / -2.154
+     - -0.127
+     - 922 / 30 / 255
+   * - T13
+     - as T12, copies and judgement in the room kept at the pending-write
+       registers
+     - -4.345 / -4.200
+     - -0.563
+     - 923 / 19 / 177
+   * - T14 (``e4182dc``)
+     - as T12, inverters and buffers left at their synthesized size
+     - -2.442 / -1.945
+     - -0.074
+     - 920 / 28 / 220
+
+T8 judged the error held in the pending-write register in the cycle after the
+decision, so that the decision cycle carries no part of the gate. Its worst
+path starts at a lane's ``GATE`` register, which could only join a leaf among
+the control registers, and runs through the unsized judgement to the
+correction marks. On F1 the marks must reach their loads 0.95 to 1.36 ns
+after the clock edge, and the ring-radius hit and entry write 1.0 to 1.1 ns
+after it, while the judgement alone takes about 0.6 ns after the error
+register's output at 0.4 ns, before its fan-out and the cutting gate. This
+form cannot close by about 0.5 ns whatever the placement, and was dropped.
+
+Run B1 tried the base side of the same idea: every boundary compared twice,
+against the held angles and with the pending step, and the mark choosing the
+finished compare, as the ring thresholds do, so that a gate on the mark would
+stand late in the decision. Synthesis gave 126,207 logic cells (+8,305 on
+F1's 117,902) and merged the select into the carry logic, so that the marks
+had to reach it 0.4 to 0.5 ns after the clock edge instead of 1 ns; the
+routed base lost 0.22 ns of setup (final report -0.069 ns against F1's
++0.156 ns). It was not taken further, and the base stays as frozen.
+
+T9 to T14 keep the judgement at the decision, as in C3, and improve only its
+implementation. The decided error now leaves its logic through a buffer of
+the change's own, the judgement takes the strongest cell of each gate, and
+its six registers (one for the write, one for the step select, one for each
+quarter of the correction marks) stand together beside the error logic, so
+that each copy's output runs to its own cutting gates in the next cycle. The
+decision half then keeps within 0.1 ns of meeting. The judgement is still
+late: in T14's worst lane the decided error leaves its logic at 6.7 to
+7.1 ns and the judgement registers need their data by 7.49 to 7.66 ns, while
+six gate levels and the drive of six registers take 1.8 to 2.3 ns. The
+logic around the error is dense, so the legalizer puts the judgement's
+registers up to 325 um away (DPL-9537), and the change's repair sets these
+ends apart as too far behind the others to mend (RSZ-9934). Placing them in
+the room that the base keeps at the pending-write registers (T13) is worse,
+since that room now lies 300 um or more from the error logic and is partly
+used. A trial that let the old gates beside the judgement move aside gave
+T14's result unchanged, because the legalizer moves the new cells rather
+than legal old ones.
+
+Between the decided error and the judgement registers the base leaves 0.4 to
+0.9 ns, where a compact judgement of five to six levels with its fan-out
+needs about 1 ns, and the wiring that this crowded region allows needs about
+2 ns. The gate therefore needs a loop 1 with about 1 ns in hand at the
+decided error, or a decision that carries both outcomes of the gate to a late
+select, which the first try at it (B1) did not reach. T14's scripts are the
+late change's scripts from commit ``e4182dc`` on; its whole sign-off is run
+C4 (``runs/signoff-c.rst``).

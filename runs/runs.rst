@@ -291,3 +291,33 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - -
      - ``signoff-c.rst``
+   * - B1: base with each boundary compared with and without the pending step
+     - uncommitted trial on ``c4f07d8``
+     - final layout, flow reports
+     - -0.069 (final report; F1 +0.156); loop 1 -0.257 (decision) after the timing ECO
+     - -0.138
+     - +0.062
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - T8: late change judged in the cycle that applies the write, on F1
+     - uncommitted trial on ``c4f07d8``
+     - routed ECO, extracted
+     - -2.971; loop 1 -2.971 (decision), -2.970 (update)
+     - -2,867
+     - +0.051
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - T9 to T14: judgement at the decision, placement and drive of the judgement, on F1
+     - uncommitted trials on ``c4f07d8``; T14 ``e4182dc``
+     - routed ECO, extracted
+     - -2.518 (T9) to -1.945 (T14); T14 loop 1 -0.074 (decision)
+     - -63.5 (T14)
+     - +0.050 (T14)
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
