@@ -43,7 +43,7 @@ compares:
 The winner's phase error is registered with its index. The late change (the
 centroid-update gate) judges the decided symbol's error against the bound in
 the decision cycle and registers the judgement beside the pending write, in
-three copies a lane; an AND or NAND beside each pending-write register then
+six copies a lane; an AND or NAND beside each pending-write register then
 cancels the pending write and every form of its bypass together.
 
 The pending-write and stage registers are held to 4.6 ns while placement

@@ -5,3 +5,8 @@
 # register's at the slow corner
 export ECO_CLOCK_LEAF_LIMIT         = 8
 export ECO_CLOCK_ARRIVAL_TOLERANCE  = 0.1
+
+# A new register that legalization leaves farther than this from its leaf's
+# driver moves to the nearest leaf with room, to keep the leaf's slew within
+# the limit of 150 ps
+export ECO_CLOCK_LEAF_REACH         = 60

@@ -14,7 +14,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final_base.odb 6_final_base.sdc
 set_propagated_clock [all_clocks]
 
-foreach name {ECO_PATCH_CELLS ECO_NEW_REGISTERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES
+foreach name {ECO_PATCH_CELLS ECO_NEW_REGISTERS ECO_CLOCK_LEAF_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES
               ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT ECO_CLOCK_ARRIVAL_TOLERANCE RCX_RULES TECH_LEF FILL_CELLS SCAN_FLOP_CELL} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco-change: FAIL, $name is not set"
@@ -727,23 +727,20 @@ foreach net [$block getNets] {
     lappend leaves $net
   }
 }
-set leaf_limit $::env(ECO_CLOCK_LEAF_LIMIT)
-set touched_leaves {}
-foreach flop $new_flops {
-  set reference [dict get $flop_reference [$flop getName]]
+proc hang_on_leaf { flop x y } {
+  set reference [dict get $::flop_reference [$flop getName]]
   set tree [leaf_tree [pin_net $reference CLK]]
   regsub {\.[^.]*$} [string map {\\ {}} [$reference getName]] {} module
   set reference_arrival [clock_arrival $reference]
-  lassign [dict get $flop_place [$flop getName]] x y
   set best ""
   foreach strict {2 1 0} {
     set best_distance 1e18
-    foreach net $leaves {
+    foreach net $::leaves {
       if { [leaf_tree $net] ne $tree } {
         continue
       }
       set sinks [expr { [llength [$net getITerms]] - 1 }]
-      if { $sinks >= $leaf_limit } {
+      if { $sinks >= $::env(ECO_CLOCK_LEAF_LIMIT) } {
         continue
       }
       set sink_clock ""
@@ -781,6 +778,13 @@ foreach flop $new_flops {
     puts "eco-change: FAIL, no leaf of $tree has room for [$flop getName]"
     exit 1
   }
+  return [list $best $best_distance]
+}
+
+set touched_leaves {}
+foreach flop $new_flops {
+  lassign [dict get $flop_place [$flop getName]] x y
+  lassign [hang_on_leaf $flop $x $y] best best_distance
   set sinks {}
   foreach iterm [$best getITerms] {
     if { [$iterm isInputSignal] } {
@@ -917,6 +921,26 @@ proc legalize_new { } {
   check_placement
 }
 legalize_new
+
+# Hang again a new register that the legalizer took farther than
+# ECO_CLOCK_LEAF_REACH um from its leaf's driver, on the nearest leaf to where
+# it stands, so that no leaf's wire grows long enough to slow its clock edge
+set rehung 0
+foreach flop $new_flops {
+  set leaf [pin_net $flop CLK]
+  lassign [centre $flop] x y
+  lassign [centre [[$leaf getFirstOutput] getInst]] cx cy
+  if { abs($cx - $x) + abs($cy - $y) <= [ord::microns_to_dbu $::env(ECO_CLOCK_LEAF_REACH)] } {
+    continue
+  }
+  [$flop findITerm CLK] disconnect
+  lassign [hang_on_leaf $flop $x $y] best best_distance
+  [$flop findITerm CLK] connect $best
+  incr rehung
+  puts [format "eco-change: %s moved to %s, now %d sinks, %.0f um from its driver" [$flop getName] [$best getName] \
+    [expr { [llength [$best getITerms]] - 1 }] [ord::dbu_to_microns [expr { round($best_distance) }]]]
+}
+puts "eco-change: $rehung registers hung on a nearer leaf"
 
 # Buffer and size the new nets for slew, capacitance and fanout on the
 # placement's wire estimate, before any wire is routed
