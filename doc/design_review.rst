@@ -31,7 +31,7 @@ First review
      - Trial synthesis of ``cpr_centroid`` at 6.25 ns (``runs/``); placed
        loop-1 slack; bench comparison with the direct recurrence; RTL
        assertions on the bypass and the loop-2 latency.
-     - open: loop 1 keeps 0.332 ns in its worst decision half (at the quarter copies of the pending error) and 0.395 ns in its worst update half at sign-off (run F1), short of 1 ns, after four layout attempts; the routed late change misses setup by 2.8 ns there (run C3); bench comparison and assertions pass
+     - open: loop 1 keeps 0.332 ns in its worst decision half (at the quarter copies of the pending error) and 0.395 ns in its worst update half at sign-off (run F1), short of 1 ns, after four layout attempts and one RTL trial (L2, compares made with and without the pending step, which cost the base 0.22 ns); the routed late change misses setup by 1.8 ns there (run C5); bench comparison and assertions pass
    * - R2
      - The late-change gate formed in series adds 3 to 5 ns to the loop;
        formed per entry it costs over 1% of the instances.
@@ -41,7 +41,7 @@ First review
      - Trial patch synthesized against the base; the late-change bench case
        (bound 3, error of 5, same point decided twice); the model test of the
        gate.
-     - trial passed (E1, 457 instances, 0.38%, on the retimed unit); bench case and model test passed on the patched RTL (B1); on the routed database the gate, now judged at the decision and registered, misses setup by 2.8 ns at sign-off (run C3), because the decision keeps only 0.33 ns: open
+     - trial passed (E1, 457 instances, 0.38%, on the retimed unit); bench case and model test passed on the patched RTL (B1); on the routed database the gate, judged at the decision and registered in six copies, misses setup by 1.8 ns at sign-off (run C5), because the base leaves 0.4 to 0.9 ns after the decided error where the judgement needs about 1 ns; judged a cycle later it would miss by about 0.5 ns at the head of the next decision (trial T8): open
    * - R3
      - The decision cluster does not fit under a 256x64 and spreads about
        1 mm, adding wire to the one-cycle select.
@@ -118,7 +118,7 @@ First review
      - New flops join a chain of their own clock domain.
      - Late-change dry run listing each new flop's chain; scan shift
        simulation of the late-change netlist.
-     - passed on the routed late change (runs C1 and C3): the 16 ``clk_fabric`` registers joined the ``clk_fabric`` chain and the 28 ``clk_core`` registers the core chains, every chain traces and the chains of each clock stay within one flop (``make eco-frozen``); the scan shift of the changed netlist runs in ``make signoff-eco``
+     - passed on the routed late change (runs C1, C3 and C5): the 16 ``clk_fabric`` registers joined the ``clk_fabric`` chain and the ``clk_core`` registers (28, and 40 in C5) the core chains, every chain traces and the chains of each clock stay within one flop (``make eco-frozen``); the scan shift of the changed netlist runs in ``make signoff-eco``
    * - R12
      - The clock and reset pins at the middle of the west edge face an SRAM.
      - minor

@@ -382,9 +382,9 @@ revision does not meet timing. These points are open:
 * Loop 1 keeps 0.332 ns in its worst decision half and 0.395 ns in its worst
   update half at sign-off (run F1), short of the 1 ns kept for the late change.
 * The ECO revision, made on the frozen base's routed database, is proved equal
-  to its RTL but misses setup by 2.8 ns at the slow corner (run C3). Use the
-  base revision; the ECO revision's views (run V2) are for integration trials
-  only.
+  to its RTL but misses setup by 1.8 ns at the slow corner (run C5). Use the
+  base revision; the ECO revision's views (run V2, built on the earlier form
+  of the change of run C3) are for integration trials only.
 * The kit's extra DRC rules were left out of the whole sign-off run, and
   density was not checked, because the block has no metal fill. Fill and
   density are the chip's.

@@ -73,9 +73,11 @@ The loop-1 stage's slack is recorded in ``runs/`` with the run that measured
 it: the trial of ``cpr_centroid`` alone, the synthesized block, and the placed
 block. At sign-off of the frozen base (run F1) the worst lane keeps 0.332 ns in
 the decision half, at the quarter copies of the pending error, and 0.395 ns in
-the update half. With the late change made on that routed database (run C3),
-both halves read -2.793 ns at sign-off, at the judgement registers, which
-close loop 1 again through the compare of the decided error.
+the update half. With the late change made on that routed database (run C5),
+both halves read -1.425 to -1.817 ns at sign-off, at the judgement registers,
+which close loop 1 again through the compare of the decided error. The base
+leaves 0.4 to 0.9 ns between the decided error and those registers, where the
+judgement and its fan-out need about 1 ns (``runs/eco-trial.rst``).
 
 Both revisions run cycle for cycle against the reference model. Every bench
 run compares each lane's decisions, errors and table writes with the model;

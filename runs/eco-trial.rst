@@ -655,7 +655,7 @@ after it, while the judgement alone takes about 0.6 ns after the error
 register's output at 0.4 ns, before its fan-out and the cutting gate. This
 form cannot close by about 0.5 ns whatever the placement, and was dropped.
 
-Run B1 tried the base side of the same idea: every boundary compared twice,
+Run L2 tried the base side of the same idea: every boundary compared twice,
 against the held angles and with the pending step, and the mark choosing the
 finished compare, as the ring thresholds do, so that a gate on the mark would
 stand late in the decision. Synthesis gave 126,207 logic cells (+8,305 on
@@ -688,6 +688,6 @@ Between the decided error and the judgement registers the base leaves 0.4 to
 needs about 1 ns, and the wiring that this crowded region allows needs about
 2 ns. The gate therefore needs a loop 1 with about 1 ns in hand at the
 decided error, or a decision that carries both outcomes of the gate to a late
-select, which the first try at it (B1) did not reach. T14's scripts are the
+select, which the first try at it (L2) did not reach. T14's scripts are the
 late change's scripts from commit ``e4182dc`` on; its whole sign-off is run
 C4 (``runs/signoff-c.rst``).

@@ -291,7 +291,7 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - -
      - ``signoff-c.rst``
-   * - B1: base with each boundary compared with and without the pending step
+   * - L2: base with each boundary compared with and without the pending step
      - uncommitted trial on ``c4f07d8``
      - final layout, flow reports
      - -0.069 (final report; F1 +0.156); loop 1 -0.257 (decision) after the timing ECO
@@ -321,3 +321,23 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco-trial.rst``
+   * - C4: late change of T14 on F1's final database, whole sign-off (stopped)
+     - ``e4182dc``
+     - routed ECO, GDS, sign-off up to the clock checks (``signoff-c.rst``)
+     - -1.884 at sign-off (``func``, slow); clock slew 155.6 ps at the typical corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff-c.rst``
+   * - C5: late change with its registers on the nearest leaves, whole sign-off
+     - ``bfaf0b4``
+     - routed ECO, GDS, whole sign-off (``signoff-c.rst``)
+     - -1.817 at sign-off (``func``, slow); loop 1 -1.817 in both halves
+     - -38.16
+     - +0.054
+     - 0
+     - 0
+     - 2.418
+     - ``signoff-c.rst``

@@ -1,5 +1,5 @@
-Sign-off run record: late change C1 and C3
-==========================================
+Sign-off run record: late change C1, C3 and C5
+==============================================
 
 Run C1 is ``make signoff-eco`` in run F1's clone, on F1's final database:
 the changed RTL and bench under ``build/eco/``, the late change on the routed
@@ -165,3 +165,84 @@ chains, and the reset check on the changed RTL and its synthesized netlist
 The worst of the 44 missing endpoints are the judgement registers. The late
 change is not signed off, and the shorter decision path in the RTL comes
 first.
+
+Runs C4 and C5
+--------------
+
+Run C4 repeats ``make signoff-eco`` on F1's database at commit ``e4182dc``,
+the change of trial T14 (``runs/eco-trial.rst``): the judgement reads the
+decided error through buffers of its own, takes its strongest cells, and holds
+its result in six registers kept together beside the error logic. Setup came
+out at -1.884 ns on 122 endpoints, and the ``clocks`` check failed: the clock
+edge at one judgement register reached 155.6 ps at the typical corner
+(limit 150 ps, 10 pins over), because the legalizer had put that register
+325 um from the leaf it hung on. C4 was stopped before its DRC, LVS and IR
+checks.
+
+Run C5 is commit ``bfaf0b4``, where a new register that legalization leaves
+more than 60 um from its leaf's driver moves to the nearest leaf with room
+(42 of the 56 moved, to leaves 17 to 200 um away). The change's own report
+read -1.875 ns after its repair, with the decision half at +0.062 ns.
+
+Run C5 ended with ``SIGNOFF OPEN``: every check passed but setup and record,
+which ``signoff/pending`` lists::
+
+   PASS  clocks       16 of 16 items passed, 1492 s
+   PASS  frozen       8 of 8 items passed, 1524 s
+           note: clock_tree: frozen.except allows 56 changes
+   PASS  equiv        6 of 6 items passed, 896 s
+   OPEN  slack        35 of 36 items passed, 824 s
+           fail setup/func/slow_1p08V_125C: -1.8166 ns (at least 0), g_lane[2].u_lane.u_centroid.pending_shut[3]$_DFF_PP0_/Q_N to g_lane[2].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D; 24 of 31336 endpoints miss, by 38.16 ns in all
+   PASS  ir           2 of 2 items passed, 2544 s
+   PASS  lvs          11 of 11 items passed, 3107 s
+   PASS  drc          3 of 3 items passed, 3434 s
+   PASS  routing      6 of 6 items passed, 3442 s
+   PASS  goals        6 of 6 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN mudskipper_cpr_eco (not signed off): 29 passed; open: slack, record; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (F1)
+     - Late change (C3)
+     - Late change (C5)
+   * - setup, ``func``, slow / typical / fast (ns)
+     - +0.159 / +1.161 / +1.448
+     - -2.793 / +0.757 / +1.448
+     - -1.817 / +1.159 / +1.447
+   * - setup, ``shift``, slow / typical / fast (ns)
+     - +15.371 / +16.717 / +17.468
+     - +14.978 / +16.468 / +17.317
+     - +14.968 / +16.457 / +17.307
+   * - hold, both modes, slow / typical / fast (ns)
+     - +0.198 / +0.103 / +0.055
+     - +0.195 / +0.101 / +0.055
+     - +0.194 / +0.100 / +0.054
+   * - IR drop, VDD / VSS
+     - 0.095% / 0.087%
+     - 0.095% / 0.087%
+     - 0.097% / 0.087%
+   * - loop 1, worst decision / update half (ns)
+     - +0.332 / +0.395
+     - -2.793 / -2.793
+     - -1.817 / -1.817
+   * - instances added / moved / removed / resized
+     - -
+     - 837 / 105 / 14 / 221
+     - 920 / 92 / 14 / 216
+   * - nets routed again
+     - -
+     - 3,628
+     - 4,201
+
+All 24 missing endpoints are judgement registers (``pending_shut``), and
+every lane misses (loop-1 report: -1.425, -1.613, -1.817 and -1.689 ns in
+lanes 0 to 3). The late change's own checks passed but loop 1: the frozen
+parts (56 new registers, chains of 982 and 981 flops on ``clk_core`` and 675
+on ``clk_fabric``), the equivalence of its netlist with the changed RTL
+(127 s), the scan shift through all 16 chains and the reset check (1,704
+checks, none failing). Bench, coverage and mutants gave the figures of bench
+run B1: 16 of 16 items, lines 100%, branches 99.4%, mutants 27 of 30 and 19
+of 20. The late change is not signed off.
