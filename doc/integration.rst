@@ -383,8 +383,8 @@ revision does not meet timing. These points are open:
   update half at sign-off (run F1), short of the 1 ns kept for the late change.
 * The ECO revision, made on the frozen base's routed database, is proved equal
   to its RTL but misses setup by 1.8 ns at the slow corner (run C5). Use the
-  base revision; the ECO revision's views (run V2, built on the earlier form
-  of the change of run C3) are for integration trials only.
+  base revision; the ECO revision's views (run V3, on run C5's database) are
+  for integration trials only.
 * The kit's extra DRC rules were left out of the whole sign-off run, and
   density was not checked, because the block has no metal fill. Fill and
   density are the chip's.

@@ -211,6 +211,20 @@ minutes with a whole sign-off running beside it:
 These views describe a layout that misses setup by 2.8 ns at the slow corner;
 they are for integration trials, not for tape-out.
 
+Run V3 is ``make views-eco`` on run C5's final database, in a copy of commit
+``bfaf0b4`` whose build folder is F1's. All 13 views and both stand-alone SDC
+checks passed, in 16 minutes with a CI run beside it:
+
+::
+
+   parasitics 177.00 s      sdc-func 415.27 s      check-func 327.88 s
+   abstract     2.28 s      sdc-shift 403.39 s     check-shift 328.60 s
+   model-slow 26.26 s       model-typ 31.59 s      model-fast 28.36 s
+
+The netlist view has 157,110 instances and equals the netlist of C5's DEF.
+These views describe a layout that misses setup by 1.8 ns at the slow corner,
+and are likewise for integration trials only.
+
 Not checked
 -----------
 
