@@ -375,14 +375,15 @@ less.
 Known limitations
 -----------------
 
-The base revision passes the sign-off command from a clean checkout (run F1,
-tag ``netlist-freeze``), but not the project's own loop-1 target, and the ECO
-revision does not meet timing. These points are open:
+Release 1.0 holds both revisions. The base revision passes the sign-off
+command with the release bars from a clean checkout (run H1, with the layout
+of run F1, tag ``netlist-freeze``), but not the project's own loop-1 target,
+and the ECO revision does not meet timing. These points are open:
 
 * Loop 1 keeps 0.332 ns in its worst decision half and 0.395 ns in its worst
   update half at sign-off (run F1), short of the 1 ns kept for the late change.
 * The ECO revision, made on the frozen base's routed database, is proved equal
-  to its RTL but misses setup by 1.8 ns at the slow corner (run C5). Use the
+  to its RTL but misses setup by 1.8 ns at the slow corner (runs C5 and H1). Use the
   base revision; the ECO revision's views (run V3, on run C5's database) are
   for integration trials only.
 * The kit's extra DRC rules were left out of the whole sign-off run, and

@@ -341,3 +341,14 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - 2.418
      - ``signoff-c.rst``
+   * - H1: release run of both revisions, ``make signoff SIGNOFF_ARGS=--release``
+     - ``345293c``
+     - GDS and whole sign-off of the base and of the late change, with the
+       release bars (``release.rst``)
+     - base +0.159, ``SIGNOFF PASS``; late change -1.817, ``SIGNOFF FAIL``
+     - base 0; late change -38.16
+     - +0.055 / +0.054
+     - 0
+     - 0
+     - 2.405 / 2.418
+     - ``release.rst``

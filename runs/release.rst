@@ -1,0 +1,173 @@
+Release run record: H1
+======================
+
+Run H1 is the release run of both revisions: ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone of commit ``345293c`` with an empty
+build folder, on 2026-12-22. With ``--release`` the sign-off command applies
+the release bars, under which an item that ``signoff/pending`` lists fails
+instead of standing open, so each whole sign-off of the run is also the
+revision's release run. The run rebuilt synthesis, the base layout through the
+timing ECO, fill and GDS, ran the base's whole sign-off and its own checks,
+then made the late change on that routed database and ran its whole sign-off
+and own checks. It took 53 minutes on a machine with nothing else running
+(peak memory 15 GB).
+
+Synthesis gave run F1's netlist again (SHA-256 ``01d45a0688813906…``) and the
+flow F1's final DEF byte for byte (``b16b8d68aa229fea…``), so the base of the
+release is the netlist-frozen layout. The late change's figures equal run C5's
+to the last digit. The lock check was not applicable in the clone, which has
+no copy of the locked limits beside it; CI runs it on every landing.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict with the release bars
+     - Open or failing
+   * - ``mudskipper_cpr`` (base)
+     - ``SIGNOFF PASS``, 29 passed
+     - none in the command; the project's loop-1 report fails
+   * - ``mudskipper_cpr_eco`` (late change)
+     - ``SIGNOFF FAIL``, 28 passed
+     - ``slack`` (setup -1.817 ns, slow corner) and ``record`` (no row
+       until a run passes)
+
+Base::
+
+   PASS  slack        36 of 36 items passed, 273 s
+   PASS  ir           2 of 2 items passed, 983 s
+   PASS  lvs          11 of 11 items passed, 1103 s
+   PASS  routing      6 of 6 items passed, 1110 s
+   PASS  drc          3 of 3 items passed, 1154 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mudskipper_cpr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Late change::
+
+   FAIL  slack        35 of 36 items passed, 265 s
+           fail setup/func/slow_1p08V_125C: -1.8166 ns (at least 0), g_lane[2].u_lane.u_centroid.pending_shut[3]$_DFF_PP0_/Q_N to g_lane[2].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D; 24 of 31336 endpoints miss, by 38.16 ns in all
+   PASS  frozen       8 of 8 items passed, 512 s
+           note: clock_tree: frozen.except allows 56 changes
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  ir           2 of 2 items passed, 939 s
+   PASS  routing      6 of 6 items passed, 1130 s
+   PASS  lvs          11 of 11 items passed, 1139 s
+   PASS  drc          3 of 3 items passed, 1202 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mudskipper_cpr_eco (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
+
+Figures
+-------
+
+Slacks in ns from the ``slack`` check, 5% derates, extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base setup / hold
+     - Late change setup / hold
+   * - func, slow
+     - +0.159 / +0.198
+     - -1.817 / +0.194
+   * - func, typical
+     - +1.161 / +0.103
+     - +1.159 / +0.100
+   * - func, fast
+     - +1.448 / +0.055
+     - +1.447 / +0.054
+   * - shift, slow
+     - +15.371 / +0.198
+     - +14.968 / +0.194
+   * - shift, typical
+     - +16.717 / +0.103
+     - +16.457 / +0.100
+   * - shift, fast
+     - +17.468 / +0.055
+     - +17.307 / +0.054
+
+IR drop, static, fed at the 396 assumed TopMetal2 crossings::
+
+   base  drop/VDD  0.095 % (at most 3), 1.14 mV at clkbuf_leaf_0_clk_core (1084.39, 847.16)
+   base  drop/VSS  0.086667 % (at most 3), 1.04 mV at g_lane[0].u_lane.dem_angle[10]$_DFFE_PP0P_ (2500.62, 314.068)
+   eco   drop/VDD  0.09675 % (at most 3), 1.16 mV at clkbuf_leaf_0_clk_core (1084.39, 847.16)
+   eco   drop/VSS  0.086667 % (at most 3), 1.04 mV at g_lane[0].u_lane.dem_angle[10]$_DFFE_PP0P_ (2500.62, 314.068)
+
+DRC and LVS::
+
+   base  drc  deck  ran 590 KLayout rules; markers in build/signoff/mudskipper_cpr/drc
+   base  lvs  top/mudskipper_cpr  compared 292170 instances, 172217 nets and 462 ports
+   eco   drc  deck  ran 590 KLayout rules; markers in build/signoff/mudskipper_cpr_eco/drc
+   eco   lvs  top/mudskipper_cpr  compared 292081 instances, 173179 nets and 462 ports
+   both  lvs  opens  0 opens / shorts  0 shorts
+
+The late change touched 1,012 instances (920 added, 92 moved), against the
+goal of at most 1,562 (1% of the base's 156,204), and its ``frozen`` check
+found no change to the ports, pins, pin order, outline, TopMetal1 and the
+clock trees beyond the 56 new sinks that its ``except`` entry allows.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Late change
+   * - floorplan and scan targets
+     - passed at floorplan and placement
+     - -
+   * - clock report
+     - passed; ``clk_core`` registers 1.684 to 2.026 ns (slow, late),
+       port registers spread 0.228 ns; delay SRAMs 0.654 to 0.884 ns ahead
+     - -
+   * - reset check (1,704 checks, RTL and netlist)
+     - passed
+     - passed
+   * - scan shift through all 16 chains
+     - passed
+     - passed
+   * - frozen parts (SRAM places, grid wiring, leaves, chains)
+     - -
+     - passed; 56 new registers, chains of 982 and 981 flops on
+       ``clk_core`` and 675 on ``clk_fabric``
+   * - equivalence of the final netlist
+     - proved against the RTL, 48 s
+     - proved against the changed RTL, 55 s
+   * - loop-1 report
+     - failed: decision half 0.332 ns, update half 0.395 ns (lane 1)
+     - failed: -1.425 to -1.817 ns in both halves
+
+Loop-1 report of the late change::
+
+   1      decision        291     -1.613 g_lane[1].u_lane.u_centroid.pending_shut[1]$_DFF_PP0_/Q_N -> g_lane[1].u_lane.u_centroid.pending_shut[5]$_DFF_PP0_/D
+   2      decision        291     -1.817 g_lane[2].u_lane.u_centroid.pending_shut[3]$_DFF_PP0_/Q_N -> g_lane[2].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D
+   3      decision        291     -1.689 g_lane[3].u_lane.u_centroid.pending_shut[0]$_DFF_PP0_/Q_N -> g_lane[3].u_lane.u_centroid.pending_shut[2]$_DFF_PP0_/D
+   loop1-report: FAIL, a lane keeps less than 1.0 ns
+
+``make signoff`` ended with exit code 2, on the base's loop-1 report and on the
+late change's sign-off and loop-1 report. No figure of the release differs
+from runs F1 and C5, whose records (``signoff-f1.rst``, ``signoff-c.rst``)
+give the causes.
+
+What the release leaves open
+----------------------------
+
+* The late change is not signed off: setup at the slow corner misses by
+  1.817 ns on its 24 judgement registers, and with it the loop-1 report of
+  both halves. The base's loop 1 leaves too little time for the gate's
+  judgement (``eco-trial.rst``), and the base is netlist-frozen.
+* The base passes the command with the release bars, but its loop-1 report
+  keeps 0.33 ns of the 1 ns that the specification reserves for the late
+  change.
+* The kit's extra DRC rules were not run, which the command does for a release
+  of over 10,000 cells, and density was not checked, since the block carries
+  no metal fill.
