@@ -28,30 +28,118 @@ compares:
   the three one-turn copies that the ring's closing boundary can need, so a
   point that learns across zero angle stays decidable.
 * The ring is chosen by comparing 2 x radius with the sum of two adjacent ring
-  radii, again in carry-save form. Ring radii are learned like entries, and
-  each threshold is formed both from the held and from the pending radius, so
-  the bypass only picks a finished result.
+  radii, again in carry-save form. Ring radii are learned like entries.
 * Beside the compares, every entry forms its leaky update and its phase error
   speculatively, and every ring its new radius. The one-hot winner selects the
-  winner's values into a pending-write register with AND-OR logic.
-* The pending write reaches the table one cycle later. Until then the next
-  decision sees it through a bypass: the winner's angle step enters the two
-  compares that use it as a carry-save correction term, marked per entry in
-  the pending-write register, and four copies of the pending error and step
-  share the fan-out to the 32 entries.
+  winner's values into the pending-write register ``P``.
+* ``P`` reaches the table one cycle later. Until then the next decision sees
+  it through a bypass.
 
-The winner's phase error is registered with its index. The late change (the
-centroid-update gate) judges the decided symbol's error against the bound in
-the decision cycle and registers the judgement beside the pending write, in
-six copies a lane; an AND or NAND beside each pending-write register then
-cancels the pending write and every form of its bypass together.
+The bypass
+~~~~~~~~~~
 
-The pending-write and stage registers are held to 4.6 ns while placement
-repairs setup and to 4.4 ns through the tree and global route stages (a margin
-that synthesis and the flow read and sign-off does not), so that the placed
-loop 1 keeps slack for the gate. The quarter copies of the pending error and
-step are not bounded: bound with the rest, they took setup after the timing
-ECO to -1.12 ns (run R13).
+Revision 1.1 builds the bypass so that the registers of ``P`` that tell
+whether a write is pending only choose between finished results late in the
+cycle, or enable the table write. These are the registers that the late change
+qualifies (`Provision for the late change`_):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits a lane
+     - Chooses or enables
+   * - ``pending_correct``
+     - 32
+     - for each entry, which of its two finished boundary compares counts
+   * - ``pending_valid``
+     - 1
+     - the table write of the winner (its clock gate and the neighbour copy),
+       the ring-radius write, and the ring-radius hit that chooses between
+       finished threshold compares and ring updates
+   * - ``pending_step_valid``
+     - 1
+     - which of the moved entry's two finished phase errors counts
+
+The structure that they choose from:
+
+* Every lower boundary is compared in two forms: against the angles as held in
+  the table, and against the angles less the pending step, which is the form
+  that counts where the pending write moves the entry itself or its
+  predecessor. Each form resolves its own carry into bit 17 and its own top
+  three bits. The correction mark ``pending_correct[k]``, set for the winner
+  and the entry above it, chooses between the two finished forms, and the
+  sign tables and the sector logic follow the choice. The step of the second
+  form comes from four quarter copies of the pending error and shift
+  (``quarter_error``, ``quarter_select``), which need no qualification,
+  because only the mark decides whether the form counts.
+* The ring is chosen last. Each group of four entries forms its own winner
+  error from the sectors (the moved entry's error for the entry that ``P``
+  moves), and the ring decision, as a group select, picks among the eight
+  finished group results. Each threshold is compared three times (held radii,
+  and the pending radius in either ring), and the ring-radius hit only picks
+  the finished compare, as it picks the finished ring update.
+* The moved entry's phase error is formed with and without the pending step,
+  both from the pending symbol's angle and error (the entry's old angle is the
+  pending symbol's angle less its error), and ``pending_step_valid`` chooses.
+  The write data keeps its own adder from the entry read back from the table,
+  because a cancelled write makes its data irrelevant.
+* Synthesis builds sums that a choice picks from as one carry network with the
+  choice inside it, which puts the select at the head of the path again (run
+  L2 lost its late mark select that way). The finished results of each pair
+  are therefore kept as nets of their own (the ``keep`` attribute on the two
+  forms' carries and top bits, on the three threshold compares and on the ring
+  updates), and the loop-1 report on the synthesized netlist shows that the
+  qualified registers reach the end of the cycle with the provision in hand.
+
+Provision for the late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late change (the centroid-update gate) takes a copy of the bound into
+``P`` at the decision edge and judges the error held in ``P`` against it in
+the next cycle, the one that applies the write. The judgement then cuts the
+qualified registers: an AND on ``pending_valid``, ``pending_step_valid`` and
+each ``pending_correct`` bit, after a buffer tree that fans the judgement out
+to 34 cut gates a lane. Every path from a qualified register therefore grows
+by the judgement, its fan-out and the cut gate, and must keep enough setup
+slack in the base to absorb them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the added delay (slow corner)
+     - ns
+     - Source
+   * - judgement: magnitude compare of the held error with the held bound, from
+       register outputs at about 0.4 ns
+     - 0.60
+     - trial T8, judgement ready about 1.0 ns after the clock edge
+   * - fan-out to the cut gates and the gates themselves (34 loads a copy)
+     - 0.63
+     - trial T7, the decision half's loss to its cut gates and their buffers
+   * - reserve for wire within 50 um of ``P``, the change's repair and
+       extraction
+     - 0.27
+     -
+   * - provision
+     - 1.50
+     -
+
+The provision replaces the 1 ns rule of release 1.0, which counted the gate
+as one AND on the outputs of ``P``. That rule held only while the gate was
+judged in the decision cycle, where it ended on the critical path of the
+decision itself; trials T9 to T14 showed the decided error leaving 0.4 to
+0.9 ns for a judgement that needs about 1 ns. Judged in the applying cycle,
+the gate no longer meets the decided error, but it delays every qualified
+register, so the figure to keep is the slack of those registers' paths, not of
+the loop as a whole. The rest of loop 1 needs only positive slack.
+
+``make loop1-report`` measures both on the routed layout, at the slow corner
+with sign-off's extraction, in every lane: the worst setup slack of every path
+that starts at a qualified register must be at least 1.5 ns, and the worst
+slack of the decision (every path into the stage-C registers) and of the
+update (every path from ``P``) must be positive. ``make loop1-synth`` takes
+the same measure on the synthesized netlist, without wires.
 
 Loop 2: phase correction
 ------------------------

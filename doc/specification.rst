@@ -309,6 +309,35 @@ data symbol of a learning frame sets the write valid bit.
 The winner's label ``LABEL[w]`` becomes ``dem_point``. Header, pilot and coast
 symbols give ``dem_point = 0``.
 
+Structure of loop 1
+^^^^^^^^^^^^^^^^^^^
+
+The decision of symbol ``n + 1`` must see the write of symbol ``n`` (see `The
+effective table`_) in the same cycle in which that write reaches the table.
+The bypass is built so that the registers of ``P`` that say whether a write is
+pending only choose between finished results, or enable the table write:
+
+* every lower boundary is compared in two forms, against the angles as held
+  and against the angles less the pending step, and the correction mark
+  ``pending_correct[k]`` (set for the winner and the entry above it) chooses
+  the finished compare;
+* each group of four entries forms its own winner error, and the ring
+  decision picks among the finished group results last;
+* each ring threshold and ring update is formed from the held radii and from
+  the pending ring radius, and the ring-radius hit (from ``pending_valid``)
+  picks the finished result;
+* the error of the entry that ``P`` moves is formed with and without the
+  pending step, and ``pending_step_valid`` (a data decision with angle
+  learning on) picks one;
+* ``pending_valid`` enables the table write, the neighbour copy and the
+  ring-radius write.
+
+These registers (``pending_valid``, ``pending_correct``, ``pending_step_valid``)
+are the ones that the late change qualifies. Every path that starts at one of
+them keeps at least 1.5 ns of setup slack at the slow corner, and the rest of
+loop 1 keeps positive slack. The derivation is in the loop restructuring note
+(section "Provision for the late change").
+
 Phase error and loop 2
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -398,12 +427,14 @@ The base design keeps bits 27:24 of each lane's control register reserved
 write and bypass alike) is cancelled unless ``(|e[w]| >> 8) < GATE``, where
 ``|e[w]|`` is the magnitude of the winner's phase error held in ``P``
 (``|-32768|`` reads as 32767). A bound of 1 LSB of ``GATE`` is 256 angle LSB,
-about 1.4 degrees. ``GATE = 0`` keeps the base behaviour. The gate is judged in the cycle of the
-decision, with the ``GATE`` value in force in that cycle, and registered
-beside ``P``. It acts on the output of ``P``, one cycle after the decision, and
-does not change the phase error that the loop filter receives. A ``GATE``
-captured in the cycle after a decision therefore applies from the next
-decision on.
+about 1.4 degrees. ``GATE = 0`` keeps the base behaviour. The gate uses the
+``GATE`` value in force in the cycle of the decision: ``P`` takes a copy of it
+at the decision edge, and the judgement compares the error held in ``P`` with
+that copy in the next cycle, where it cancels the write and every form of its
+bypass by clearing ``pending_valid``, ``pending_step_valid`` and the
+correction marks. It does not change the phase error that the loop filter
+receives. A ``GATE`` captured in the cycle after a decision therefore applies
+from the next decision on.
 
 Floorplan
 ---------

@@ -126,6 +126,7 @@ module cpr_centroid (
 
   // Pending write
   logic                  pending_valid;
+  logic                  pending_step_valid;
   logic [31:0]           pending_winner;
   logic [31:0]           pending_correct;
   logic [31:0]           pending_entry;
@@ -153,6 +154,8 @@ module cpr_centroid (
   logic [12:0]           pending_radius_step;
   logic [15:0]           pending_new_radius;
   logic [15:0]           pending_entry_error;
+  logic [15:0]           held_entry_error;
+  logic [15:0]           stepped_entry_error;
 
   // Decision
   logic [7:0]            radius_shift_select;
@@ -170,9 +173,7 @@ module cpr_centroid (
   logic [31:0]           winner;
   logic [31:0]           correct_next;
   logic [31:0]           in_sector;
-  logic [31:0]           held_mask;
-  logic [31:0]           moved_mask;
-  logic [15:0]           masked_error [32];
+  logic [15:0]           group_error [8];
   logic [15:0]           next_pending_ring_radius;
   logic [15:0]           phase_error [32];
   logic [15:0]           selected_ring_radius;
@@ -523,7 +524,7 @@ module cpr_centroid (
   // Compare radius with the thresholds between adjacent rings, once with the held ring radii and
   // once with the pending write in either ring, so that the bypass chooses between finished compares
   for (genvar j = 0; j < 3; j++) begin : threshold
-    logic [2:0] above;
+    (* keep *) logic [2:0] above;
 
     for (genvar v = 0; v < 3; v++) begin : bypass
       logic [17:0] operand_radius;
@@ -555,7 +556,7 @@ module cpr_centroid (
     logic [15:0] base;
     logic [16:0] difference;
     logic [12:0] step;
-    logic [15:0] updated;
+    (* keep *) logic [15:0] updated;
 
     assign base = (j == 4) ? pending_ring_radius : ring_radius[j % 4];
     assign difference = {1'b0, d_radius} - {1'b0, base};
@@ -580,22 +581,30 @@ module cpr_centroid (
     assign correction_round[q] = |(quarter_select[q] & extended[10:3]);
   end
 
-  // Form phase error against the pending entry's new angle. The entry's old angle is the pending
-  // symbol's angle less its error, modulo one turn, so the table need not be read back here.
-  assign pending_entry_error = d_angle - pending_angle + pending_error - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
+  // Form phase error against the pending entry's old and new angle. The old angle is the pending
+  // symbol's angle less its error, modulo one turn, so the table need not be read back here. Both
+  // sums are kept whole, so that the step's valid bit only chooses between them.
+  assign held_entry_error = d_angle - pending_angle + pending_error;
+  assign stepped_entry_error = d_angle - pending_angle + pending_error - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
+  assign pending_entry_error = pending_step_valid ? stepped_entry_error : held_entry_error;
 
-  // Compare every entry's lower boundary, with the pending write kept in carry-save form
+  // Compare every entry's lower boundary against the held angles and against the angles that the
+  // pending write moves, and let the correction mark choose the finished compare
   for (genvar k = 0; k < 32; k++) begin : decision
     logic [18:0] neighbour;
     logic        correction;
     logic [19:0] row_neighbour;
     logic [19:0] row_self;
-    logic [19:0] row_correction;
     logic [19:0] row_theta;
     logic [19:0] theta_sum;
-    logic [19:0] theta_carry;
+    logic [19:0] held_carry;
+    logic [19:0] moved_carry;
     logic [19:0] corrected_sum;
     logic [19:0] corrected_carry;
+    (* keep *) logic held_low_carry;
+    (* keep *) logic [2:0] held_high_base;
+    (* keep *) logic moved_low_carry;
+    (* keep *) logic [2:0] moved_high_base;
     logic        low_carry;
     logic [2:0]  high_base;
 
@@ -607,25 +616,30 @@ module cpr_centroid (
     end
 
     // Compress 2 * theta, neighbour and entry. The spare low bits of the rows hold the ones that
-    // complete the negations, so the carry below needs no constant.
+    // complete the negations, so the carries below need no constant.
     assign row_theta = {3'b000, d_angle, 1'b1};
     assign row_neighbour = ~{neighbour[18], neighbour};
     assign row_self = ~{{2{table_angle[k][17]}}, table_angle[k]};
     assign theta_sum = row_theta ^ row_neighbour ^ row_self;
-    assign theta_carry = {(row_theta[18:0] & row_neighbour[18:0]) | (row_theta[18:0] & row_self[18:0]) | (row_neighbour[18:0] & row_self[18:0]), correction & ~correction_round[k / 8]};
+    assign held_carry = {(row_theta[18:0] & row_neighbour[18:0]) | (row_theta[18:0] & row_self[18:0]) | (row_neighbour[18:0] & row_self[18:0]), 1'b1};
+    assign moved_carry = {held_carry[19:1], ~correction_round[k / 8]};
 
-    // Subtract the pending step from the angles it moves, the step being zero without a pending write
+    // Subtract the pending step in the second form, for the angles that the pending write moves
+    assign corrected_sum = theta_sum ^ moved_carry ^ correction_row[k / 8];
+    assign corrected_carry = {(theta_sum[18:0] & moved_carry[18:0]) | (theta_sum[18:0] & correction_row[k / 8][18:0]) | (moved_carry[18:0] & correction_row[k / 8][18:0]), 1'b1};
+
+    // Resolve the carry into bit 17 once for the three window copies, which differ by 2^17, and sum
+    // the top three bits ahead of it, in each form
+    assign held_low_carry = ({1'b0, theta_sum[16:0]} + {1'b0, held_carry[16:0]}) > 18'h1ffff;
+    assign held_high_base = theta_sum[19:17] + held_carry[19:17];
+    assign moved_low_carry = ({1'b0, corrected_sum[16:0]} + {1'b0, corrected_carry[16:0]}) > 18'h1ffff;
+    assign moved_high_base = corrected_sum[19:17] + corrected_carry[19:17];
+
+    // Choose the form by the correction mark, the step being zero without a pending write
     assign correction = pending_correct[k];
-    assign row_correction = correction ? correction_row[k / 8] : 20'd0;
-    assign corrected_sum = theta_sum ^ theta_carry ^ row_correction;
-    assign corrected_carry = {(theta_sum[18:0] & theta_carry[18:0]) | (theta_sum[18:0] & row_correction[18:0]) | (theta_carry[18:0] & row_correction[18:0]), 1'b1};
-
-    // Resolve the carry into bit 17 once for the three window copies, which differ by 2^17
-    assign low_carry = ({1'b0, corrected_sum[16:0]} + {1'b0, corrected_carry[16:0]}) > 18'h1ffff;
+    assign low_carry = correction ? moved_low_carry : held_low_carry;
+    assign high_base = correction ? moved_high_base : held_high_base;
     assign carry_low[k] = low_carry;
-
-    // Sum the top three bits ahead of the carry
-    assign high_base = corrected_sum[19:17] + corrected_carry[19:17];
 
     // Take signs of X - 2^17, X and X + 2^17 for either carry, ahead of the carry, each
     // straight from the top bits rather than through a second sum
@@ -730,21 +744,22 @@ module cpr_centroid (
     end
   end
 
-  // Mask each entry's phase error by the ring decision ahead of the sectors, apart from an entry
-  // that the pending write moves
-  for (genvar k = 0; k < 32; k++) begin : error_mask
-    assign held_mask[k] = group_selected[k / 4] & ~pending_winner[k];
-    assign moved_mask[k] = group_selected[k / 4] & pending_winner[k];
-    assign masked_error[k] = held_mask[k] ? phase_error[k] : 16'd0;
+  // Select each group's error by sector, against the pending write's new angle for the entry that
+  // it moves, before the ring is known
+  for (genvar g = 0; g < 8; g++) begin : group_result
+    always_comb begin
+      group_error[g] = (|(in_sector[4 * g +: 4] & pending_winner[4 * g +: 4])) ? pending_entry_error : 16'd0;
+      for (int m = 0; m < 4; m++) begin
+        group_error[g] = group_error[g] | ((in_sector[4 * g + m] && !pending_winner[4 * g + m]) ? phase_error[4 * g + m] : 16'd0);
+      end
+    end
   end
 
-  // Select winner's phase error by sector, against the pending write's new angle where it moves
-  // the winner, or the pilot error against the known pilot angle 8192
+  // Choose the decided ring's error last, or the pilot error against the known pilot angle 8192
   always_comb begin
     symbol_error = (pilot_symbol && !clear) ? d_angle - 16'd8192 : 16'd0;
-    symbol_error = symbol_error | (|(in_sector & moved_mask) ? pending_entry_error : 16'd0);
-    for (int k = 0; k < 32; k++) begin
-      symbol_error = symbol_error | (in_sector[k] ? masked_error[k] : 16'd0);
+    for (int g = 0; g < 8; g++) begin
+      symbol_error = symbol_error | (group_selected[g] ? group_error[g] : 16'd0);
     end
   end
 
@@ -760,6 +775,7 @@ module cpr_centroid (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
+      pending_step_valid <= 1'b0;
       pending_winner <= '0;
       pending_correct <= '0;
       pending_entry <= '0;
@@ -777,6 +793,7 @@ module cpr_centroid (
       stage_angle <= '0;
     end else begin
       pending_valid <= decide;
+      pending_step_valid <= decide & angle_learn;
       pending_winner <= winner;
       pending_correct <= correct_next;
       pending_entry <= winner;
