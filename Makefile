@@ -24,7 +24,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
-.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report clock-report signoff clean \
+.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report loop1-synth clock-report signoff clean \
 	views views-sdc-bad eco-frozen eco-reset-check eco-scan-shift eco-loop1-report signoff-eco views-eco
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
@@ -77,20 +77,49 @@ doc/images/layout.png: $(LAYOUT_DIR)/picture-routed.inputs
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture_routed.tcl
 	@echo "picture-routed: $@, $$(du -k $@ | cut -f1) kB"
 
-# Hold each lane's loop-1 stage to 1 ns of slack on the routed layout, with
-# the wires that sign-off extracted at the slow corner
+# Loop 1 of each lane at the slow corner: every path from a qualified pending
+# register keeps the provision for the late change, which will cut these
+# registers in the applying cycle, and the decision and the update keep
+# positive slack. loop1-report times the routed layout with the wires and
+# the Liberty of sign-off, loop1-synth the synthesized netlist without wires
+# and with the Liberty that synthesis read.
 SIGNOFF_DIR ?= build/signoff/mudskipper_cpr
+LOOP1_QUALIFIED ?= *u_centroid.pending_valid *u_centroid.pending_correct* *u_centroid.pending_step_valid
+LOOP1_PROVISION ?= 1.5
+LOOP1_SLACK ?= 0
 LOOP1_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 LOOP1_LIBS = $(foreach lib,sg13g2_stdcell RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(lib)_slow_1p08V_125C.lib)
 
 LOOP1_DEF ?= $(LAYOUT_FINAL).def
 LOOP1_REPORT ?= build/checks/loop1.rpt
+LOOP1_NETLIST ?= $(SYNTH_NETLIST)
+LOOP1_SYNTH_LIBS ?= $(SYNTH_LIBERTY)
+LOOP1_SYNTH_REPORT ?= build/checks/loop1_synth.rpt
+LOOP1_ENV = LEF_DIR=$(LAYOUT_LEF) LOOP1_QUALIFIED="$(LOOP1_QUALIFIED)" \
+	LOOP1_PROVISION=$(LOOP1_PROVISION) LOOP1_SLACK=$(LOOP1_SLACK)
+
+# Run the report with its log, and fail by name where openroad ends without
+# a verdict of its own
+define loop1_run
+	@mkdir -p $(dir $(1))
+	@rm -f $(1) $(1:.rpt=.log)
+	@echo "loop1-report: report in $(1), log in $(1:.rpt=.log)"
+	@set -o pipefail; env $(LOOP1_ENV) $(2) REPORT_FILE=$(1) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/loop1_report.tcl 2>&1 | tee $(1:.rpt=.log); \
+	status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  grep -q '^loop1-report: FAIL' $(1:.rpt=.log) || echo "loop1-report: FAIL, openroad ended with exit code $$status"; \
+	  exit 1; \
+	fi; \
+	grep -q '^loop1-report: PASS' $(1:.rpt=.log) || { echo "loop1-report: FAIL, no verdict in $(1:.rpt=.log)"; exit 1; }
+endef
 
 loop1-report:
-	mkdir -p $(dir $(LOOP1_REPORT))
-	LEF_DIR=$(LAYOUT_LEF) DEF_FILE=$(LOOP1_DEF) SPEF_FILE=$(LOOP1_SPEF) LIB_FILES="$(LOOP1_LIBS)" \
-	  REPORT_FILE=$(LOOP1_REPORT) openroad -no_init -no_splash -exit scripts/loop1_report.tcl
+	$(call loop1_run,$(LOOP1_REPORT),LIB_FILES="$(LOOP1_LIBS)" DEF_FILE=$(LOOP1_DEF) SPEF_FILE=$(LOOP1_SPEF))
+
+loop1-synth:
+	$(call loop1_run,$(LOOP1_SYNTH_REPORT),LIB_FILES="$(LOOP1_SYNTH_LIBS)" NETLIST_FILE=$(LOOP1_NETLIST))
 
 # Clock arrivals of the final layout per clock, at the port registers and at
 # the SRAM clock pins, as the final stage wrote them
