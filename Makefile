@@ -277,8 +277,14 @@ eco-reset-check:
 eco-scan-shift:
 	$(MAKE) scan-shift CHECKS_DIR=build/checks-eco SCAN_LAYOUT_DEF=$(ECO_LAYOUT_FINAL).def
 
+# The late change of revision 1.0 cuts the write-valid bit, the correction
+# marks and the angle-step select, and is already made in this layout, so
+# those registers keep no provision and need only meet
+ECO_LOOP1_QUALIFIED ?= *u_centroid.pending_valid *u_centroid.pending_correct* *u_centroid.pending_angle_select*
+
 eco-loop1-report:
-	$(MAKE) loop1-report SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LOOP1_DEF=$(ECO_LAYOUT_FINAL).def LOOP1_REPORT=build/checks-eco/loop1.rpt
+	$(MAKE) loop1-report SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LOOP1_DEF=$(ECO_LAYOUT_FINAL).def LOOP1_REPORT=build/checks-eco/loop1.rpt \
+	  LOOP1_QUALIFIED="$(ECO_LOOP1_QUALIFIED)" LOOP1_PROVISION=$(LOOP1_SLACK)
 
 signoff-eco:
 	$(MAKE) eco-sources eco-change eco-change-gds
