@@ -382,3 +382,146 @@ Open points
   ``cpr_phase_loop`` and ``cpr_centroid``, which the module contracts fix. The
   symbol's angle therefore still reaches all 32 entries through one buffer
   tree.
+
+Loop-1 report for revision 1.1
+------------------------------
+
+In revision 1.1 the late change will cut a set of qualified pending-write
+registers with a judgement formed in the applying cycle from the held error,
+which delays their outputs by about 1.1 to 1.2 ns. The loop-1 report therefore
+holds each lane at the slow corner to the bounds below. ``make loop1-report``
+times the routed layout with the wires that sign-off extracted and sign-off's
+Liberty, and ``make loop1-synth`` times the synthesized netlist with ideal
+clocks and no wires, with the Liberty that synthesis reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Paths
+     - Bound (make variable, default)
+   * - provision
+     - every path from the clock pin of a qualified register
+     - at least ``LOOP1_PROVISION``, 1.5 ns
+   * - decision
+     - every path to the D pin of a ``pending_*``, ``quarter_*`` or
+       ``stage_*`` register of ``cpr_centroid``
+     - above ``LOOP1_SLACK``, 0 ns
+   * - update
+     - every path from the clock pin of a ``pending_*`` register, the table
+       write included
+     - above ``LOOP1_SLACK``, 0 ns
+
+``LOOP1_QUALIFIED`` holds the qualified registers as glob patterns. A pattern
+is matched against the register's name without the suffix that synthesis
+appends after ``$``, so ``*u_centroid.pending_valid`` finds
+``pending_valid$_DFF_PP0_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``LOOP1_QUALIFIED``
+   * - 1.1 (default)
+     - ``*u_centroid.pending_valid *u_centroid.pending_correct*
+       *u_centroid.pending_step_valid``
+   * - 1.0, and its late change in ``make eco-loop1-report``
+     - ``*u_centroid.pending_valid *u_centroid.pending_correct*
+       *u_centroid.pending_angle_select*``
+
+The late change of revision 1.0 is already made in its layout, so
+``eco-loop1-report`` holds its cut registers to ``LOOP1_SLACK`` instead of the
+provision. The report fails, with a line that begins ``loop1-report: FAIL``,
+when a lane misses a bound, when a pattern matches no register in some lane,
+when a group has no registers or no constrained path in some lane, when an
+input file or setting is missing, and when openroad ends without a verdict.
+
+Runs Q1 to Q5
+~~~~~~~~~~~~~
+
+The 1.1 RTL does not exist yet, so the report was tried on the 1.0
+synthesized netlist (``make synth`` at commit ``27aa94d``, SHA-256
+``01d45a0688813906``, the L1 netlist), with the report of commit ``47d1dce``.
+Each run takes about 17 s and 0.65 GB::
+
+   make synth
+   make loop1-synth LOOP1_QUALIFIED='*u_centroid.pending_valid *u_centroid.pending_correct* *u_centroid.pending_angle_select*'
+   make loop1-synth
+   make loop1-synth LOOP1_QUALIFIED='<1.0 list>' LOOP1_PROVISION=-10
+   make loop1-synth LOOP1_QUALIFIED='<1.0 list>' LOOP1_PROVISION=1.8
+   make -o build/eco/base/synth/mudskipper_cpr.v build/eco/synth/mudskipper_cpr.v
+   make loop1-synth LOOP1_QUALIFIED='<1.0 list>' LOOP1_PROVISION=0 LOOP1_NETLIST=build/eco/synth/mudskipper_cpr.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist and settings
+     - Provision, lanes 0 to 3 (ns)
+     - Result
+   * - Q1
+     - 1.0, 1.0 list
+     - 1.755, 1.840, 1.804, 1.715
+     - pass
+   * - Q2
+     - 1.0, default list
+     - not timed
+     - fail, ``pending_step_valid`` matches nothing
+   * - Q3
+     - 1.0, 1.0 list, provision -10 ns
+     - as Q1
+     - pass
+   * - Q4
+     - 1.0, 1.0 list, provision 1.8 ns
+     - as Q1
+     - fail in lanes 0 and 3
+   * - Q5
+     - 1.0 with the late change (``0ceac9a83dc00e00``), 1.0 list,
+       provision 0 ns
+     - 0.645, 0.718, 0.649, 0.593
+     - fail, update in lanes 0 and 3
+
+Q1 was expected to fail, because the correction marks and the angle-step
+select stand at the head of the next decision. Without wires it passes: the
+worst path from the qualified registers starts at ``pending_angle_select`` and
+ends at ``pending_error[15]`` (``neighbour_angle[92]`` in lane 2), 0.18 to
+0.38 ns behind the worst decision path of the same lane::
+
+   lane group      pins     slack     bound result worst path
+   0    provision    41     1.755   >=1.500 met    ...
+   0    decision    285     1.472    >0.000 met    ...
+   0    update      176     0.877    >0.000 met    ...
+   ...
+   3    provision    41     1.715   >=1.500 met    g_lane[3].u_lane.u_centroid.pending_angle_select[4]$_DFF_PP0_/Q -> g_lane[3].u_lane.u_centroid.pending_error[15]$_DFF_PP0_/D
+   3    decision    285     1.538    >0.000 met    g_lane[3].u_lane.u_phase.d_angle[0]$_DFF_PP0_/Q -> g_lane[3].u_lane.u_centroid.pending_error[14]$_DFF_PP0_/D
+   3    update      176     0.912    >0.000 met    g_lane[3].u_lane.u_centroid.pending_entry[12]$_DFF_PP0_/Q -> g_lane[3].u_lane.u_centroid.entry[0].radius_register[9]$_DFF_PP0_/D
+   loop1-report: PASS, every lane keeps at least 1.5 ns from the qualified registers and more than 0 ns in the decision and the update
+
+The decision figures equal those of the L1 netlist without wires above, so the
+netlist view measures what the earlier runs did. With the flow platform's
+Liberty, which sign-off reads, the same netlist gives 1.910 to 2.037 ns of
+provision and 1.663 to 1.752 ns in the decision. On the routed base, where
+the decision keeps 0.33 ns (run F1), 1.0's provision must be expected to
+fail, but no layout was built for these runs.
+
+The check was seen to fail on bad inputs. Q2 stops before timing, and Q4 fails
+in exactly the two lanes below the raised bound::
+
+   loop1-report: FAIL, the qualified pattern *u_centroid.pending_step_valid matches no register in lanes 0 1 2 3
+   loop1-report: FAIL, loop 1 misses: provision under 1.8 ns in lanes 0 (1.755 ns), 3 (1.715 ns)
+
+Q3 shows the pass path with the provision set out of reach of any path::
+
+   loop1-report: PASS, every lane keeps at least -10 ns from the qualified registers and more than 0 ns in the decision and the update
+
+Q5 shows that the 1.0 list finds 41 registers a lane (1 + 32 + 8) in the
+changed netlist as well. There the late change already misses the update
+without wires::
+
+   loop1-report: FAIL, loop 1 misses: update not above 0 ns in lanes 0 (-0.173 ns), 3 (-0.002 ns)
+
+A missing netlist, a missing DEF (``make loop1-report`` in a tree without a
+layout), a provision given as ``1.5ns`` and a pattern list with an open brace
+each failed with their own line. The routed mode was not run, since no layout
+was built, and the branch for a group with no constrained path was not
+reached by any input.
