@@ -93,7 +93,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   dict set lanes $lane 1
-  if { ![[$inst getMaster] isSequential] } {
+  # Take registers by their clock pin, since the scan flops that the layout
+  # swaps in carry no sequential mark of their own
+  if { [$inst findITerm CLK] eq "NULL" } {
     continue
   }
   set qualified 0
