@@ -64,15 +64,20 @@ qualifies (`Provision for the late change`_):
 The structure that they choose from:
 
 * Every lower boundary is compared in two forms: against the angles as held in
-  the table, and against the angles less the pending step, which is the form
-  that counts where the pending write moves the entry itself or its
-  predecessor. Each form resolves its own carry into bit 17 and its own top
-  three bits. The correction mark ``pending_correct[k]``, set for the winner
-  and the entry above it, chooses between the two finished forms, and the
-  sign tables and the sector logic follow the choice. The step of the second
-  form comes from four quarter copies of the pending error and shift
-  (``quarter_error``, ``quarter_select``), which need no qualification,
-  because only the mark decides whether the form counts.
+  the table, and against the angles that the pending write leaves, which add
+  the pending step to the moved entry (the compare then subtracts it). The
+  second form is the one that counts for the entry that ``P`` moves and for
+  its successor within its ring, whose lower boundary uses the moved angle
+  (the ring's first entry, through its closing boundary, when the winner is
+  the ring's last). Each form resolves its own carry into bit 17 and its own
+  top three bits. The correction mark ``pending_correct[k]``, set for those
+  two entries, chooses between the two finished forms, and the sign tables
+  and the sector logic follow the choice. The step of the second form comes
+  from four quarter copies of the pending error and shift (``quarter_error``,
+  ``quarter_select``). The shift is zero without a data decision or without
+  angle learning, so a mark then chooses a form equal to the first. The
+  copies need no qualification, because only the mark decides whether the
+  form counts.
 * The ring is chosen last. Each group of four entries forms its own winner
   error from the sectors (the moved entry's error for the entry that ``P``
   moves), and the ring decision, as a group select, picks among the eight
@@ -82,6 +87,8 @@ The structure that they choose from:
 * The moved entry's phase error is formed with and without the pending step,
   both from the pending symbol's angle and error (the entry's old angle is the
   pending symbol's angle less its error), and ``pending_step_valid`` chooses.
+  ``P`` loads in every cycle, so after a bubble, a reset or a table load the
+  winner index in ``P`` is zero and no entry takes the moved error.
   The write data keeps its own adder from the entry read back from the table,
   because a cancelled write makes its data irrelevant.
 * Synthesis builds sums that a choice picks from as one carry network with the

@@ -302,9 +302,14 @@ loop without limit, driven by any rounding bias in the loop and the update, and
 ``dem_angle`` drifts with it (the model shows about 1,600 LSB in 200,000
 pilotless QPSK symbols when angle learning is left on).
 
-``P`` holds: write valid, winner index (5 bits), ``R'``, ``A'``, decided ring
-(2 bits), ``RR'`` of that ring, and the winner's phase error ``e[w]``. Only a
-data symbol of a learning frame sets the write valid bit.
+``P`` loads in every cycle and holds: write valid, winner (one-hot over
+the 32 entries), the symbol's radius and angle, the learning shift and angle-learning
+state of the decision, the decided ring (2 bits) and its updated radius
+``RR'``, and the winner's phase error ``e[w]``. The write forms ``R'`` and
+``A'`` in the next cycle from the winner's entry as held in the table, which
+is then the effective one, because a write reaches the table at the end of
+the cycle after its decision. Only a data symbol of a learning frame sets the
+write valid bit.
 
 The winner's label ``LABEL[w]`` becomes ``dem_point``. Header, pilot and coast
 symbols give ``dem_point = 0``.
@@ -318,9 +323,11 @@ The bypass is built so that the registers of ``P`` that say whether a write is
 pending only choose between finished results, or enable the table write:
 
 * every lower boundary is compared in two forms, against the angles as held
-  and against the angles less the pending step, and the correction mark
-  ``pending_correct[k]`` (set for the winner and the entry above it) chooses
-  the finished compare;
+  and against the angles that the pending write leaves (the moved entry's
+  angle plus the pending step), and the correction mark
+  ``pending_correct[k]`` (set for the winner and for its successor within
+  its ring, which is the ring's first entry when the winner is the last)
+  chooses the finished compare;
 * each group of four entries forms its own winner error, and the ring
   decision picks among the finished group results last;
 * each ring threshold and ring update is formed from the held radii and from
@@ -433,8 +440,10 @@ at the decision edge, and the judgement compares the error held in ``P`` with
 that copy in the next cycle, where it cancels the write and every form of its
 bypass by clearing ``pending_valid``, ``pending_step_valid`` and the
 correction marks. It does not change the phase error that the loop filter
-receives. A ``GATE`` captured in the cycle after a decision therefore applies
-from the next decision on.
+receives. A decision made in the cycle that ends with clock edge ``t`` is
+judged with the ``GATE`` value that the lane holds before edge ``t``; a value
+captured at edge ``t`` applies from the decision that ends at edge ``t + 1``
+on.
 
 Floorplan
 ---------
