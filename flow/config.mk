@@ -106,11 +106,14 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_reports.tcl
 # one with 0.88 times, and the ECO does the same. It first holds loop 1's
 # update half, the paths from the pending-write register into the table, to
 # ECO_UPDATE_SLACK, the bound that gained most in the trials of run R10, and
-# then repairs setup to a small margin beyond sign-off, by resizing, pin swaps
+# holds the paths from the registers that the late change qualifies to
+# ECO_PROVISION_SLACK, 0.2 ns beyond their provision, and then repairs setup
+# to a small margin beyond sign-off, by resizing, pin swaps
 # and buffers, which leave the clock trees as they are. The area that a gain
 # may cost is raised from the repair's default, since the core has room. Hold
 # is repaired only where the ECO takes it below its margin.
 export ECO_UPDATE_SLACK    = 0.6
+export ECO_PROVISION_SLACK = 1.7
 export ECO_SETUP_MARGIN    = 0.1
 export ECO_HOLD_MARGIN     = 0.03
 export ECO_CAP_SLOW        = 1.12

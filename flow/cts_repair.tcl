@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] .. constraints margin.sdc]
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 unset_path_exceptions -to $loop1_ends
+unset_path_exceptions -from $provision_starts
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_base.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-foreach name {ECO_SETUP_MARGIN ECO_UPDATE_SLACK ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES ECO_AREA_PER_PERIOD RCX_RULES TECH_LEF} {
+foreach name {ECO_SETUP_MARGIN ECO_UPDATE_SLACK ECO_PROVISION_SLACK ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES ECO_AREA_PER_PERIOD RCX_RULES TECH_LEF} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco: FAIL, $name is not set"
     exit 1
@@ -48,9 +48,18 @@ set update_bound [expr { $period - $::env(ECO_UPDATE_SLACK) }]
 set update_ends [all_registers -data_pins]
 set_max_delay $update_bound -from $::eco_update_starts -to $update_ends
 puts [format "eco: loop-1 update bound %.3f ns" $update_bound]
+
+# Hold the registers that the late change qualifies to their provision at
+# the same time. This -from bound is the tighter, and also covers their paths
+# into the decision.
+set provision_bound [expr { $period - $::env(ECO_PROVISION_SLACK) }]
+set_max_delay $provision_bound -from $::eco_provision_starts
+puts [format "eco: qualified registers' bound %.3f ns" $provision_bound]
 repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -verbose
 unset_path_exceptions -from $::eco_update_starts -to $update_ends
-puts [format "eco: loop 1, slow corner: update %.3f ns after its repair" [eco_loop1_slack update]]
+unset_path_exceptions -from $::eco_provision_starts
+puts [format "eco: loop 1, slow corner: update %.3f ns, qualified registers %.3f ns after their repair" \
+  [eco_loop1_slack update] [eco_loop1_slack provision]]
 repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Hold, at the fast corner, only where the resizing broke it

@@ -5,7 +5,8 @@
 
 set ::eco_loop1_ends [get_pins -hierarchical {*u_centroid.pending_*/D *u_centroid.quarter_*/D *u_centroid.stage_*/D}]
 set ::eco_update_starts [get_pins -hierarchical {*u_centroid.pending_*/CLK}]
-if { [llength $::eco_loop1_ends] == 0 || [llength $::eco_update_starts] == 0 } {
+set ::eco_provision_starts [get_pins -hierarchical {*u_centroid.pending_valid*/CLK *u_centroid.pending_correct*/CLK *u_centroid.pending_step_valid*/CLK}]
+if { [llength $::eco_loop1_ends] == 0 || [llength $::eco_update_starts] == 0 || [llength $::eco_provision_starts] == 0 } {
   puts "eco: FAIL, no loop-1 register found"
   exit 1
 }
@@ -48,6 +49,8 @@ proc eco_extract { name } {
 proc eco_loop1_slack { half } {
   if { $half eq "decision" } {
     set paths [find_timing_paths -to $::eco_loop1_ends -path_delay max -corner slow -group_path_count 1]
+  } elseif { $half eq "provision" } {
+    set paths [find_timing_paths -from $::eco_provision_starts -path_delay max -corner slow -group_path_count 1]
   } else {
     set paths [find_timing_paths -from $::eco_update_starts -path_delay max -corner slow -group_path_count 1]
   }
@@ -67,7 +70,8 @@ proc eco_report { title } {
       $corner [expr { [sta::worst_slack_scene $scene max] * 1e9 }] [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e9 }] \
       [expr { [sta::worst_slack_scene $scene min] * 1e9 }] [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e9 }]]
   }
-  puts $channel [format "loop 1, slow corner: decision %.3f ns, update %.3f ns" [eco_loop1_slack decision] [eco_loop1_slack update]]
+  puts $channel [format "loop 1, slow corner: decision %.3f ns, update %.3f ns, qualified registers %.3f ns" \
+    [eco_loop1_slack decision] [eco_loop1_slack update] [eco_loop1_slack provision]]
   close $channel
   report_checks -corner slow -path_delay max -group_path_count 5 -format end -digits 3 >> $::eco_report
   report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 3 >> $::eco_report

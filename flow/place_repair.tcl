@@ -17,3 +17,4 @@ source [file join [file dirname [info script]] .. constraints margin.sdc]
 # Repair setup, then hand over to the legalizer
 repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
 unset_path_exceptions -to $loop1_ends
+unset_path_exceptions -from $provision_starts
