@@ -68,9 +68,12 @@ export KEEPOUT_LANE_CELLS    = 100
 export KEEPOUT_REGS_CELLS    = 60
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_start.tcl
 
-# Timing repair and placement reports
+# Timing repair and placement reports. The room report counts the free rows
+# within ROOM_REACH um of each lane's pending-write registers, where the late
+# cells of a restructured loop 1 have to fit.
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
+export ROOM_REACH            = 50
 export SKIP_REPORT_METRICS   = 1
 
 # Clock tree: leaves of 7 sinks, so that a late flop fits under the fanout limit of 8

@@ -37,3 +37,4 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
 puts "Placement timing: $timing"
 
 source [file join [file dirname [info script]] report_clusters.tcl]
+source [file join [file dirname [info script]] report_room.tcl]
