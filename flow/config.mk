@@ -76,6 +76,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_reports.tcl
 export ROOM_REACH            = 50
 export SKIP_REPORT_METRICS   = 1
 
+# Lane clock gates fixed halfway from their loads towards the delay SRAM
+# before the tree. Left among its loads, a gate stood 700 to 1,400 um from
+# the SRAM clock pin, and no tap of its subtree reached the SRAM clock advance.
+export LANE_GATE_SHARE = 0.5
+export PRE_CTS_TCL     = $(FLOW_DIR)/lane_gates.tcl
+
 # Clock tree: leaves of 7 sinks, so that a late flop fits under the fanout limit of 8
 export CTS_CLUSTER_SIZE       = 7
 export CTS_BUF_DISTANCE       = 150
