@@ -34,8 +34,8 @@ LAYOUT_FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) \
 	flow/capture.tcl flow/port_flops.tcl flow/sram_ends.tcl flow/supplies.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 LAYOUT_PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/place_start.tcl flow/band_guards.tcl \
 	flow/scan_stitch.tcl flow/resize_start.tcl flow/keepouts.tcl \
-	flow/place_repair.tcl flow/place_reports.tcl flow/report_clusters.tcl
-LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/cts_repair.tcl flow/sram_clock.tcl flow/stage_reports.tcl \
+	flow/place_repair.tcl flow/place_reports.tcl flow/report_clusters.tcl flow/report_room.tcl
+LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/lane_gates.tcl flow/cts_repair.tcl flow/sram_clock.tcl flow/stage_reports.tcl \
 	scripts/clock_report.tcl
 LAYOUT_GRT_INPUTS := $(LAYOUT_DIR)/cts.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/fastroute.tcl flow/grt_start.tcl flow/grt_reports.tcl \
 	flow/stage_reports.tcl scripts/clock_report.tcl
