@@ -352,3 +352,73 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - 2.405 / 2.418
      - ``release.rst``
+   * - P2 to P4: the 1.0 netlist through global route, global placement seeds 1 to 3
+     - ``27aa94d``
+     - global route
+     - +0.007 to +0.186 (flow); loop 1 0.821 to 1.210 (decision), 0.117 to 0.267 (update)
+     - 0
+     - +0.012 to +0.063
+     - 0
+     - -
+     - -
+     - ``floorplan-1.1.rst``
+   * - P5, P6: synthesis on the platform's Liberty (dropped)
+     - uncommitted trial on ``27aa94d``
+     - global route
+     - -0.126 and -0.086; loop 1 0.947 and 1.026 (decision), 0.105 and 0.005 (update)
+     - -0.607 and -1.022
+     - +0.084, +0.068
+     - 0
+     - -
+     - -
+     - ``floorplan-1.1.rst``
+   * - P7 to P10: platform netlist with the west band guards released (P7, P8), the lane gates (P9) or centroid padding (P10)
+     - uncommitted trials on ``27aa94d``
+     - global route
+     - P7, P8 +0.023, +0.028, loop 1 1.203, 1.231 (decision); P9 +0.071; P10 -0.082, loop 1 -0.095 (update)
+     - 0; P10 -0.374
+     - +0.033 to +0.070
+     - 0
+     - -
+     - -
+     - ``floorplan-1.1.rst``
+   * - P11 to P15: west band guards released, P14 and P15 at placement density 0.75 (dropped)
+     - uncommitted trials on ``27aa94d``
+     - global route
+     - -0.513 to +0.202; loop 1 0.582 to 1.011 (decision), -0.191 to 0.316 (update)
+     - -3.619 (P11), -0.704 (P14)
+     - +0.025 to +0.077
+     - 0 to 2
+     - -
+     - -
+     - ``floorplan-1.1.rst``
+   * - P16, P17: centroid padding, with (P16) and without the west guards released (dropped)
+     - uncommitted trials on ``27aa94d``
+     - global route
+     - P16 -1.731; P17 +0.046, loop 1 1.115 (decision), 0.090 (update)
+     - -122.3 (P16)
+     - +0.043, +0.039
+     - 4, 0
+     - -
+     - -
+     - ``floorplan-1.1.rst``
+   * - P18 to P20: lane gates fixed halfway to the delay SRAMs, on the placements of P2 to P4
+     - uncommitted trials on ``27aa94d``, hook as in ``c51b45a``
+     - global route
+     - -0.141 to +0.034; loop 1 0.743 to 1.132 (decision), -0.045 to 0.241 (update); delay SRAM advance 0.919 to 1.184
+     - -0.648 (P19)
+     - +0.031 to +0.057
+     - 0
+     - -
+     - -
+     - ``floorplan-1.1.rst``
+   * - P21: lane gates and room report, ``make grt``
+     - ``9a69683``
+     - global route (DEFs equal to P18's)
+     - +0.034; loop 1 0.743 (decision), 0.241 (update)
+     - 0
+     - +0.031
+     - 0
+     - -
+     - -
+     - ``floorplan-1.1.rst``
