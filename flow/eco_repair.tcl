@@ -57,10 +57,13 @@ set_max_delay $provision_bound -from $::eco_provision_starts
 puts [format "eco: qualified registers' bound %.3f ns" $provision_bound]
 repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -verbose
 unset_path_exceptions -from $::eco_update_starts -to $update_ends
-unset_path_exceptions -from $::eco_provision_starts
 puts [format "eco: loop 1, slow corner: update %.3f ns, qualified registers %.3f ns after their repair" \
   [eco_loop1_slack update] [eco_loop1_slack provision]]
+
+# Keep the qualified registers' bound through the repair of the rest, which
+# took 0.36 ns from them in run K2 while it resized their shared paths
 repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+unset_path_exceptions -from $::eco_provision_starts
 
 # Hold, at the fast corner, only where the resizing broke it
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
