@@ -163,14 +163,15 @@ module cpr_centroid (
   logic [15:0]           next_ring_radius [4];
   logic [2:0]            above_threshold;
   logic [3:0]            ring_choice;
+  logic [31:0]           carry_low;
   logic [31:0][1:0][2:0] boundary_sign;
-  logic [31:0][1:0][1:0][2:0] form_sign;
-  logic [31:0][1:0]      form_carry;
+  (* keep *) logic [31:0][1:0][1:0][2:0] form_sign;
+  (* keep *) logic [31:0][1:0] form_carry;
   logic [7:0][1:0][1:0][2:0] first_form_sign;
-  logic [7:0][1:0]       first_form_carry;
-  logic [7:0][1:0][1:0][2:0] closing_form_sign;
-  logic [7:0][1:0]       closing_form_carry;
-  logic [7:0]            closing_mark;
+  logic [7:0][1:0][2:0]  first_sign;
+  logic [7:0]            first_carry;
+  logic [7:0][1:0][2:0]  closing_sign;
+  logic [7:0]            closing_carry;
   logic [7:0]            group_selected;
   logic [31:0]           winner;
   logic [31:0]           correct_next;
@@ -655,14 +656,15 @@ module cpr_centroid (
       end
     end
 
-    if (k % 4 == 0) begin : turn_carry
-      assign first_form_carry[k / 4] = form_carry[k];
-    end
-
-    // Name the form that the correction mark chooses, for the check below
+    // Choose the finished form by the correction mark
     assign correction = pending_correct[k];
-    assign low_carry = form_carry[k][correction];
-    assign boundary_sign[k] = form_sign[k][correction];
+    assign low_carry = correction ? form_carry[k][1] : form_carry[k][0];
+    assign boundary_sign[k] = correction ? form_sign[k][1] : form_sign[k][0];
+    assign carry_low[k] = low_carry;
+    if (k % 4 == 0) begin : turn_choice
+      assign first_sign[k / 4] = correction ? first_form_sign[k / 4][1] : first_form_sign[k / 4][0];
+      assign first_carry[k / 4] = low_carry;
+    end
 
     // Form phase error against the entry as held in the table
     assign phase_error[k] = d_angle - table_angle[k][15:0];
@@ -671,83 +673,65 @@ module cpr_centroid (
     assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) d_valid |-> boundary_sign[k][low_carry][1] == ($signed(21'({5'd0, d_angle}) * 21'sd2 - 21'($signed(neighbour)) - 21'($signed(table_angle[k])) - (correction ? 21'($signed(pending_step)) + 21'(pending_round) : 21'sd0)) < 21'sd0));
   end
 
-  // Bring each ring's closing boundary in both forms to the group that ends the ring, with the
-  // correction mark of the ring's first entry
+  // Bring each ring's closing boundary to the group that ends the ring
   for (genvar g = 0; g < 8; g++) begin : closing
     always_comb begin
-      closing_form_sign[g] = '0;
-      closing_form_carry[g] = '0;
-      closing_mark[g] = 1'b0;
+      closing_sign[g] = '0;
       for (int f = 0; f < 8; f++) begin
-        closing_form_sign[g] = closing_form_sign[g] | (first_select[g][f] ? first_form_sign[f] : 12'd0);
-        closing_form_carry[g] = closing_form_carry[g] | (first_select[g][f] ? first_form_carry[f] : 2'd0);
-        closing_mark[g] = closing_mark[g] | (first_select[g][f] & pending_correct[4 * f]);
+        closing_sign[g] = closing_sign[g] | (first_select[g][f] ? first_sign[f] : 6'd0);
       end
     end
 
+    assign closing_carry[g] = |(first_select[g] & first_carry);
     assign group_selected[g] = decide & |(ring_member[g] & ring_choice);
   end
 
   // Win where one window copy of the symbol lies between the entry's lower and upper boundaries.
   // For a ring in rising angle this is the highest entry reached in the ring's own window, found
-  // without waiting for the first entry to place the symbol in that window. The sector is found for
-  // each pair of forms of the two boundaries, and the correction marks choose the finished result.
+  // without waiting for the first entry to place the symbol in that window.
   for (genvar k = 0; k < 32; k++) begin : sector
-    logic [1:0][1:0][2:0] upper;
-    logic [1:0]           upper_carry;
-    logic                 upper_mark;
-    logic [1:0][1:0]      below_window;
-    logic [1:0][1:0]      above_window;
-    (* keep *) logic [3:0] form_sector;
+    logic [1:0][2:0] upper;
+    logic            upper_carry;
+    logic [1:0]      below_window;
+    logic [1:0]      above_window;
+    logic [3:0]      choice;
 
     if (k == 31) begin : top
-      assign upper = closing_form_sign[7];
-      assign upper_carry = closing_form_carry[7];
-      assign upper_mark = closing_mark[7];
+      assign upper = closing_sign[7];
+      assign upper_carry = closing_carry[7];
     end else if (k % 4 == 3) begin : group_end
-      assign upper = last_of_ring[k / 4] ? closing_form_sign[k / 4] : form_sign[k + 1];
-      assign upper_carry = last_of_ring[k / 4] ? closing_form_carry[k / 4] : form_carry[k + 1];
-      assign upper_mark = last_of_ring[k / 4] ? closing_mark[k / 4] : pending_correct[k + 1];
+      assign upper = last_of_ring[k / 4] ? closing_sign[k / 4] : boundary_sign[k + 1];
+      assign upper_carry = last_of_ring[k / 4] ? closing_carry[k / 4] : carry_low[k + 1];
     end else begin : inner
-      assign upper = form_sign[k + 1];
-      assign upper_carry = form_carry[k + 1];
-      assign upper_mark = pending_correct[k + 1];
+      assign upper = boundary_sign[k + 1];
+      assign upper_carry = carry_low[k + 1];
     end
 
-    for (genvar f = 0; f < 2; f++) begin : window
-      // A ring shifted by more than half a turn can leave the symbol's copy outside its window, and the
-      // copy then falls to the ring's first or last entry, as the highest entry reached
-      if (k % 4 == 0) begin : ring_start
-        assign below_window[f][0] = group_first[k / 4] & form_sign[k][f][0][2];
-        assign below_window[f][1] = group_first[k / 4] & form_sign[k][f][1][2];
-      end else begin : ring_inside
-        assign below_window[f] = 2'b00;
-      end
-      if (k == 31) begin : ring_top
-        assign above_window[f][0] = ~upper[f][0][0];
-        assign above_window[f][1] = ~upper[f][1][0];
-      end else if (k % 4 == 3) begin : ring_end
-        assign above_window[f][0] = last_of_ring[k / 4] & ~upper[f][0][0];
-        assign above_window[f][1] = last_of_ring[k / 4] & ~upper[f][1][0];
-      end else begin : ring_middle
-        assign above_window[f] = 2'b00;
-      end
+    // A ring shifted by more than half a turn can leave the symbol's copy outside its window, and the
+    // copy then falls to the ring's first or last entry, as the highest entry reached
+    if (k % 4 == 0) begin : ring_start
+      assign below_window[0] = group_first[k / 4] & boundary_sign[k][0][2];
+      assign below_window[1] = group_first[k / 4] & boundary_sign[k][1][2];
+    end else begin : ring_inside
+      assign below_window = 2'b00;
+    end
+    if (k == 31) begin : ring_top
+      assign above_window[0] = ~upper[0][0];
+      assign above_window[1] = ~upper[1][0];
+    end else if (k % 4 == 3) begin : ring_end
+      assign above_window[0] = last_of_ring[k / 4] & ~upper[0][0];
+      assign above_window[1] = last_of_ring[k / 4] & ~upper[1][0];
+    end else begin : ring_middle
+      assign above_window = 2'b00;
     end
 
-    // Decide for each pair of low carries, then pick by the carries, for each pair of forms
-    for (genvar x = 0; x < 2; x++) begin : lower_form
-      for (genvar y = 0; y < 2; y++) begin : upper_form
-        logic [3:0] choice;
-
-        for (genvar c = 0; c < 4; c++) begin : pair
-          assign choice[c] = |(~form_sign[k][x][c / 2] & upper[y][c % 2]) | below_window[x][c / 2] | above_window[y][c % 2];
-        end
-        assign form_sector[2 * x + y] = choice[{form_carry[k][x], upper_carry[y]}];
-      end
+    // Decide for each pair of low carries, then pick by the carries
+    for (genvar c = 0; c < 4; c++) begin : pair
+      assign choice[c] = |(~boundary_sign[k][c / 2] & upper[c % 2]) | below_window[c / 2] | above_window[c % 2];
     end
 
-    // Pick the sector by the marks, then the winner in the decided ring
-    assign in_sector[k] = form_sector[{pending_correct[k], upper_mark}];
+    // Pick the sector by the carries, then the winner in the decided ring
+    assign in_sector[k] = choice[{carry_low[k], upper_carry}];
     assign winner[k] = group_selected[k / 4] & in_sector[k];
   end
 
