@@ -30,7 +30,7 @@ export OUTLINE_UTILIZATION = 61
 export OUTLINE_ASPECT      = 1.4
 export OUTLINE_MARGIN      = 10
 # Core frozen at RTL freeze, from the synthesis of that commit
-export OUTLINE_CORE        =
+export OUTLINE_CORE        = 2534.40 1814.40
 export SRAM_BAND_GAP       = 5
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 
