@@ -70,9 +70,10 @@ The structure that they choose from:
   its successor within its ring, whose lower boundary uses the moved angle
   (the ring's first entry, through its closing boundary, when the winner is
   the ring's last). Each form resolves its own carry into bit 17 and its own
-  top three bits. The correction mark ``pending_correct[k]``, set for those
-  two entries, chooses between the two finished forms, and the sign tables
-  and the sector logic follow the choice. The step of the second form comes
+  top three bits, and takes its own signs of the three window copies from
+  them. The correction mark ``pending_correct[k]``, set for those two
+  entries, chooses between the two forms' finished signs and carries, and
+  only the sector logic follows the choice. The step of the second form comes
   from four quarter copies of the pending error and shift (``quarter_error``,
   ``quarter_select``). The shift is zero without a data decision or without
   angle learning, so a mark then chooses a form equal to the first. The
@@ -95,8 +96,8 @@ The structure that they choose from:
   choice inside it, which puts the select at the head of the path again (run
   L2 lost its late mark select that way). The finished results of each pair
   are therefore kept as nets of their own (the ``keep`` attribute on the two
-  forms' carries and top bits, on the three threshold compares and on the ring
-  updates), and the loop-1 report on the synthesized netlist shows that the
+  forms' carries, top bits and signs, on the moved entry's two errors, on the
+  three threshold compares and on the ring updates), and the loop-1 report on the synthesized netlist shows that the
   qualified registers reach the end of the cycle with the provision in hand.
 
 Provision for the late change
