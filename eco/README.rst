@@ -51,12 +51,14 @@ root.
    * - ``bench.patch``
      - ``mudskipper_cpr_tb``
      - ``GATE`` joins the readable bits of ``CTRL``, so that its read-back is
-       compared with the value written; the test ``gate``; a run takes a
-       comma-separated list of tests
+       compared with the value written; the test ``gate``, which ends with
+       the bound changes in traffic of the test ``gate_change``; a ``CTRL``
+       write timed to its capture edge, found by replaying the reference
+       over recorded traffic; a run takes a comma-separated list of tests
    * -
      - ``cpr_bench_pkg``
-     - the reference keeps the update of each data decision as formed, and
-       the values it replaces, whether the gate writes it or not
+     - the reference keeps the update of each data decision as formed, its
+       edge, and the values it replaces, whether the gate writes it or not
 
 The compare is written without negating the error, because it ends loop 1's
 decision. A negative error ``e`` passes when ``e[11:8] + GATE``, plus one for a
@@ -167,5 +169,34 @@ decided twice on the same point. The reference's verdict on every anchor is
 checked against the rule of the specification, each lane must end its frame
 as planned, and the written-back slot is read through the mailbox. In the
 second pass some case of every lane must be decided differently by the bound
-before the change. The record of the runs is ``runs/eco-bench.rst``.
+before the change.
+
+The test ends with bound changes in traffic, which you can also run alone
+(``ECO_RUN='+test=gate_change'``). They check that a bound captured on the
+edge that loads a decision does not judge that decision. Every lane runs a
+learning QPSK frame of 6,000 symbols, a symbol in every cycle, with Gaussian
+noise of 90 on I and Q at an amplitude of about 1,350, while its ``GATE``
+goes from 0 to 3 and back 40 times each way. The bench first times each
+lane's capture of ``CTRL`` at the ports. Three writes change ``KP`` between 7
+and 4 while the lane's inputs and outputs are recorded, and the reference is
+replayed from a copy taken before them with the values handed over at every
+latency up to 64 ``clk_core`` cycles. Exactly one latency must give the
+outputs that the lane gave, and that replayed copy becomes the reference.
+With ``clk_fabric`` at exactly half the ``clk_core`` rate and the lane's
+transfer idle, a write whose address phase starts on a falling ``clk_fabric``
+edge is always captured after the same latency (7 cycles in run B6), so the
+bench hands each bound to the reference on its capture edge and fails a write
+that takes other wait states than the timing writes did.
+
+A change is a hit when the decision loaded on its capture edge has an error
+that the old and the new bound judge differently, here a magnitude of 768 LSB
+or more. Such an update is written with ``GATE = 0`` and cancelled with
+``GATE = 3``, so a design that read the bound a cycle after the decision would
+get it wrong, and every later decision on that entry would differ. The
+reference counts the hits of each lane and direction and prints them, the
+test fails unless every lane has a hit in each direction, and the outputs
+must agree with the reference throughout. About a quarter of the changes
+were hits in run B6.
+
+The record of the runs is ``runs/eco-bench.rst``.
 
