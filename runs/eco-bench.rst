@@ -197,6 +197,130 @@ or the model tests. Every one failed.
 D6 shows that the vectors alone do not reach the bypass of a moved boundary
 with the gate closed, and the directed probes do.
 
+Bound changes in traffic
+------------------------
+
+Run B6 is ``make eco-bench`` on commit ``e85630f``, whose bench patch ends the
+test ``gate`` with the bound changes in traffic (*Late change: centroid-update
+gate*, section "Bench of the late change"). The RTL patch is the one of that
+commit, which judges the error in the decision cycle with the bound then in
+force (the runs above used an earlier patch). Every lane of every run took
+``CTRL`` 7 ``clk_core`` cycles after the address phase started, with no wait
+state, and each lane met hits in both directions, out of 40 changes each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Hits, 0 to 3 (``loops,gate``)
+     - Hits, 3 to 0 (``loops,gate``)
+     - Hits, 0 to 3 (``gate_change`` alone)
+     - Hits, 3 to 0 (``gate_change`` alone)
+   * - 0
+     - 9
+     - 10
+     - 12
+     - 8
+   * - 1
+     - 8
+     - 15
+     - 6
+     - 8
+   * - 2
+     - 12
+     - 12
+     - 20
+     - 7
+   * - 3
+     - 5
+     - 14
+     - 8
+     - 11
+
+::
+
+    PROGRESS lane 0 takes CTRL 7 clk_core cycles after the address phase starts, with 0 wait states
+    PROGRESS gate change lane 3: 40 rises from 0 to 3 with 5 hits, 40 falls with 14 hits
+    SUMMARY test loops,gate, 75490 clk_core cycles, 471.8 us
+    SUMMARY outputs: 300516 lane-cycles compared, 0 mismatches
+    BENCH PASS
+
+The run ``loops,gate`` grows from 64,948 to 75,490 ``clk_core`` cycles and
+still passes with no mismatch. All twelve runs pass. Sign-off's bench check
+on the same commit (``signoff run signoff/mudskipper_cpr_eco.toml --only
+bench -j 4``, in Verilator) passed 16 of 16 items in 72 s, with 18.5 s of
+simulation in all against 19.3 s in run B1. Its random draws differ and gave
+11, 14, 13 and 11 hits from 0 to 3 and 12, 10, 7 and 5 from 3 to 0 on lanes
+0 to 3.
+
+The case was seen to fail on a bad input (D9), a copy of the patched RTL in
+which ``gate_open`` is formed from the held error ``pending_error`` and the
+``update_gate`` of the cycle after the decision, driving ``pending_shut``
+directly in place of its registers. That is the design that reads the bound
+in the applying cycle. ``+test=gate_change`` ended in ``BENCH FAIL`` with
+10,183 output mismatches in 40,900 lane-cycles. The first came on lane 2 nine
+cycles after the run's first hit, a change from 3 to 0 on that lane with an
+error of 1,100 (seen with a print of each hit added to a throw-away copy of
+the bench). ``+test=gate`` on the same copy
+passed the vectors and both passes of anchors and probes and failed with
+11,871 output mismatches, all in the bound changes in traffic.
+
+Times of ``make eco-bench`` on four threads, each from an empty simulator
+cache, before the change (the bench patch of ``27aa94d``) and at
+``e85630f``. The machine was shared, so runs that did not change also differ,
+and a second run at ``e85630f`` took 21.9 s in all (``loops,gate`` 3.3 s).
+``gate_change`` alone takes 1.7 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (s)
+     - Run B6 (s)
+   * - ``workload``
+     - 2.7
+     - 4.0
+   * - ``gaps``
+     - 2.5
+     - 3.2
+   * - ``constellations``
+     - 1.4
+     - 1.9
+   * - ``loops,gate``
+     - 3.0
+     - 3.8
+   * - ``core_reset``
+     - 1.7
+     - 2.1
+   * - ``fabric_reset``
+     - 1.6
+     - 1.6
+   * - ``disable``
+     - 1.6
+     - 1.7
+   * - ``mailbox``
+     - 1.3
+     - 1.6
+   * - ``tags``
+     - 2.5
+     - 3.0
+   * - ``ahb``
+     - 0.3
+     - 0.4
+   * - ``handshake_sweep``
+     - 2.6
+     - 2.9
+   * - ``capture_race``
+     - 0.3
+     - 0.4
+   * - all twelve, wall time of the make call
+     - 22.4
+     - 27.6
+
+The capture timing holds only with ``clk_fabric`` at exactly twice the
+``clk_core`` period, as in the run ``loops,gate``, and the case fails under
+other clocks. Only the bounds 0 and 3 are changed in traffic.
+
 Open and unchecked
 ------------------
 
@@ -204,7 +328,8 @@ Open and unchecked
   the design and the model read it a cycle later at the pending-write
   register. They differ only when a bound changes with a symbol in flight,
   which the bench never does: it changes control with the pipeline drained.
-  A bound changed in flight is not checked on the design.
+  A bound changed in flight is not checked on the design. Run B6 checks it
+  on the later RTL, which judges at the decision.
 * An error of -32768 needs a ring placed more than half a turn past one turn,
   seeded so by the bench. The gate at -32768 is checked on that table alone.
 * ``GATE = 0`` is shown to keep the base behaviour by simulation (every base
