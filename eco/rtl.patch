@@ -1,6 +1,6 @@
 diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
---- a/rtl/cpr_centroid.sv	2026-12-22 05:19:24.874659596 +0000
-+++ b/rtl/cpr_centroid.sv	2026-12-22 05:19:25.097917150 +0000
+--- a/rtl/cpr_centroid.sv	2026-12-22 20:31:22.482548266 +0000
++++ b/rtl/cpr_centroid.sv	2026-12-22 20:32:27.368549254 +0000
 @@ -8,6 +8,7 @@
    input  logic         clear,
    input  logic         test_mode,
@@ -9,32 +9,35 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    input  logic [183:0] slot_map,
    input  logic         d_valid,
    input  logic [15:0]  d_radius,
-@@ -126,6 +127,13 @@
- 
+@@ -127,6 +128,12 @@
    // Pending write
    logic                  pending_valid;
+   logic                  pending_step_valid;
++  logic [3:0]            pending_bound;
 +  logic [4:0]            gate_sum;
 +  logic                  gate_positive;
 +  logic                  gate_negative;
-+  logic                  gate_open;
-+  logic [5:0]            pending_shut;
++  (* keep *) logic [4:0] gate_open;
 +  logic                  pending_write;
-+  logic [7:0]            pending_step_select;
    logic [31:0]           pending_winner;
    logic [31:0]           pending_correct;
    logic [31:0]           pending_entry;
-@@ -398,10 +406,19 @@
+@@ -399,10 +406,23 @@
      end
    end
  
-+  // Judge the decided symbol's error against GATE in units of 256, with the bound in force at the
-+  // decision, and hold the result beside the pending write. A negative error e passes when
-+  // e[11:8] + GATE + (e[7:0] != 0) exceeds 16, which keeps a negation out of loop 1.
-+  assign gate_sum = {1'b0, symbol_error[11:8]} + {1'b0, update_gate} + 5'(|symbol_error[7:0]);
-+  assign gate_positive = (symbol_error[15:12] == 4'h0) & (symbol_error[11:8] < update_gate);
-+  assign gate_negative = (symbol_error[15:12] == 4'hf) & (gate_sum > 5'd16);
-+  assign gate_open = (update_gate == 4'd0) | gate_positive | gate_negative;
-+  assign pending_write = pending_valid & ~pending_shut[0];
++  // Judge the held error against the bound held beside it, in units of 256. A negative error e
++  // passes when e[11:8] + bound + (e[7:0] != 0) exceeds 16, which needs no negation.
++  assign gate_sum = {1'b0, pending_error[11:8]} + {1'b0, pending_bound} + 5'(|pending_error[7:0]);
++  assign gate_positive = (pending_error[15:12] == 4'h0) & (pending_error[11:8] < pending_bound);
++  assign gate_negative = (pending_error[15:12] == 4'hf) & (gate_sum > 5'd16);
++
++  // Copy the judgement for each group of its loads: the write with the step select, and each
++  // quarter of the correction marks
++  for (genvar c = 0; c < 5; c++) begin : judgement
++    assign gate_open[c] = (pending_bound == 4'd0) | gate_positive | gate_negative;
++  end
++  assign pending_write = pending_valid & gate_open[0];
 +
    // Expand pending write
    for (genvar k = 0; k < 32; k++) begin : hit_decode
@@ -44,23 +47,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
      assign entry_write[k] = pending_hit[k] | load_hit[k];
    end
  
-@@ -410,10 +427,12 @@
-     assign pending_radius_select[i] = pending_learn == 3'(i);
-   end
- 
--  // Round the pending angle step, zero without angle learning or without a pending write
-+  // Round the pending angle step, zero without angle learning, without a pending write or with the
-+  // gate closed
-+  assign pending_step_select = pending_angle_select & {8{~pending_shut[1]}};
-   assign pending_error_extended = {pending_error[15], pending_error};
--  assign pending_step = shift_step(pending_error_extended, pending_angle_select);
--  assign pending_round = |(pending_angle_select & pending_error_extended[10:3]);
-+  assign pending_step = shift_step(pending_error_extended, pending_step_select);
-+  assign pending_round = |(pending_step_select & pending_error_extended[10:3]);
- 
-   // Read the pending entry back from the table, its valid bit being needed only by the write
-   always_comb begin
-@@ -511,7 +530,7 @@
+@@ -512,7 +532,7 @@
      end
  
      assign ring_radius[j] = radius_register;
@@ -69,47 +56,53 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    end
  
    // Decode learning shifts, the angle one only while angle learning is on
-@@ -614,8 +633,9 @@
-     assign theta_sum = row_theta ^ row_neighbour ^ row_self;
-     assign theta_carry = {(row_theta[18:0] & row_neighbour[18:0]) | (row_theta[18:0] & row_self[18:0]) | (row_neighbour[18:0] & row_self[18:0]), correction & ~correction_round[k / 8]};
+@@ -586,7 +606,7 @@
+   // sums are kept whole, so that the step's valid bit only chooses between them.
+   assign held_entry_error = d_angle - pending_angle + pending_error;
+   assign stepped_entry_error = d_angle - pending_angle + pending_error - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
+-  assign pending_entry_error = pending_step_valid ? stepped_entry_error : held_entry_error;
++  assign pending_entry_error = (pending_step_valid & gate_open[0]) ? stepped_entry_error : held_entry_error;
  
--    // Subtract the pending step from the angles it moves, the step being zero without a pending write
+   // Compare every entry's lower boundary against the held angles and against the angles that the
+   // pending write moves, and let the correction mark choose the finished compare
+@@ -636,7 +656,7 @@
+     assign moved_high_base = corrected_sum[19:17] + corrected_carry[19:17];
+ 
+     // Choose the form by the correction mark, the step being zero without a pending write
 -    assign correction = pending_correct[k];
-+    // Subtract the pending step from the angles it moves, the step being zero without a pending write.
-+    // The gate clears the mark rather than the quarter step, which is already on the longest path.
-+    assign correction = pending_correct[k] & ~pending_shut[2 + k / 8];
-     assign row_correction = correction ? correction_row[k / 8] : 20'd0;
-     assign corrected_sum = theta_sum ^ theta_carry ^ row_correction;
-     assign corrected_carry = {(theta_sum[18:0] & theta_carry[18:0]) | (theta_sum[18:0] & row_correction[18:0]) | (theta_carry[18:0] & row_correction[18:0]), 1'b1};
-@@ -760,6 +780,7 @@
-   always_ff @(posedge clk or negedge rst_n) begin
++    assign correction = pending_correct[k] & gate_open[1 + k / 8];
+     assign low_carry = correction ? moved_low_carry : held_low_carry;
+     assign high_base = correction ? moved_high_base : held_high_base;
+     assign carry_low[k] = low_carry;
+@@ -776,6 +796,7 @@
      if (!rst_n) begin
        pending_valid <= 1'b0;
-+      pending_shut <= '0;
+       pending_step_valid <= 1'b0;
++      pending_bound <= '0;
        pending_winner <= '0;
        pending_correct <= '0;
        pending_entry <= '0;
-@@ -777,6 +798,7 @@
-       stage_angle <= '0;
+@@ -794,6 +815,7 @@
      end else begin
        pending_valid <= decide;
-+      pending_shut <= {6{~gate_open}};
+       pending_step_valid <= decide & angle_learn;
++      pending_bound <= update_gate;
        pending_winner <= winner;
        pending_correct <= correct_next;
        pending_entry <= winner;
-@@ -869,6 +891,9 @@
+@@ -886,6 +908,9 @@
      end
    end
  
-+  // Check the copies of the gate
-+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) pending_shut == {6{pending_shut[0]}});
++  // Check the copies of the judgement
++  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) gate_open == {5{gate_open[0]}});
 +
    // Check quarter copies against the pending write
    for (genvar q = 0; q < 4; q++) begin : quarter_check
      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
 diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
---- a/rtl/cpr_lane.sv	2026-12-22 05:19:24.875178283 +0000
-+++ b/rtl/cpr_lane.sv	2026-12-22 05:19:24.887762813 +0000
+--- a/rtl/cpr_lane.sv	2026-12-22 20:31:22.482717427 +0000
++++ b/rtl/cpr_lane.sv	2026-12-22 20:31:52.635848369 +0000
 @@ -40,6 +40,7 @@
    logic [3:0]   kp;
    logic [3:0]   ki;
@@ -135,8 +128,8 @@ diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
      .d_valid       (d_valid),
      .d_radius      (d_radius),
 diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
---- a/rtl/cpr_lane_ctrl.sv	2026-12-22 05:19:24.875231307 +0000
-+++ b/rtl/cpr_lane_ctrl.sv	2026-12-22 05:19:24.887986009 +0000
+--- a/rtl/cpr_lane_ctrl.sv	2026-12-22 20:31:22.482785727 +0000
++++ b/rtl/cpr_lane_ctrl.sv	2026-12-22 20:31:52.637126663 +0000
 @@ -27,6 +27,7 @@
    output logic [3:0]   kp,
    output logic [3:0]   ki,
@@ -161,8 +154,8 @@ diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
      end
    end
 diff -ru a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
---- a/rtl/cpr_regs.sv	2026-12-22 05:19:24.875381914 +0000
-+++ b/rtl/cpr_regs.sv	2026-12-22 05:19:24.888196510 +0000
+--- a/rtl/cpr_regs.sv	2026-12-22 20:31:22.483009318 +0000
++++ b/rtl/cpr_regs.sv	2026-12-22 20:31:52.637825129 +0000
 @@ -92,6 +92,7 @@
  
    // Hold the register contents and status snapshots
