@@ -1,6 +1,6 @@
 diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 --- a/rtl/cpr_centroid.sv	2026-12-22 20:31:22.482548266 +0000
-+++ b/rtl/cpr_centroid.sv	2026-12-22 20:32:27.368549254 +0000
++++ b/rtl/cpr_centroid.sv	2026-12-22 20:52:22.589991217 +0000
 @@ -8,6 +8,7 @@
    input  logic         clear,
    input  logic         test_mode,
@@ -17,7 +17,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 +  logic [4:0]            gate_sum;
 +  logic                  gate_positive;
 +  logic                  gate_negative;
-+  (* keep *) logic [4:0] gate_open;
++  (* keep *) logic [5:0] gate_open;
 +  logic                  pending_write;
    logic [31:0]           pending_winner;
    logic [31:0]           pending_correct;
@@ -32,9 +32,9 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
 +  assign gate_positive = (pending_error[15:12] == 4'h0) & (pending_error[11:8] < pending_bound);
 +  assign gate_negative = (pending_error[15:12] == 4'hf) & (gate_sum > 5'd16);
 +
-+  // Copy the judgement for each group of its loads: the write with the step select, and each
-+  // quarter of the correction marks
-+  for (genvar c = 0; c < 5; c++) begin : judgement
++  // Copy the judgement for each group of its loads: the write, the step select, and each quarter
++  // of the correction marks
++  for (genvar c = 0; c < 6; c++) begin : judgement
 +    assign gate_open[c] = (pending_bound == 4'd0) | gate_positive | gate_negative;
 +  end
 +  assign pending_write = pending_valid & gate_open[0];
@@ -61,7 +61,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    assign held_entry_error = d_angle - pending_angle + pending_error;
    assign stepped_entry_error = d_angle - pending_angle + pending_error - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
 -  assign pending_entry_error = pending_step_valid ? stepped_entry_error : held_entry_error;
-+  assign pending_entry_error = (pending_step_valid & gate_open[0]) ? stepped_entry_error : held_entry_error;
++  assign pending_entry_error = (pending_step_valid & gate_open[1]) ? stepped_entry_error : held_entry_error;
  
    // Compare every entry's lower boundary against the held angles and against the angles that the
    // pending write moves, and let the correction mark choose the finished compare
@@ -70,7 +70,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
  
      // Choose the form by the correction mark, the step being zero without a pending write
 -    assign correction = pending_correct[k];
-+    assign correction = pending_correct[k] & gate_open[1 + k / 8];
++    assign correction = pending_correct[k] & gate_open[2 + k / 8];
      assign low_carry = correction ? moved_low_carry : held_low_carry;
      assign high_base = correction ? moved_high_base : held_high_base;
      assign carry_low[k] = low_carry;
@@ -95,7 +95,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    end
  
 +  // Check the copies of the judgement
-+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) gate_open == {5{gate_open[0]}});
++  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) gate_open == {6{gate_open[0]}});
 +
    // Check quarter copies against the pending write
    for (genvar q = 0; q < 4; q++) begin : quarter_check
