@@ -22,7 +22,11 @@ set_input_delay 0 -clock patch [all_inputs]
 set_output_delay 5.45 -clock patch [all_outputs]
 set_driving_cell -lib_cell sg13g2_sdfrbp_1 -pin Q [all_inputs]
 set_load 0.04 [all_outputs]
-set_load 0.08 [get_ports shut_next*]
+
+# The judgement reads the held error and bound at the start of the cycle and
+# cuts the qualified registers ahead of loop 1, in the 0.6 ns that loop 1
+# provides for it
+set_output_delay 5.65 -clock patch [get_ports gate_open*]
 synthesize -goal speed
 
 file mkdir $out
