@@ -3,9 +3,10 @@
 module cpr_gate_patch #(
   parameter int LANES = 4
 ) (
-  // Judgement of the decided symbol's error, at the pending-error inputs
-  input  logic [LANES-1:0][15:0] symbol_error,
-  output logic [LANES-1:0]       shut_next,
+  // Judgement of the held error against the held bound, beside the pending write
+  input  logic [LANES-1:0][15:0] pending_error,
+  input  logic [LANES-1:0][3:0]  pending_bound,
+  output logic [LANES-1:0]       gate_open,
 
   // GATE in each lane, captured with the rest of CTRL
   input  logic [LANES-1:0][3:0]  lane_gate,
@@ -34,17 +35,17 @@ module cpr_gate_patch #(
   logic hold_reset;
   logic [27:24] read_gate;
 
-  // Judge the decided symbol's error, as the changed decision unit does
+  // Judge the held error, as the changed decision unit does
   for (genvar n = 0; n < LANES; n++) begin : lane
     logic [4:0] gate_sum;
     logic       gate_positive;
     logic       gate_negative;
     logic       ctrl_capture;
 
-    assign gate_sum = {1'b0, symbol_error[n][11:8]} + {1'b0, lane_gate[n]} + 5'(|symbol_error[n][7:0]);
-    assign gate_positive = (symbol_error[n][15:12] == 4'h0) & (symbol_error[n][11:8] < lane_gate[n]);
-    assign gate_negative = (symbol_error[n][15:12] == 4'hf) & (gate_sum > 5'd16);
-    assign shut_next[n] = ~((lane_gate[n] == 4'd0) | gate_positive | gate_negative);
+    assign gate_sum = {1'b0, pending_error[n][11:8]} + {1'b0, pending_bound[n]} + 5'(|pending_error[n][7:0]);
+    assign gate_positive = (pending_error[n][15:12] == 4'h0) & (pending_error[n][11:8] < pending_bound[n]);
+    assign gate_negative = (pending_error[n][15:12] == 4'hf) & (gate_sum > 5'd16);
+    assign gate_open[n] = (pending_bound[n] == 4'd0) | gate_positive | gate_negative;
 
     // Capture GATE on the rising edge of the lane's synchronized request
     assign ctrl_capture = ctrl_request_sync[n] & ~ctrl_request_seen[n] & fabric_reset_core_n;

@@ -1,10 +1,11 @@
 # Late change on the routed database
 #
 # Adds the centroid-update gate to the signed-off layout: the GATE registers
-# of the register block and of each lane, the judgement of the decided
-# symbol's error, registered beside the pending write, and the gates that cut
-# the outputs of the pending-write registers with it. The logic comes from the patch netlist (ECO_PATCH_CELLS); the
-# names of the new registers come from the synthesis of the changed RTL
+# of the register block and of each lane, the copy of the bound held beside
+# the pending write, the judgement of the held error against it, and the
+# gates that cut the qualified pending-write registers with it. The logic
+# comes from the patch netlist (ECO_PATCH_CELLS); the names of the new
+# registers come from the synthesis of the changed RTL
 # (ECO_NEW_REGISTERS), so that both netlists compare register for register.
 # Clock trees, SRAMs, the power grid and the pins stay as they are. Existing
 # cells are locked while the new ones are legalized, and only the nets on new
@@ -28,7 +29,7 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 source $::env(ECO_PATCH_CELLS)
 
 # Read the new registers' names, one a line: GATE in the lanes and the
-# register block, and the registered judgement beside each pending write
+# register block, and the bound held beside each pending write
 set channel [open $::env(ECO_NEW_REGISTERS)]
 set new_registers {}
 foreach line [split [read $channel] "\n"] {
@@ -38,8 +39,8 @@ foreach line [split [read $channel] "\n"] {
   }
   if { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_control\.update_gate\[(\d+)\]\$} $name -> lane bit] } {
     lappend new_registers [list lane $lane $bit $name]
-  } elseif { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_centroid\.pending_shut\[(\d+)\]\$} $name -> lane bit] } {
-    lappend new_registers [list shut $lane $bit $name]
+  } elseif { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_centroid\.pending_bound\[(\d+)\]\$} $name -> lane bit] } {
+    lappend new_registers [list bound $lane $bit $name]
   } elseif { [regexp {^u_regs\.update_gate\[(\d+)\]\$} $name -> index] } {
     lappend new_registers [list regs [expr { $index / 4 }] [expr { $index % 4 }] $name]
   } else {
@@ -106,34 +107,6 @@ proc input_net { name } {
   return $net
 }
 
-# Net ahead of the buffers that drive a net, where the logic that forms it
-# ends, so that the judgement reads the decided error before its fan-out to
-# the pending-write register and its quarter copies
-proc buffer_root { net } {
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
-      return $net
-    }
-    set net [pin_net [$driver getInst] A]
-  }
-}
-
-# Buffer of the patch's own on a bit of the decided error, beside the logic
-# that forms it, so that the judgement's wires load neither that logic nor the
-# loop's own paths
-set tap_buffers [dict create]
-proc error_tap { net index } {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${::prefix}tap_$index"]
-  set output [odb::dbNet_create $block "${::prefix}tap_${index}_out"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  dict set ::tap_buffers [$buffer getName] [[$net getFirstOutput] getInst]
-  lappend ::port_buffers $buffer
-  return $output
-}
-
 # Centre of an instance in microns
 proc centre { inst } {
   set box [$inst getBBox]
@@ -153,6 +126,24 @@ proc mean_centre { insts } {
 
 proc is_scan_data { iterm } {
   return [expr { [[$iterm getMTerm] getName] eq "SCD" }]
+}
+
+# The held error of a lane's pending write, which the judgement reads
+proc error_registers { lane } {
+  set registers {}
+  for {set k 0} {$k < 16} {incr k} {
+    lappend registers [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[$k\]"]
+  }
+  return $registers
+}
+
+# Net on a register output, made where the base left the pin open
+proc output_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { [$iterm getNet] eq "NULL" } {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] "${::prefix}[string map {\\ {} \[ _ \] {} . _ $ _} [$inst getName]]_$pin"]
+  }
+  return [$iterm getNet]
 }
 
 file delete $::eco_report
@@ -175,8 +166,9 @@ while { [dict exists $registers "g_lane\[$lanes\].u_lane.u_centroid.pending_vali
 }
 puts "eco-change: $lanes lanes"
 
-# Add the GATE registers: scan flops like every other, reset and scan enable
-# from a register of the same block, placed beside the logic they feed
+# Add the GATE and bound registers: scan flops like every other, reset and
+# scan enable from a register of the same block, placed beside the logic they
+# feed
 set flop_master [[ord::get_db] findMaster $::env(SCAN_FLOP_CELL)]
 set new_flops {}
 set flop_reference [dict create]
@@ -193,26 +185,14 @@ foreach entry $new_registers {
     exit 1
   }
   lappend new_flops $flop
-  if { $role eq "shut" } {
-    # One copy for the write, one for the step select, one for each quarter's marks
-    set reference [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]
-    set neighbours {}
-    if { $bit == 0 } {
-      lappend neighbours $reference
-    } elseif { $bit == 1 } {
-      for {set k 0} {$k < 8} {incr k} {
-        lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
-      }
-    } else {
-      for {set k [expr { 8 * ($bit - 2) }]} {$k < 8 * ($bit - 1)} {incr k} {
-        lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
-      }
-    }
+  if { $role eq "bound" } {
+    set reference [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[15\]"]
+    set neighbours [error_registers $lane]
   } elseif { $role eq "lane" } {
     set reference [register "g_lane\[$lane\].u_lane.u_control.kp\[0\]"]
     set neighbours {}
-    for {set k 8} {$k < 16} {incr k} {
-      lappend neighbours [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[$k\]"]
+    for {set k 0} {$k < 4} {incr k} {
+      lappend neighbours [register "g_lane\[$lane\].u_lane.u_control.kp\[$k\]"]
     }
   } else {
     set reference [register "u_regs.control\[[expr { 12 * $lane }]\]"]
@@ -228,15 +208,10 @@ foreach entry $new_registers {
   set q_net [odb::dbNet_create $block "${::prefix}${role}_gate_${lane}_${bit}"]
   [$flop findITerm Q] connect $q_net
   dict set ::patch_flop_q $role $lane $bit $q_net
-  if { $role eq "shut" } {
-    set qn_net [odb::dbNet_create $block "${::prefix}${role}_gate_${lane}_${bit}_n"]
-    [$flop findITerm Q_N] connect $qn_net
-    dict set ::patch_flop_qn $role $lane $bit $qn_net
-  }
   dict set ::patch_flop $role $lane $bit $flop
 }
 puts "eco-change: [llength $new_flops] registers added"
-foreach role {lane regs shut} {
+foreach role {lane regs bound} {
   if { ![dict exists $::patch_flop $role] } {
     puts "eco-change: FAIL, no new register of role $role"
     exit 1
@@ -250,8 +225,11 @@ proc patch_net { port } {
     set index 0
   }
   switch -- $bus {
-    symbol_error {
-      return [error_tap [buffer_root [pin_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] D]] $index]
+    pending_error {
+      return [output_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] Q]
+    }
+    pending_bound {
+      return [dict get $::patch_flop_q bound [expr { $index / 4 }] [expr { $index % 4 }]]
     }
     lane_gate {
       return [dict get $::patch_flop_q lane [expr { $index / 4 }] [expr { $index % 4 }]]
@@ -353,16 +331,104 @@ proc scan_source { net } {
   }
 }
 
+# Qualified registers of a lane, each with the copy of the judgement that
+# cuts it: the write, the step select, and each quarter of the marks
+proc qualified_registers { lane } {
+  set registers [list [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] 0 \
+    [register "g_lane\[$lane\].u_lane.u_centroid.pending_step_valid"] 1]
+  for {set k 0} {$k < 32} {incr k} {
+    lappend registers [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"] [expr { 2 + $k / 8 }]
+  }
+  return $registers
+}
+set judgement_copies 6
+
+# Patch cells of the judgement, from a net back to the patch's inputs
+proc judgement_cells { net } {
+  set cells {}
+  set queue [list [[$net getFirstOutput] getInst]]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$inst getName]] || ![string match "${::prefix}_*" [$inst getName]] } {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set source [[$iterm getNet] getFirstOutput]
+        if { $source ne "NULL" } {
+          lappend queue [$source getInst]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Give the judgement the strongest cell of each function but inverters and
+# buffers, since it stands at the head of loop 1
+set strongest [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [$master getName] -> function drive] && ![regexp {^sg13g2_(inv|buf)$} $function] } {
+      if { ![dict exists $strongest $function] || $drive > [lindex [dict get $strongest $function] 0] } {
+        dict set strongest $function [list $drive $master]
+      }
+    }
+  }
+}
+set upsized 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach inst [judgement_cells [patch_output "gate_open\[$lane\]"]] {
+    if { [regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> function drive] && [dict exists $strongest $function] } {
+      lassign [dict get $strongest $function] best master
+      if { $best > $drive && [$inst swapMaster $master] } {
+        incr upsized
+      }
+    }
+  }
+}
+puts "eco-change: $upsized judgement cells given their strongest drive"
+
+# Copy the last cell of each lane's judgement, once for each group of cut
+# gates, so that each copy drives its own wire to its group
+set judgement_net [dict create]
+set judgement_last [dict create]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set net [patch_output "gate_open\[$lane\]"]
+  set last [[$net getFirstOutput] getInst]
+  dict set judgement_net $lane 0 $net
+  dict set judgement_last $lane 0 $last
+  for {set copy 1} {$copy < $judgement_copies} {incr copy} {
+    set name "${::prefix}judgement_${lane}_$copy"
+    set clone [odb::dbInst_create $block [$last getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    foreach iterm [$last getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
+        continue
+      }
+      if { [$iterm isOutputSignal] } {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $output
+      } else {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    lappend patch_insts $clone
+    dict set judgement_net $lane $copy $output
+    dict set judgement_last $lane $copy $clone
+  }
+}
+puts "eco-change: $judgement_copies copies of the judgement a lane, last cell [[[dict get $judgement_last 0 0] getMaster] getName]"
+
 # Feed the scan successor of each register that the gate qualifies straight
 # from its output, so that the moved loads below take no scan path with them
 set gated {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend gated [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"]
-  for {set k 0} {$k < 8} {incr k} {
-    lappend gated [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"]
-  }
-  for {set k 0} {$k < 32} {incr k} {
-    lappend gated [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
+  foreach {register copy} [qualified_registers $lane] {
+    lappend gated $register
   }
 }
 set gated_names [dict create]
@@ -410,10 +476,9 @@ while { [set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL" } {
 }
 puts "eco-change: $bypassed scan inputs and outputs now fed straight from a gated register"
 
-# Cut each qualified register's outputs with the registered judgement, taken
-# inverted from the judgement register's second output: an AND for the loads
-# of Q and a NAND for those of Q_N, each beside its register. Every load but
-# the scan path moves to the cut output.
+# Cut each qualified register's outputs with its copy of the judgement: an
+# AND for the loads of Q and a NAND for those of Q_N, each beside its
+# register. Every load but the scan path moves to the cut output.
 set and_master [[ord::get_db] findMaster sg13g2_and2_2]
 set nand_master [[ord::get_db] findMaster sg13g2_nand2_2]
 set gate_anchor [dict create]
@@ -451,28 +516,19 @@ proc cut_register { register copy lane master pin } {
   set output [odb::dbNet_create $::block "${name}_out"]
   move_loads $net $output
   [$cell findITerm A] connect [pin_net $register Q]
-  [$cell findITerm B] connect [dict get $::patch_flop_qn shut $lane $copy]
+  [$cell findITerm B] connect [dict get $::judgement_net $lane $copy]
   [$cell findITerm [expr { [$master getName] eq "sg13g2_and2_2" ? "X" : "Y" }]] connect $output
   lappend ::patch_insts $cell
   dict set ::gate_anchor $name $register
 }
 set cut_count 0
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set qualified [list [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] 0]
-  for {set k 0} {$k < 8} {incr k} {
-    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_angle_select\[$k\]"] 1
-  }
-  for {set k 0} {$k < 32} {incr k} {
-    lappend qualified [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"] [expr { 2 + $k / 8 }]
-  }
-  foreach {register copy} $qualified {
+  foreach {register copy} [qualified_registers $lane] {
     cut_register $register $copy $lane $and_master Q
     cut_register $register $copy $lane $nand_master Q_N
   }
-  foreach bit [dict keys [dict get $::patch_flop shut $lane]] {
-    [[dict get $::patch_flop shut $lane $bit] findITerm D] connect [patch_output "shut_next\[$lane\]"]
-  }
   for {set bit 0} {$bit < 4} {incr bit} {
+    [[dict get $::patch_flop bound $lane $bit] findITerm D] connect [dict get $::patch_flop_q lane $lane $bit]
     [[dict get $::patch_flop lane $lane $bit] findITerm D] connect [patch_output "lane_gate_next\[[expr { 4 * $lane + $bit }]\]"]
     [[dict get $::patch_flop regs $lane $bit] findITerm D] connect [patch_output "regs_gate_next\[[expr { 4 * $lane + $bit }]\]"]
   }
@@ -496,62 +552,11 @@ for {set bit 24} {$bit < 28} {incr bit} {
   lappend ::port_buffers $buffer
 }
 
-# Give the judgement the strongest cell of each function, since it ends the
-# decision cycle
-set strongest [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [$master getName] -> function drive] && ![regexp {^sg13g2_(inv|buf)$} $function] } {
-      if { ![dict exists $strongest $function] || $drive > [lindex [dict get $strongest $function] 0] } {
-        dict set strongest $function [list $drive $master]
-      }
-    }
-  }
-}
-set upsized 0
+# Keep each lane's judgement and its copies together beside the held error,
+# so that the compare reads short wires and each copy drives its own wire to
+# its cut gates
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set net [patch_output "shut_next\[$lane\]"]
-  set queue [list [[$net getFirstOutput] getInst]]
-  set seen [dict create]
-  while { [llength $queue] > 0 } {
-    set inst [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { [dict exists $seen [$inst getName]] || ![string match "${::prefix}_*" [$inst getName]] } {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    if { [regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} [[$inst getMaster] getName] -> function drive] && [dict exists $strongest $function] } {
-      lassign [dict get $strongest $function] best master
-      if { $best > $drive && [$inst swapMaster $master] } {
-        incr upsized
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-        set source [[$iterm getNet] getFirstOutput]
-        if { $source ne "NULL" } {
-          lappend queue [$source getInst]
-        }
-      }
-    }
-  }
-}
-puts "eco-change: $upsized judgement cells given their strongest drive"
-
-# Keep the judgement registers together beside the logic that forms the
-# decided error, so that the judgement drives short wires at the end of the
-# decision, and each copy's output runs to its own cutting gates at the head
-# of the next
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set error_drivers {}
-  for {set k 0} {$k < 16} {incr k} {
-    set tap [[[dict get $patch_nets "symbol_error\[[expr { 16 * $lane + $k }]\]"] getFirstOutput] getInst]
-    lappend error_drivers [dict get $::tap_buffers [$tap getName]]
-  }
-  set ::error_spot($lane) [mean_centre $error_drivers]
-  foreach bit [dict keys [dict get $::patch_flop shut $lane]] {
-    dict set flop_place [[dict get $::patch_flop shut $lane $bit] getName] $::error_spot($lane)
-  }
+  set ::error_spot($lane) [mean_centre [error_registers $lane]]
 }
 
 # Remove the old buffers, inverters and hold cells left without loads, working
@@ -655,48 +660,102 @@ foreach flop $new_flops {
   }
 }
 
-# Stitch each new flop in ahead of the nearest flop of a shortest chain of
-# its own clock domain, so that the chains stay within one flop of each other.
-# The register block's chain is the clk_fabric one; every other is on clk_core.
+# Stitch the new flops into the chains of their own clock, each ahead of the
+# nearest flop of a chain, nearest pairs first, while every chain keeps room
+# for the chains of that clock to end within one flop of each other. The
+# register block's chain is the clk_fabric one; every other is on clk_core.
 set fabric_chain [dict get $chain_of [[register "u_regs.control\[0\]"] getName]]
-foreach flop $new_flops {
-  set reference [dict get $flop_reference [$flop getName]]
-  set fabric [expr { [dict get $chain_of [$reference getName]] == $fabric_chain }]
+set chain_flops [dict create]
+dict for {name chain} $chain_of {
+  set inst [$block findInst $name]
+  dict lappend chain_flops $chain [concat [list $inst] [centre $inst]]
+}
+foreach fabric {1 0} {
+  set domain_flops {}
+  foreach flop $new_flops {
+    set reference [dict get $flop_reference [$flop getName]]
+    if { ([dict get $chain_of [$reference getName]] == $fabric_chain) == $fabric } {
+      lappend domain_flops $flop
+    }
+  }
   set domain_chains {}
+  set total [llength $domain_flops]
   dict for {chain length} $chain_length {
     if { ($chain == $fabric_chain) == $fabric } {
       lappend domain_chains $chain
+      incr total $length
     }
   }
-  set shortest 1e9
+  if { [llength $domain_flops] == 0 } {
+    continue
+  }
+
+  # Each chain ends at T or T + 1 flops
+  set target [expr { $total / [llength $domain_chains] }]
+  set low [dict create]
+  set high [dict create]
   foreach chain $domain_chains {
-    set shortest [expr { min($shortest, [dict get $chain_length $chain]) }]
+    dict set low $chain [expr { max(0, $target - [dict get $chain_length $chain]) }]
+    dict set high $chain [expr { $target + 1 - [dict get $chain_length $chain] }]
   }
-  lassign [dict get $flop_place [$flop getName]] x y
-  set best ""
-  set best_distance 1e18
-  dict for {name chain} $chain_of {
-    if { [dict get $chain_length $chain] != $shortest || [lsearch -exact $domain_chains $chain] < 0 } {
-      continue
-    }
-    set inst [$block findInst $name]
-    lassign [centre $inst] cx cy
-    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
-    if { $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
+
+  # Nearest flop of each chain to each new flop
+  set nearest [dict create]
+  foreach flop $domain_flops {
+    lassign [dict get $flop_place [$flop getName]] x y
+    foreach chain $domain_chains {
+      set best ""
+      set best_distance 1e18
+      foreach entry [dict get $chain_flops $chain] {
+        lassign $entry inst cx cy
+        set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+        if { $distance < $best_distance } {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      dict set nearest [$flop getName] $chain [list $best $best_distance]
     }
   }
-  set chain [dict get $chain_of [$best getName]]
-  set scan_in [$best findITerm SCD]
-  set scan_net [$scan_in getNet]
-  $scan_in disconnect
-  [$flop findITerm SCD] connect $scan_net
-  $scan_in connect [pin_net $flop Q]
-  dict set chain_of [$flop getName] $chain
-  dict incr chain_length $chain
-  puts [format "eco-change: %s stitched into chain %d ahead of %s, %.0f um away" [$flop getName] $chain [$best getName] \
-    [ord::dbu_to_microns [expr { round($best_distance) }]]]
+
+  set left $domain_flops
+  while { [llength $left] > 0 } {
+    set owed 0
+    foreach chain $domain_chains {
+      incr owed [expr { max(0, [dict get $low $chain]) }]
+    }
+    set choice ""
+    set choice_distance 1e18
+    foreach flop $left {
+      foreach chain $domain_chains {
+        if { [dict get $high $chain] <= 0 || ([llength $left] <= $owed && [dict get $low $chain] <= 0) } {
+          continue
+        }
+        lassign [dict get $nearest [$flop getName] $chain] inst distance
+        if { $distance < $choice_distance } {
+          set choice [list $flop $chain $inst]
+          set choice_distance $distance
+        }
+      }
+    }
+    if { $choice eq "" } {
+      puts "eco-change: FAIL, no chain has room for [llength $left] new flops"
+      exit 1
+    }
+    lassign $choice flop chain best
+    set scan_in [$best findITerm SCD]
+    set scan_net [$scan_in getNet]
+    $scan_in disconnect
+    [$flop findITerm SCD] connect $scan_net
+    $scan_in connect [pin_net $flop Q]
+    dict set chain_of [$flop getName] $chain
+    dict incr chain_length $chain
+    dict incr low $chain -1
+    dict incr high $chain -1
+    set left [lsearch -all -inline -not -exact $left $flop]
+    puts [format "eco-change: %s stitched into chain %d ahead of %s, %.0f um away" [$flop getName] $chain [$best getName] \
+      [ord::dbu_to_microns [expr { round($choice_distance) }]]]
+  }
 }
 set lengths {}
 dict for {chain length} $chain_length {
@@ -791,9 +850,7 @@ foreach flop $new_flops {
       lappend sinks [$iterm getInst]
     }
   }
-  if { ![string match "*pending_shut*" [$flop getName]] } {
-    dict set flop_place [$flop getName] [mean_centre $sinks]
-  }
+  dict set flop_place [$flop getName] [mean_centre $sinks]
   [$flop findITerm CLK] connect $best
   lappend touched_leaves $best
   puts [format "eco-change: %s on %s, now %d sinks, %.0f um from its driver" [$flop getName] [$best getName] \
@@ -823,39 +880,25 @@ dict for {name register} $gate_anchor {
   dict set anchored $name 1
   dict set positions $name [centre $register]
 }
-dict for {name driver} $tap_buffers {
-  dict set anchored $name 1
-  dict set positions $name [centre $driver]
-}
 puts "eco-change: [dict size $anchored] cutting gates placed at their registers"
 
-# Keep the judgement of each lane beside the logic that forms the decided
-# error, whose outputs it reads at the end of loop 1
+# Place the judgement and its copies at the held error
 set judged 0
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set spot $::error_spot($lane)
-  set driver [[patch_output "shut_next\[$lane\]"] getFirstOutput]
-  set queue [list [$driver getInst]]
-  while { [llength $queue] > 0 } {
-    set inst [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { [dict exists $anchored [$inst getName]] || ![string match "${::prefix}*" [$inst getName]] } {
+  set cells [judgement_cells [dict get $judgement_net $lane 0]]
+  dict for {copy clone} [dict get $judgement_last $lane] {
+    lappend cells $clone
+  }
+  foreach inst $cells {
+    if { [dict exists $anchored [$inst getName]] } {
       continue
     }
     dict set anchored [$inst getName] 1
-    dict set positions [$inst getName] $spot
+    dict set positions [$inst getName] $::error_spot($lane)
     incr judged
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-        set source [[$iterm getNet] getFirstOutput]
-        if { $source ne "NULL" } {
-          lappend queue [$source getInst]
-        }
-      }
-    }
   }
 }
-puts "eco-change: $judged judgement cells placed beside the drivers of the decided error"
+puts "eco-change: $judged judgement cells placed at the held error"
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $patch_insts {
     if { [dict exists $anchored [$inst getName]] } {

@@ -58,6 +58,22 @@ proc eco_loop1_slack { half } {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Worst slack at the slow corner of the paths from the registers that the
+# late change qualifies, and from the bound it holds beside them, or "-"
+# where the layout has no such register
+proc eco_start_slack { patterns } {
+  set pins [get_pins -quiet -hierarchical $patterns]
+  if { [llength $pins] == 0 } {
+    return "-"
+  }
+  set paths [find_timing_paths -from $pins -path_delay max -corner slow -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    puts "eco: FAIL, no constrained path from $patterns"
+    exit 1
+  }
+  return [format "%.3f ns" [expr { [get_property [lindex $paths 0] slack] }]]
+}
+
 proc eco_report { title } {
   set channel [open $::eco_report a]
   puts $channel "== $title"
@@ -68,6 +84,9 @@ proc eco_report { title } {
       [expr { [sta::worst_slack_scene $scene min] * 1e9 }] [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e9 }]]
   }
   puts $channel [format "loop 1, slow corner: decision %.3f ns, update %.3f ns" [eco_loop1_slack decision] [eco_loop1_slack update]]
+  puts $channel [format "late change, slow corner: from the qualified registers %s, from the held bound %s" \
+    [eco_start_slack {*u_centroid.pending_valid*/CLK *u_centroid.pending_step_valid*/CLK *u_centroid.pending_correct*/CLK}] \
+    [eco_start_slack {*u_centroid.pending_bound*/CLK}]]
   close $channel
   report_checks -corner slow -path_delay max -group_path_count 5 -format end -digits 3 >> $::eco_report
   report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 3 >> $::eco_report
@@ -78,5 +97,5 @@ proc eco_report { title } {
   set lines [split [read $channel] "\n"]
   close $channel
   set first [lsearch -exact $lines "== $title"]
-  puts [join [lrange $lines $first [expr { $first + 3 }]] "\n"]
+  puts [join [lrange $lines $first [expr { $first + 4 }]] "\n"]
 }
