@@ -985,10 +985,73 @@ foreach flop $new_flops {
 }
 puts "eco-change: $rehung registers hung on a nearer leaf"
 
+# Reset the bound flops of each lane through a buffer of their own, fed from
+# the nearest register of the lane's pending write, which shares their reset.
+# Hung on the reset tree directly, they slowed a weak branch of it by 0.6 ns
+# of recovery (trial U8).
+set pending_registers [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_centroid\.pending_} [string map {\\ {}} [$inst getName]] -> lane]
+       && [$inst findITerm RESET_B] ne "NULL" && [lsearch -exact $new_flops $inst] < 0 } {
+    dict lappend pending_registers $lane $inst
+  }
+}
+set reset_master [[ord::get_db] findMaster sg13g2_buf_4]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set bound_flops [dict values [dict get $::patch_flop bound $lane]]
+  lassign [mean_centre $bound_flops] x y
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $pending_registers $lane] {
+    lassign [centre $inst] cx cy
+    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $reset_master "${::prefix}reset_$lane"]
+  set net [odb::dbNet_create $block "${::prefix}reset_${lane}_out"]
+  [$buffer findITerm A] connect [pin_net $best RESET_B]
+  [$buffer findITerm X] connect $net
+  foreach flop $bound_flops {
+    lappend moved_from [[[$flop findITerm RESET_B] getNet] getName]
+    [$flop findITerm RESET_B] disconnect
+    [$flop findITerm RESET_B] connect $net
+  }
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  lappend patch_insts $buffer
+}
+puts "eco-change: the bound flops of each lane reset through a buffer of their own"
+
 # Buffer and size the new nets for slew, capacitance and fanout on the
-# placement's wire estimate, before any wire is routed
+# placement's wire estimate, before any wire is routed. The base's own nets
+# are held untouched meanwhile, because the repair otherwise buffers the
+# base's nets as well and slowed a lane's reset tree by 0.6 ns (trial U9).
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net isDoNotTouch] } {
+    continue
+  }
+  set old 1
+  foreach iterm [$net getITerms] {
+    if { ![dict exists $before [[$iterm getInst] getName]] } {
+      set old 0
+      break
+    }
+  }
+  if { $old } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco-change: [llength $held_nets] nets of the base held during the design repair"
 estimate_parasitics -placement
 repair_design -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 legalize_new
 
 # Route again every net on a new or changed cell, and the clock leaves that

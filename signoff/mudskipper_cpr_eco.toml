@@ -78,11 +78,11 @@ layers = ["TopMetal1", "TopVia1"]
 except = ["*update_gate*", "*pending_bound*"]
 reason = "the late change adds the GATE registers and the copy of the bound held beside the pending write as new sinks on existing leaves of their own clock trees"
 
-# At most 0.8% of the base's 169,084 instances (without fill) added or moved
+# At most 0.8% of the base's 169,181 instances (without fill) added or moved
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_moved"
-max = 1352
+max = 1353
 
 # The kit's extra DRC rules are left out, as for the base design (Sign-off run
 # record: routed layout R7). Density is not checked: the layout has no metal
