@@ -1,6 +1,6 @@
 diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
---- a/rtl/cpr_centroid.sv	2026-12-22 20:31:22.482548266 +0000
-+++ b/rtl/cpr_centroid.sv	2026-12-22 20:52:22.589991217 +0000
+--- a/rtl/cpr_centroid.sv	2026-12-22 22:28:11.778600809 +0000
++++ b/rtl/cpr_centroid.sv	2026-12-22 22:28:11.797920891 +0000
 @@ -8,6 +8,7 @@
    input  logic         clear,
    input  logic         test_mode,
@@ -22,7 +22,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    logic [31:0]           pending_winner;
    logic [31:0]           pending_correct;
    logic [31:0]           pending_entry;
-@@ -399,10 +406,23 @@
+@@ -402,10 +409,23 @@
      end
    end
  
@@ -47,7 +47,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
      assign entry_write[k] = pending_hit[k] | load_hit[k];
    end
  
-@@ -512,7 +532,7 @@
+@@ -515,7 +535,7 @@
      end
  
      assign ring_radius[j] = radius_register;
@@ -56,7 +56,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    end
  
    // Decode learning shifts, the angle one only while angle learning is on
-@@ -586,7 +606,7 @@
+@@ -589,7 +609,7 @@
    // sums are kept whole, so that the step's valid bit only chooses between them.
    assign held_entry_error = d_angle - pending_angle + pending_error;
    assign stepped_entry_error = d_angle - pending_angle + pending_error - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
@@ -65,16 +65,16 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
  
    // Compare every entry's lower boundary against the held angles and against the angles that the
    // pending write moves, and let the correction mark choose the finished compare
-@@ -636,7 +656,7 @@
-     assign moved_high_base = corrected_sum[19:17] + corrected_carry[19:17];
+@@ -657,7 +677,7 @@
+     end
  
-     // Choose the form by the correction mark, the step being zero without a pending write
+     // Choose the finished form by the correction mark
 -    assign correction = pending_correct[k];
 +    assign correction = pending_correct[k] & gate_open[2 + k / 8];
-     assign low_carry = correction ? moved_low_carry : held_low_carry;
-     assign high_base = correction ? moved_high_base : held_high_base;
+     assign low_carry = correction ? form_carry[k][1] : form_carry[k][0];
+     assign boundary_sign[k] = correction ? form_sign[k][1] : form_sign[k][0];
      assign carry_low[k] = low_carry;
-@@ -776,6 +796,7 @@
+@@ -784,6 +804,7 @@
      if (!rst_n) begin
        pending_valid <= 1'b0;
        pending_step_valid <= 1'b0;
@@ -82,7 +82,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
        pending_winner <= '0;
        pending_correct <= '0;
        pending_entry <= '0;
-@@ -794,6 +815,7 @@
+@@ -802,6 +823,7 @@
      end else begin
        pending_valid <= decide;
        pending_step_valid <= decide & angle_learn;
@@ -90,7 +90,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
        pending_winner <= winner;
        pending_correct <= correct_next;
        pending_entry <= winner;
-@@ -886,6 +908,9 @@
+@@ -894,6 +916,9 @@
      end
    end
  
@@ -101,8 +101,8 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    for (genvar q = 0; q < 4; q++) begin : quarter_check
      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
 diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
---- a/rtl/cpr_lane.sv	2026-12-22 20:31:22.482717427 +0000
-+++ b/rtl/cpr_lane.sv	2026-12-22 20:31:52.635848369 +0000
+--- a/rtl/cpr_lane.sv	2026-12-22 22:28:11.778702864 +0000
++++ b/rtl/cpr_lane.sv	2026-12-22 22:28:11.784878696 +0000
 @@ -40,6 +40,7 @@
    logic [3:0]   kp;
    logic [3:0]   ki;
@@ -128,8 +128,8 @@ diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
      .d_valid       (d_valid),
      .d_radius      (d_radius),
 diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
---- a/rtl/cpr_lane_ctrl.sv	2026-12-22 20:31:22.482785727 +0000
-+++ b/rtl/cpr_lane_ctrl.sv	2026-12-22 20:31:52.637126663 +0000
+--- a/rtl/cpr_lane_ctrl.sv	2026-12-22 22:28:11.778750675 +0000
++++ b/rtl/cpr_lane_ctrl.sv	2026-12-22 22:28:11.787032590 +0000
 @@ -27,6 +27,7 @@
    output logic [3:0]   kp,
    output logic [3:0]   ki,
@@ -154,8 +154,8 @@ diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
      end
    end
 diff -ru a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
---- a/rtl/cpr_regs.sv	2026-12-22 20:31:22.483009318 +0000
-+++ b/rtl/cpr_regs.sv	2026-12-22 20:31:52.637825129 +0000
+--- a/rtl/cpr_regs.sv	2026-12-22 22:28:11.778893686 +0000
++++ b/rtl/cpr_regs.sv	2026-12-22 22:28:11.787306484 +0000
 @@ -92,6 +92,7 @@
  
    // Hold the register contents and status snapshots
