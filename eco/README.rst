@@ -4,18 +4,40 @@ Late change: centroid-update gate
 The late change makes bits 27:24 of each lane's ``CTRL`` register the writable
 field ``GATE`` (specification, section "Late change: centroid-update gate").
 With ``GATE`` above zero, the pending write of a data symbol is cancelled when
-the magnitude of the winner's phase error held in the pending-write register,
-counted in units of 256 angle LSB, is ``GATE`` or more. ``GATE = 0`` keeps the
-base behaviour, and the phase error sent to the loop filter is unchanged.
+the magnitude of the winner's phase error held in the pending-write register
+``P``, counted in units of 256 angle LSB, is ``GATE`` or more. ``GATE = 0``
+keeps the base behaviour, and the phase error sent to the loop filter is
+unchanged.
 
-The decision unit shows the pending write to the next decision in four places,
-and the gate cancels all of them together: the entry write (with the copy of a
-group's closing neighbour), the ring-radius hit that selects the bypassed
-threshold compare and ring update, the correction marks that subtract the
-pending step from the boundaries it moves, and the step in the phase error
-against the pending entry. With the gate closed that error is the one against
-the entry's old angle, because the old angle is the pending symbol's angle less
-its error.
+``P`` takes a copy of the bound in force at the decision (``pending_bound``)
+on the edge that loads the decision, and the judgement compares the held error
+with it in the next cycle, the one that applies the write. Its result
+``gate_open`` cuts the three registers of ``P`` that revision 1.1 qualifies,
+which only choose finished results late in the cycle or enable the write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cut form
+     - Cancels
+   * - ``pending_valid``
+     - ``pending_write = pending_valid & gate_open``
+     - the entry write, the copy of a group's closing neighbour, the
+       ring-radius write and the ring-radius hit that picks the bypassed
+       threshold compares and ring update
+   * - ``pending_correct[k]``
+     - ``pending_correct[k] & gate_open``
+     - the choice of the boundary compare that subtracts the pending step
+   * - ``pending_step_valid``
+     - ``pending_step_valid & gate_open``
+     - the choice of the moved entry's error with the pending step
+
+With the gate closed the moved entry's error is the one against its old angle,
+because the old angle is the pending symbol's angle less its error. The
+angle-step select and the quarter copies of the step are left as they are,
+since with the three registers cut the step counts nowhere, and the write data
+of a cancelled write is irrelevant.
 
 The change is held as patches against the base design, which stays as it is
 until the change is taken in. Both apply with ``patch -p1`` from the repository
@@ -40,14 +62,12 @@ root.
      - ``update_gate`` from ``cpr_lane_ctrl`` to ``cpr_centroid``
    * -
      - ``cpr_centroid``
-     - new input ``update_gate[3:0]``; the compare of the decided symbol's
-       error ``symbol_error`` with ``update_gate`` gives ``gate_open``, held
-       inverted in six copies of ``pending_shut`` beside the pending write;
-       ``pending_write = pending_valid & ~pending_shut[0]`` replaces
-       ``pending_valid`` in the entry write and the ring-radius hit, the
-       second copy clears the angle-step select of the pending entry's phase
-       error, and the other four clear the correction marks, a quarter of the
-       table each
+     - new input ``update_gate[3:0]``; four flops ``pending_bound`` in ``P``,
+       loaded from ``update_gate`` with the rest of ``P``; the judgement of
+       ``pending_error`` against ``pending_bound`` in six kept copies of
+       ``gate_open``: copy 0 for ``pending_write``, copy 1 for the step
+       select, copies 2 to 5 for a quarter of the correction marks each; an
+       assertion that the copies agree
    * - ``bench.patch``
      - ``mudskipper_cpr_tb``
      - ``GATE`` joins the readable bits of ``CTRL``, so that its read-back is
@@ -60,17 +80,15 @@ root.
      - the reference keeps the update of each data decision as formed, its
        edge, and the values it replaces, whether the gate writes it or not
 
-The compare is written without negating the error, because it ends loop 1's
-decision. A negative error ``e`` passes when ``e[11:8] + GATE``, plus one for a
-nonzero low byte, exceeds 16 with ``e[15:12]`` all ones. An error of -32768
-therefore fails every bound, as the specification requires. The compare is
-made on the decided symbol's error in the decision cycle, with the bound then
-in force, and registered, so that the gate adds one AND to the outputs of the
-pending-write registers instead of a compare at the head of loop 1. Six
-copies of the register share out its 82 loads a lane, one for each group of
-registers that it cuts. The gate clears the
-correction marks rather than the quarter copies of the step, which already lie
-on the longest loop-1 path.
+The compare is written without negating the error, which saves levels at the
+head of loop 1. A negative error ``e`` passes when ``e[11:8] + GATE``, plus one
+for a nonzero low byte, exceeds 16 with ``e[15:12]`` all ones. An error of
+-32768 therefore fails every bound, as the specification requires. An
+exhaustive comparison of this form with the rule of the specification, over
+every bound and every 16-bit error, finds no difference. The judgement stands
+at the head of every path from a qualified register, and loop 1 of revision
+1.1 keeps 1.5 ns on those paths for it (loop restructuring note, section
+"Provision for the late change").
 
 Trial against the base
 ----------------------
@@ -92,6 +110,52 @@ behind each step.
 ::
 
     make -f tools/eco.mk eco-trial
+
+Change on the routed database
+-----------------------------
+
+The change is made on a copy of the base's final database by
+``flow/eco_change.tcl`` (``make eco-change``), with the patch logic of
+``cpr_gate_patch.sv`` synthesized on its own and the register names of the
+changed RTL's synthesis, so that the two netlists compare register for
+register (``make eco-equiv``). The clock trees, the SRAM places, the power
+grid and the pins stay as they are (``make eco-frozen``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cells
+     - Count a lane
+     - Place
+   * - ``GATE`` flops of the lane (``u_control.update_gate``)
+     - 4
+     - beside ``KP``, on a ``clk_core`` leaf of the control registers
+   * - bound flops (``u_centroid.pending_bound``)
+     - 4
+     - on the leaves of the pending-write registers nearest the held error,
+       each leaf taking at most 8 sinks
+   * - judgement and its six copies
+     - about 40
+     - at the mean place of the ``pending_error`` flops, given the strongest
+       cell of each function but inverters and buffers
+   * - cut gates (AND for the loads of ``Q``, NAND for those of ``Q_N``)
+     - up to 68
+     - beside each qualified register; every load but the scan path moves to
+       the cut output
+
+The register block's 16 ``GATE`` flops join ``clk_fabric`` leaves beside
+``CTRL``. The bound flops of a lane reset through a buffer of their own, fed
+from the nearest pending-write register, which shares their reset. Each new
+flop is stitched into a scan chain of its own clock, ahead of the nearest flop
+of that chain, nearest pairs first, as long as the chains of each clock can
+still end within one flop of each other. A new flop that legalization leaves
+more than ``ECO_CLOCK_LEAF_REACH`` (60 um) from its leaf's driver moves to the
+nearest leaf with room. The new nets are buffered and sized with the base's
+nets held untouched, the touched nets are routed again, extracted as sign-off
+does, and setup and hold repaired by moves that leave the clock trees alone.
+``6_0_change.rpt`` reports the slack from the qualified registers and from the
+held bound beside the usual figures. The change may add or move at most 0.8% of
+the base's instances without fill.
 
 Bench of the late change
 ------------------------

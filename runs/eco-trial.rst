@@ -691,3 +691,325 @@ decided error, or a decision that carries both outcomes of the gate to a late
 select, which the first try at it (L2) did not reach. T14's scripts are the
 late change's scripts from commit ``e4182dc`` on; its whole sign-off is run
 C4 (``runs/signoff-c.rst``).
+
+Revision 1.1
+------------
+
+Revision 1.1 of the base (commit ``0d2c641``) restructured loop 1 so that the
+qualified registers of ``P`` (``pending_valid``, ``pending_correct`` and the
+new ``pending_step_valid``) only choose finished results late in the cycle or
+enable the table write. The late change was rebased on it in the form that the
+loop note provides for: ``P`` holds a copy of the bound (``pending_bound``)
+taken at the decision edge, the judgement compares the held error with it in
+the applying cycle, and ``gate_open`` cuts the three qualified registers. The
+trials below ran on 2026-12-22 on branch ``eco-1.1``.
+
+Bench and synthesis
+~~~~~~~~~~~~~~~~~~~
+
+U1 is the first rebased patch (commit ``b4ceaa6``, five copies of
+``gate_open``) and U3 the committed one (``7892c1f``, six copies: the write,
+the step select and a quarter of the marks each). Each ran ``make eco-bench``
+(the simulator, four threads) and ``make eco-trial`` at four lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - U1 (five copies)
+     - U3 (six copies)
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - ``loops,gate``: lane-cycles compared, mismatches
+     - 300,516, 0
+     - 300,516, 0
+   * - ``loops,gate``: updates gated
+     - 12,764
+     - 12,764
+   * - base instances (synthesis trial)
+     - 130,491
+     - 130,491
+   * - patched instances
+     - 132,007
+     - 133,044
+   * - difference
+     - 1,516 (1.16%)
+     - 2,553 (1.96%)
+   * - new by name, of them named
+     - 3,073 (2.35%), 48
+     - 5,156 (3.95%), 48
+   * - loop 1, base / patched (against the synthesis bound)
+     - -1.552 / -1.625
+     - -1.552 / -1.503
+   * - table write, base / patched
+     - -2.700 / -2.706
+     - -2.700 / -2.820
+
+Every lane met hits in both directions in the bound changes in traffic (9 and
+10, 8 and 15, 12 and 12, 5 and 14 on lanes 0 to 3), with ``CTRL`` captured 7
+cycles after the address phase as in run B6. The base bench on the base RTL
+(``make eco-bench ECO_DESIGN=design.json``) also passed its twelve runs, and
+the eleven runs other than ``loops`` print the same summary lines as on the
+changed RTL, so ``GATE = 0`` keeps the base behaviour there.
+
+Both checks were seen to fail on bad inputs. A copy of the changed RTL whose
+judgement reads ``update_gate`` in place of ``pending_bound`` fails
+``+test=gate_change``::
+
+    eco-bench: FAIL test=gate_change, exit 0, 'BENCH FAIL 10183 mismatches'
+    eco-bench:   MISMATCH output at 31943.750 ns: cycle 5111 lane 2 dem_angle expected 0xde1 got 0xde2
+
+A copy whose fourth judgement copy leaves out the negative errors passes the
+outputs (0 mismatches in 40,900 lane-cycles) and fails on the copies'
+assertion (``[ProcAssertFail] concurrent assertion failed``, exit 1).
+
+The 48 named new registers are the 16 ``GATE`` flops of the register block,
+16 of the lanes and 16 ``pending_bound``. Both trials fail the trial's 1% bar
+on the synthesized netlists. Synthesis misses its loop-1 bound by 1.5 ns in
+the base as well and rebuilds the cones near it from run to run, so most of
+the new names are gates renumbered anew, and the difference moved by 1,037
+cells between two patches that differ by one copy of a 2-input gate. The
+figure that limits the change is that of the routed database below.
+
+The loop-1 report of revision 1.1 (commit ``47d1dce`` on ``main``, run on
+copies of its script and the functional constraints) was run on the
+synthesized netlists without wires. In the changed netlist the judgement's
+paths start at ``pending_error`` and ``pending_bound`` and count in the update
+group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack without wires (ns), lanes 0 to 3
+     - From the qualified registers
+     - Decision
+     - Update
+   * - base
+     - 2.211 to 2.291
+     - 1.221 to 1.297
+     - 0.847 to 0.970
+   * - U3
+     - 2.308 to 2.408
+     - 1.143 to 1.261
+     - 0.824 to 0.946
+
+Without wires the change closes with the provision to spare.
+
+Routed change on the candidate bases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two candidate base layouts of 1.1 were taken from the build of ``main``, both
+from the synthesized netlist of the RTL of ``0d2c641``. Candidate 1 is the
+layout finished at 20:23 (final DEF ``c6f5d5d1d748``, 169,084 instances
+without fill, final report +0.163 ns setup and +0.037 ns hold). Candidate 2
+is the one finished at 21:10 with the flow changes of revision 1.1 merged
+(``3720e8b3ac9c``, 169,181 instances, final report +0.202 ns and +0.063 ns).
+Its database had been replaced by the next build when it was taken, so the
+change read a database written from its final DEF, with candidate 1's final
+constraints, which the same netlist and ``constraints/func.sdc`` give. Each
+trial is ``make eco-change`` (six threads, about two and a half minutes), with
+the change's extraction at sign-off's capacitance scaling. Slacks are in ns
+at the slow corner, hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (commit)
+     - Base
+     - Change
+     - Setup before / after repair
+     - From the qualified registers / the held bound, after repair
+     - Added / moved / resized
+   * - U4 (uncommitted)
+     - 1
+     - first script: flops stitched ahead of the nearest flop of a
+       shortest chain, lane ``GATE`` flops placed at the held error
+     - -2.193 / -1.348
+     - 0.860 / -1.274
+     - 796 / 57 / 208
+   * - U5 (``548c956``)
+     - 1
+     - stitching nearest pairs first under the chain balance, lane
+       ``GATE`` flops beside ``KP``
+     - -2.842 / -1.339
+     - 0.699 / -1.309
+     - 799 / 55 / 260
+   * - U6 (``548c956``)
+     - 2
+     - as U5
+     - -2.655 / -1.880
+     - 0.771 / -1.800
+     - 1,244 / 17 / 289
+   * - U7 (uncommitted)
+     - 2
+     - each copy of the judgement among the registers it cuts, the rest at
+       the held error
+     - -2.473 / -1.920
+     - 0.645 / -1.920
+     - 1,201 / 16 / 420
+   * - U8 (uncommitted)
+     - 2
+     - as U6, the bound flops reset from the nearest pending-write register
+     - -2.518 / -1.915
+     - 0.686 / -1.869
+     - 1,238 / 11 / 263
+   * - U9 (uncommitted)
+     - 2
+     - as U6, the bound flops reset through a buffer of their own
+     - -2.528 / -1.885
+     - 0.773 / -1.843
+     - 1,245 / 20 / 285
+   * - U10 (``f01e8cc``)
+     - 2
+     - as U9, the base's nets held during the design repair
+     - -2.568 / -1.885
+     - 0.779 / -1.801
+     - 1,138 / 15 / 190
+
+The change's report before the change gives the base's own margins with the
+same extraction: candidate 1 keeps 0.534 ns from the qualified registers,
+0.087 ns in the decision and 0.311 ns in the update, and candidate 2 keeps
+0.645, 0.033 and 0.008 ns, with a hold slack of -0.015 ns that the change's
+hold repair mends. Neither candidate holds the 1.5 ns that the loop note
+provides at the qualified registers, so the gate could not close on either,
+however it is placed.
+
+In U4 the stitching of the first script put new flops up to 1,253 um from the
+flop they precede, and the lanes' ``GATE`` flops, placed at the held error,
+first joined control leaves up to 2,195 um away. U5 stitches each domain's
+nearest pairs first as long as every chain can still end within one flop of
+the others, which puts 36 of the 48 stitches within 20 um. The last ones still
+run far, since every chain must take about two new flops (up to 1,539 um in
+U5 and 1,526 um in U6). From U5 on, the ``GATE`` flops of the lanes stand on
+``clk_core`` leaves of the control registers.
+
+Sign-off's slack check of U6 failed recovery as well as setup::
+
+    fail recovery/func/slow_1p08V_125C: -0.40049 ns (at least 0), u_core_reset_sync.second_stage$_DFF_PN0_/Q to g_lane[1].u_lane.u_centroid.pending_bound[3]$_DFF_PP0_/RESET_B; 9 of 14294 endpoints miss
+
+The bound flops took their reset from ``pending_error[15]``, whose branch of
+the reset tree ends in a chain of weak buffers. Taking it from the nearest
+pending-write register (U8) and through a buffer of their own (U9) moved the
+miss to the lane's other pending-write registers (``pending_error[5]``,
+-0.241 ns, 0.377 ns in the base). A timing report of U9's database against
+the base showed the cause: the design repair of the new nets also repaired
+the base's nets with capacitance violations (about 450 of them) and put three
+buffers into that reset branch, 0.6 ns later than in the base. U10 holds the
+base's nets untouched during that repair, which keeps 0.345 ns of recovery
+there and adds 107 fewer instances.
+
+Worst path of U5 after the repair (lane 3)::
+
+    2.333 ^ pending_error[3]$_DFF_PP0_/CLK (sg13g2_sdfrbp_2)
+    2.873 v pending_error[3]$_DFF_PP0_/Q (fanout 5, 0.089 pF)
+    3.406 ^ eco_gate__478_/Y (sg13g2_nor4_2)
+    4.351 ^ eco_gate__487_/Y (sg13g2_nand4_1, fanout 6: the copies)
+    5.144 v eco_gate_judgement_3_1/Y (sg13g2_nand4_1, 0.044 pF)
+    5.393 ^ eco_gate_cut_208/Y (sg13g2_nand2_2)
+    9.217 v quarter_error[25]$_DFF_PP0_/D   slack -1.339
+
+Worst path of U10 after the repair (lane 1)::
+
+    2.321 ^ pending_error[0]$_DFF_PP0_/CLK (sg13g2_sdfrbp_2)
+    3.031 v pending_error[0]$_DFF_PP0_/Q (fanout 6, 0.213 pF)
+    3.455 ^ eco_gate__410_/Y (sg13g2_nor4_2)
+    4.699 v eco_gate__432_/Y (sg13g2_nand3_1, fanout 6: the copies)
+    5.442 v eco_gate_judgement_1_1/Y (sg13g2_nand2b_2, copy 1, 0.097 pF)
+    5.749 ^ eco_gate_cut_70/Y (sg13g2_nand2_2)
+    9.883 v quarter_error[11]$_DFF_PP0_/D   slack -1.885
+
+The output of ``pending_error`` comes 0.54 to 0.71 ns after its clock pin,
+loaded by the judgement's strongest cells, and the copies' outputs 2.3 to
+2.4 ns after that. The loop note provides 0.6 ns for the judgement from an
+output at about 0.4 ns, and 0.63 ns for the fan-out and the cut. The last
+common gate of the judgement drives the six copies, and each copy, standing
+at the held error, drives its own wire of up to about 700 um to the registers
+it cuts. Placing the copies among the registers they cut (U7)
+only moves the long wires ahead of them. The qualified registers themselves
+keep 0.65 to 0.86 ns after the cut.
+
+Checks of U5 and U10
+~~~~~~~~~~~~~~~~~~~~
+
+U5 and U10 were checked as the late change is signed off, each on its own
+base: ``make eco-frozen``, ``make eco-equiv`` (four threads), sign-off's slack
+check (``signoff run signoff/mudskipper_cpr_eco.toml --only slack``) and the
+loop-1 report. U6 went through the same checks but the loop-1 report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - U5 (candidate 1)
+     - U10 (candidate 2)
+   * - frozen parts
+     - pass
+     - pass
+   * - equivalence with the changed RTL
+     - equivalent, 97.7 s
+     - equivalent, 102.8 s
+   * - setup, ``func``, slow / typical / fast (ns)
+     - -1.294 / +1.073 / +1.382
+     - -1.788 / +1.111 / +1.419
+   * - endpoints missing setup at the slow corner
+     - 1,161 of 31,328, 790.1 ns in all
+     - 1,267 of 31,328, 877.9 ns in all
+   * - hold, ``func``, slow / typical / fast (ns)
+     - +0.101 / +0.099 / +0.063
+     - +0.232 / +0.169 / +0.087
+   * - recovery, ``func``, slow (ns)
+     - +0.162
+     - +0.391
+   * - ``shift`` mode, every corner
+     - pass
+     - pass
+   * - added + moved, against the limit of 0.8%
+     - 854 (0.51% of 169,084)
+     - 1,153 (0.68% of 169,181)
+   * - loop-1 report of 1.0 (1 ns on every ``pending_*`` register)
+     - -1.085 to -1.294, fails
+     - -1.458 to -1.788, fails
+   * - loop-1 report of 1.1, from the qualified registers (1.5 ns)
+     - 0.758 to 1.332, fails
+     - 0.835 to 1.106, fails
+
+U6's sign-off check gave -1.746 ns of setup and +0.086 ns of hold, and failed
+recovery by 0.400 ns (above). The frozen-part check found, in each trial,
+the SRAM places, the grid's special wiring (92,193 lines) and the pins
+(1,916 lines) unchanged, the 48 new registers on leaves of the base with at
+most 8 sinks, and the chains within one flop of each other::
+
+    check-frozen: chain lengths [981, 981, 981, 982, 982, 982, 982, 981, 982, 982, 981, 981, 981, 982, 981, 675]
+    check-frozen: PASS
+
+The equivalence check was run on two bad inputs. U6's netlist against the base
+RTL ends ``NOT-EQUIVALENT (exit 1)``. U5's netlist against a copy of the
+changed RTL whose judgement reads ``update_gate`` ends ``INCONCLUSIVE (exit
+2)``, 24 registers of that copy left unknown, so the check does not pass it
+but was not seen to name the difference. The loop-1 report of 1.1 is the
+script of commit ``47d1dce`` on ``main``, run from a copy in the build folder,
+since ``eco-1.1`` keeps the report of 1.0.
+
+Open points of revision 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The late change misses setup by 1.3 to 1.8 ns on both candidate bases. The
+  candidates keep 0.53 and 0.65 ns from the qualified registers, against the
+  loop note's provision of 1.5 ns, and the change's judgement with its
+  copies needs about 2.4 ns from the error register's output to the
+  copies' outputs in this layout, against the 1.23 ns that the provision
+  counts for the judgement, its fan-out and the cut.
+* Candidate 2's database was rebuilt from its final DEF, and its final
+  constraints are those of candidate 1. Neither is the released base, and
+  ``main`` moved on to another RTL of loop 1 (commit ``1016f92``) during
+  these trials, which ``eco/rtl.patch`` was not rebased onto.
+* The synthesis trial fails its 1% bar on both patches (1.16% and 1.96%),
+  from synthesis' spread around a loop 1 that misses its synthesis bound in
+  the base as well.
+* The last stitches of the new flops run up to 1.5 mm, since the chains must
+  stay within one flop of each other.
+* The equivalence check was not seen to name the difference of the bad RTL
+  that reads ``update_gate`` (exit 2).
+* The change's whole sign-off, its GDS, the scan-shift and reset checks and
+  the bench in Verilator were not run on revision 1.1.

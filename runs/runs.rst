@@ -352,3 +352,37 @@ cells without fill. A dash means the stage did not produce the figure.
      - 0
      - 2.405 / 2.418
      - ``release.rst``
+   * - U1 to U3: late change rebased on revision 1.1, bench and synthesis trial
+     - ``b4ceaa6``, ``7892c1f``
+     - bench, synthesis
+     - loop 1 -1.625 (U1) and -1.503 (U3) against the synthesis bound; without
+       wires +2.308 from the qualified registers (U3)
+     - -
+     - -
+     - -
+     - -
+     - +1,516 and +2,553 instances
+     - ``eco-trial.rst``
+   * - U4, U5: late change of revision 1.1 on candidate 1 of the 1.1 base
+     - uncommitted, ``548c956``
+     - routed ECO, extracted; U5 also frozen-part check, equivalence and
+       sign-off's slack check
+     - -1.348 and -1.339 (the change's extraction); U5 -1.294 at sign-off
+     - -823.8 and -811.0
+     - +0.069 (U5; +0.063 at sign-off)
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - U6 to U10: late change of revision 1.1 on candidate 2 of the 1.1 base
+     - ``548c956`` (U6), U7 to U9 uncommitted, ``f01e8cc`` (U10)
+     - routed ECO, extracted; U6 and U10 also frozen-part check, equivalence
+       and sign-off's slack check
+     - -1.880 to -1.920 (the change's extraction); at sign-off U6 -1.746
+       (recovery -0.400), U10 -1.788
+     - -933.1 to -994.1
+     - +0.087
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
