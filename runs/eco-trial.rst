@@ -866,6 +866,13 @@ at the slow corner, hold at the fast corner.
      - -2.568 / -1.885
      - 0.779 / -1.801
      - 1,138 / 15 / 190
+   * - U11 (uncommitted)
+     - 2
+     - as U10, each error bit read through a buffer beside its register, and
+       each copy driving its wire through a ``sg13g2_buf_16``
+     - -2.813 / -1.905
+     - 0.660 / -1.814
+     - 1,192 / 20 / 261
 
 The change's report before the change gives the base's own margins with the
 same extraction: candidate 1 keeps 0.534 ns from the qualified registers,
@@ -926,7 +933,9 @@ output at about 0.4 ns, and 0.63 ns for the fan-out and the cut. The last
 common gate of the judgement drives the six copies, and each copy, standing
 at the held error, drives its own wire of up to about 700 um to the registers
 it cuts. Placing the copies among the registers they cut (U7)
-only moves the long wires ahead of them. The qualified registers themselves
+only moves the long wires ahead of them, and buffers on the error bits and
+after the copies (U11) add as much delay as they save, so U10's scripts
+stay. The qualified registers themselves
 keep 0.65 to 0.86 ns after the cut.
 
 Checks of U5 and U10

@@ -374,13 +374,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco-trial.rst``
-   * - U6 to U10: late change of revision 1.1 on candidate 2 of the 1.1 base
-     - ``548c956`` (U6), U7 to U9 uncommitted, ``f01e8cc`` (U10)
+   * - U6 to U11: late change of revision 1.1 on candidate 2 of the 1.1 base
+     - ``548c956`` (U6), U7 to U9 and U11 uncommitted, ``f01e8cc`` (U10)
      - routed ECO, extracted; U6 and U10 also frozen-part check, equivalence
        and sign-off's slack check
      - -1.880 to -1.920 (the change's extraction); at sign-off U6 -1.746
        (recovery -0.400), U10 -1.788
-     - -933.1 to -994.1
+     - -933.1 to -1,033.2
      - +0.087
      - -
      - -
