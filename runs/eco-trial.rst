@@ -764,12 +764,12 @@ A copy whose fourth judgement copy leaves out the negative errors passes the
 outputs (0 mismatches in 40,900 lane-cycles) and fails on the copies'
 assertion (``[ProcAssertFail] concurrent assertion failed``, exit 1).
 
-The 48 named new registers are the 16 ``GATE`` flops of the register block,
-16 of the lanes and 16 ``pending_bound``. Both trials fail the trial's 1% bar
-on the synthesized netlists. Synthesis misses its loop-1 bound by 1.5 ns in
-the base as well and rebuilds the cones near it from run to run, so most of
-the new names are gates renumbered anew, and the difference moved by 1,037
-cells between two patches that differ by one copy of a 2-input gate. The
+The 48 named new registers are the 16 ``GATE`` flops of the register block, 16
+of the lanes and 16 ``pending_bound``. Both trials fail the trial's 1% bar on
+the synthesized netlists. Synthesis misses its loop-1 bound by 1.5 ns in the
+base as well and rebuilds the cones near it from run to run, so most of the
+new names are gates renumbered anew, and the difference moved by 1,037 cells
+between two patches that differ by one copy of the judgement's last gate. The
 figure that limits the change is that of the routed database below.
 
 The loop-1 report of revision 1.1 (commit ``47d1dce`` on ``main``, run on
