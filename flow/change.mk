@@ -10,3 +10,7 @@ export ECO_CLOCK_ARRIVAL_TOLERANCE  = 0.1
 # driver moves to the nearest leaf with room, to keep the leaf's slew within
 # the limit of 150 ps
 export ECO_CLOCK_LEAF_REACH         = 60
+
+# Slew that the design repair holds on the change's own cells, so that the
+# judgement's fan-out gets buffers and sized drivers
+export ECO_CHANGE_SLEW              = 0.3
