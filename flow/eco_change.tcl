@@ -1049,13 +1049,14 @@ foreach net [$block getNets] {
 puts "eco-change: [llength $held_nets] nets of the base held during the design repair"
 estimate_parasitics -placement
 
-# Hold the change's own cells to a tight slew, so that the repair sizes and
-# buffers the judgement's fan-out to its cut gates, which a single four-input
-# gate drove at 2.2 ns of slew in trial U12
-set new_pins [get_pins -quiet -of_objects [get_cells -quiet ${::prefix}*]]
-set_max_transition $::env(ECO_CHANGE_SLEW) $new_pins
-puts "eco-change: [llength $new_pins] pins of the change held to $::env(ECO_CHANGE_SLEW) ns of slew"
+# Hold the nets that the repair may touch to a tight slew, so that it sizes
+# and buffers the judgement's fan-out to its cut gates, which a single
+# four-input gate drove at 2.2 ns of slew in trial U12. The base's own nets
+# are held untouched, and the limit is lifted again after the repair.
+set_max_transition $::env(ECO_CHANGE_SLEW) [current_design]
+puts "eco-change: the change's nets held to $::env(ECO_CHANGE_SLEW) ns of slew"
 repair_design -verbose
+set_max_transition 100 [current_design]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
