@@ -65,9 +65,11 @@ puts [format "eco: loop 1, slow corner: update %.3f ns, qualified registers %.3f
 repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 unset_path_exceptions -from $::eco_provision_starts
 
-# Repair once more without the bound, since the bound's own misses kept the
-# repair from the last few paths outside loop 1 (CORDIC and NCO in run K4)
-repair_timing -setup -sequence $::env(ECO_MOVES) -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Repair once more without the bound and with every move, the finish for
+# near misses included, which may also resize a clock buffer of the base
+# before its freeze. A CORDIC carry chain of two-drive cells missed by
+# 0.034 ns in runs K4 and K5, where sizing and buffers alone found no gain.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Hold, at the fast corner, only where the resizing broke it
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
