@@ -181,3 +181,197 @@ Second review
        closing boundary.
      - Model test of an entry that moves from 0 to -1.
      - passed (model test)
+
+Revision 1.1 review
+-------------------
+
+Revision 1.1 restructures loop 1 for the centroid-update gate (loop
+restructuring note, section "Loop 1: decision and update in one cycle"). The
+plan of that revision was reviewed twice. The first review had the
+requirements, the plan and the design as built, and gave R13 to R17. The
+second was made by a reviewer who had only the requirements and the changed
+plan (the loop note and the specification's loop-1 and late-change
+sections), and who worked cases through it; it gave V1 to V12. Where a
+finding came from wording of the plan that the RTL does not share, the plan
+was corrected and the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R13
+     - The gate judged in the applying cycle reads the bound then in force. A
+       ``CTRL`` write that changes ``GATE`` from 0 to 3, captured on the edge
+       after symbol n's decision, cuts symbol n (error 5 units) in the RTL
+       while the model writes it, and every later decision on that entry
+       differs.
+     - serious
+     - The pending-write register takes a copy of the bound at the decision
+       edge, and the judgement reads that copy.
+     - Late change's bench: ``GATE`` changed between 0 and 3 in traffic, with
+       hits in both directions on the edge after a decision whose error lies
+       between the bounds.
+     - passed: the late change's bench with the held bound, 12 of 12 runs, hits in both directions on every lane (run B6, and again on the rebased patch ``4ed3f65``); a judgement that reads ``update_gate`` fails it with 10,183 mismatches
+   * - R14
+     - The 1.0 plan restructured only the boundaries. ``pending_valid`` still
+       formed the ring choice that masked every entry's error ahead of the
+       sectors, and ``pending_angle_select`` formed the step inside the moved
+       entry's error sum, both needed about 1.0 ns after the clock edge.
+     - serious
+     - The ring is chosen last among finished group errors, the moved entry's
+       error is formed with and without the step, and the qualified
+       registers only choose finished results or enable the write.
+     - ``make loop1-synth`` and ``make loop1-report`` on the candidate; the
+       routed trial of the late change.
+     - passed for the base: ``make loop1-report`` on run K4 gives 1.643 to 1.741 ns from the qualified registers and positive decision and update in every lane; the routed trial fails (see R16)
+   * - R15
+     - Trial T8's worst path started at the ``GATE`` register on a control
+       leaf up to 634 um away, whose output arrives at 0.87 ns, so 1.5 ns of
+       provision would end about 0.47 ns short.
+     - serious
+     - The judgement reads the held bound on the pending-write registers'
+       own leaf, so both inputs launch at about 0.4 ns.
+     - Routed trial: arrival of the held error and bound at the judgement.
+     - open: the held bound is on the pending-write leaf, but the judgement from the held error takes 2.8 ns to the cut gates in trial U13, where 1.23 ns was counted
+   * - R16
+     - The plan still estimated the late change at about 400 instances, while
+       T8 added 1,394 and moved 92 (0.95%), near the 1% limit.
+     - serious
+     - The routed trial must stay at or below 0.8% added and moved.
+     - Routed trial; sign-off goal ``eco_cells_touched`` of the late change.
+     - passed for size (trial U13: 998 added and 59 moved, 0.61%); the trial misses setup by 1.207 ns, so the RTL is not frozen
+   * - R17
+     - The floorplan check holds placed utilization to the outline's 61%;
+       with about 7% more cells in the 1.0 outline it would read about 64%.
+     - minor
+     - The outline is derived again from the 1.1 synthesis at the RTL freeze,
+       at 61% and 1.4:1.
+     - Floorplan and scan target check on the 1.1 layout; the locked die
+       goals at the 1.1 sign-off.
+     - passed on the candidate (run K5: floorplan and scan check pass at 61.29% and 67.17% placed); the locked area goal still holds 1.0's die and stands in the pending list
+   * - V1
+     - The plan set the correction mark on the winner and "the entry above
+       it". For a winner at the end of a ring that entry lies in the next
+       ring, and the ring's own first entry, whose closing boundary uses the
+       moved angle, stays unmarked, so the next symbol is misdecided.
+     - serious
+     - Plan wording only. The RTL marks the winner and its successor within
+       its ring: the ring's first entry through the closing select when the
+       winner is the ring's last, and never the first entry of the next
+       ring. The loop note and specification now say so.
+     - Bench comparison of winner and table with the model in every cycle,
+       in every slot map of the ``constellations`` run; the RTL assertion of
+       each boundary compare against the effective angles.
+     - passed (bench 16 of 16 at commit ``0d2c641``)
+   * - V2
+     - Marks and ``pending_step_valid`` seemed set without a write: with angle
+       learning off, or after a pilot or header symbol, a mark would apply a
+       step to a boundary that did not move.
+     - serious
+     - Plan wording only. The quarter copies take the angle shift only for a
+       data decision of a learning frame with angle learning on, so the step
+       is zero otherwise and both forms agree; ``pending_step_valid`` is set
+       only by such a decision. Gating every mark with ``pending_step_valid``
+       in the base, so that the late change cuts two registers a lane rather
+       than 34, was not taken, because it adds a gate to every mark ahead of
+       its select; it stays the fallback if the late change's size exceeds
+       its 0.8% budget.
+     - Bench ``constellations`` (pilotless frames learn radii only) and
+       ``gaps`` (bubbles, pilots and headers between decisions).
+     - passed (bench 16 of 16 at commit ``0d2c641``)
+   * - V3
+     - The moved entry's error without the step equals the table error only
+       if ``P`` still describes the entry as held; a ``P`` that kept symbol n
+       over a bubble, a reset or a table load would substitute a wrong error.
+     - serious
+     - Plan wording only. ``P`` loads in every cycle, so its winner is zero
+       after a bubble, a reset or a load, and no entry takes the moved
+       error. The specification now states it.
+     - Bench ``gaps``, ``core_reset`` and ``disable``; RTL assertions that
+       the load never meets a pending write.
+     - passed (bench 16 of 16 at commit ``0d2c641``)
+   * - V4
+     - The specification listed the new radius and angle in ``P``, the plan a
+       write adder that reads the table back; two wins in a row on one entry
+       give different values in the two readings.
+     - serious
+     - The specification now lists what ``P`` holds (the symbol, the shifts
+       and the winner) and that the write forms the new values in the next
+       cycle from the entry as held, which is then the effective one.
+     - RTL assertion that each pending write reaches the table with the
+       effective values; bench comparison of the table in every cycle.
+     - passed (bench 16 of 16 at commit ``0d2c641``)
+   * - V5
+     - A frame's last data write lands in the frame-start cycle, and the
+       order against the write-back and the load was not stated in the plan.
+     - serious
+     - Already stated in the specification (section "Statistics memory"):
+       the write-back waits for ``P`` to reach the table, and the load never
+       meets a pending write.
+     - RTL assertions of both rules; bench ``tags`` and ``workload``.
+     - passed (bench 16 of 16 at commit ``0d2c641``)
+   * - V6
+     - The provision's parts (0.60 + 0.63 + 0.27 ns) do not explain run C5's
+       miss of 1.4 to 1.8 ns, and cut gates beside mark registers spread over
+       the table are not all within 50 um of ``P``.
+     - serious
+     - C5 judged the decided error in the decision cycle, so its miss lay on
+       the decision path and is not a measure of these parts. The 0.63 ns of
+       T7 was measured with cut gates beside each spread register. The
+       provision is restated from the routed trial of the 1.1 form.
+     - Routed trial of the late change on the candidate.
+     - open: trial U13 shows the judgement, its fan-out and the cut at 2.8 ns, not 1.23 ns, so the provision is not restated and the late change misses by 1.207 ns
+   * - V7
+     - No run showed the frozen base meeting the 1.5 ns rule.
+     - serious
+     - The base is opened again as revision 1.1 and measured by the restated
+       loop-1 report.
+     - ``make loop1-report`` on the candidate.
+     - passed on the candidate (run K4: 1.643 ns worst lane)
+   * - V8
+     - "Positive slack" on the rest of loop 1 leaves no margin for the load
+       that the judgement adds to ``pending_error``, and the held bound's
+       new registers have no hold check.
+     - minor
+     - The late change's sign-off checks setup and hold at every corner on
+       the changed layout, and its loop-1 report measures the rest of loop 1
+       there.
+     - Routed trial; the late change's whole sign-off.
+     - open: the changed layout misses setup (trial U13); hold +0.071 ns
+   * - V9
+     - Synthesis or repair could copy a qualified register, and the cut count
+       would then be wrong.
+     - minor
+     - Synthesis keeps registers by name, and the layout's repair copies no
+       register. The loop-1 report counts the qualified registers.
+     - ``make loop1-report``: 34 qualified registers a lane.
+     - passed (runs K1 to K5: 34 in every lane)
+   * - V10
+     - "The angles less the pending step" has the wrong sign.
+     - minor
+     - Wording corrected: the second form uses the moved angle (plus the
+       step), which the compare subtracts.
+     - RTL assertion of each compare against the effective angles.
+     - passed (bench 16 of 16 at commit ``0d2c641``)
+   * - V11
+     - "A GATE captured in the cycle after a decision" reads two ways for back
+       to back symbols.
+     - minor
+     - The specification now states the rule by clock edges.
+     - Late change's bench, bound changes in traffic.
+     - passed (run B6; the rebased patch ``4ed3f65``)
+   * - V12
+     - A bypass in the corrected radius or angle outputs would escape the cut
+       list.
+     - minor
+     - None needed: ``dem_radius`` and ``dem_angle`` come from the symbol of
+       stage C, and ``dem_point`` from the winner's label read one cycle after
+       the decision, so no bypass feeds the outputs.
+     - Bench output comparison in every run.
+     - passed (bench 16 of 16 at commit ``0d2c641``)

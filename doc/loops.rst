@@ -175,6 +175,21 @@ which close loop 1 again through the compare of the decided error. The base
 leaves 0.4 to 0.9 ns between the decided error and those registers, where the
 judgement and its fan-out need about 1 ns (``runs/eco-trial.rst``).
 
+In revision 1.1 the loop-1 report passes on run K4 in every lane: 1.643 to
+1.741 ns from the qualified registers, 0.267 to 0.571 ns in the decision and
+0.106 to 0.143 ns in the update, at sign-off's extraction
+(``runs/candidate-1.1.rst``). Without wires the qualified registers keep 3.1
+to 3.8 ns against 1.0 to 1.2 ns for the decision. The first form of the
+restructuring, whose marks chose the compares' top bits, kept only 0.56 to
+1.26 ns on the routed layout (runs K1 and K2).
+
+The routed trial of the late change on K5 still misses setup by 1.207 ns
+(trial U13, ``runs/eco-trial.rst``): its judgement takes 2.8 ns from the held
+error's register to the cut gates, where the provision counts 1.23 ns. The
+provision above therefore stands unconfirmed, and either the judgement gets a
+faster form or the provision a larger figure before the RTL of revision 1.1
+is frozen.
+
 Both revisions run cycle for cycle against the reference model. Every bench
 run compares each lane's decisions, errors and table writes with the model;
 the sustained runs (``workload``, and ``loops,gate`` on the ECO revision)

@@ -29,7 +29,8 @@ export CORNERS              = slow fast
 export OUTLINE_UTILIZATION = 61
 export OUTLINE_ASPECT      = 1.4
 export OUTLINE_MARGIN      = 10
-# Core frozen at RTL freeze, from the synthesis of that commit
+# Core of revision 1.1, derived from the synthesis of run K4; it is fixed at
+# the RTL freeze of that revision
 export OUTLINE_CORE        = 2534.40 1814.40
 export SRAM_BAND_GAP       = 5
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl

@@ -1022,3 +1022,64 @@ Open points of revision 1.1
   that reads ``update_gate`` (exit 2).
 * The change's whole sign-off, its GDS, the scan-shift and reset checks and
   the bench in Verilator were not run on revision 1.1.
+
+Trials on candidate K5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run K5 (``runs/candidate-1.1.rst``) keeps the 1.5 ns provision at the
+qualified registers (1.643 to 1.741 ns at sign-off in K4, whose layout K5
+repeats through routing). The patch was rebased on its RTL (commit
+``4ed3f65``), the twelve bench runs passed again, and ``make eco-change``,
+``make eco-frozen`` and ``make eco-equiv`` ran on K5's final database in the
+main build. Figures are the change's own report, which extracts as sign-off
+does; sign-off's own slack check was not run on these changed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - U12 (commit ``4ed3f65``)
+     - U13 (commit ``30580c7``)
+   * - change
+     - as U10
+     - the change's own cells repaired to 0.3 ns of slew before routing
+   * - setup, slow, before / after the change's repair (ns)
+     - -2.375 / -1.749
+     - -1.288 / -1.207
+   * - from the qualified registers, after repair (ns)
+     - 1.091
+     - 1.145
+   * - hold, fast (ns)
+     - +0.055
+     - +0.071
+   * - instances added / moved (of 172,236 without fill)
+     - 756 / 18 (0.45%)
+     - 998 / 59 (0.61%)
+   * - ``eco-frozen``
+     - pass, 48 new registers, chains of 981 or 982 and 675
+     - pass, as U12
+   * - ``eco-equiv``
+     - equivalent (94 s)
+     - equivalent (114 s)
+
+In U12 one judgement copy, a ``sg13g2_nand4_1``, drove its cut gates
+through 0.126 pF at 2.24 ns of slew and took 1.86 ns, which the change's
+repair did not buffer. U13 repaired the change's own nets to a slew of 0.3 ns
+before routing, which took the miss to 1.207 ns. Its worst path, in lane 1::
+
+   0.501    2.632 v pending_error[1]$_DFF_PP0_/Q (sg13g2_sdfrbp_2)
+   0.307    2.939 ^ eco_gate__410_/Y (sg13g2_nor4_1)
+   ...      (six gate levels of the judgement and three slew buffers)
+   0.234    4.773 v eco_gate_judgement_1_2/Y (sg13g2_nand2b_1)
+   ...      (three buffers of the copy's fan-out)
+   0.094    5.456 ^ eco_gate_cut_74/Y (sg13g2_nand2_2)
+   ...      (the decision, to quarter_error[41])
+
+From the held error's register output to the cut gate the change takes
+2.82 ns, where the provision counts 1.23 ns for the judgement, its fan-out and
+the cut gate. The judgement of the patch netlist has six gate levels, and the
+slew bound added buffers on its short nets. The base keeps its provision, so
+the miss lies in the change: the judgement needs a form of about four gate
+levels beside the held error, or the provision must be restated at about
+2.5 ns. Neither was tried in this run of work, and the RTL of revision 1.1 is
+not frozen.

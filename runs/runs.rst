@@ -456,3 +456,93 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco-trial.rst``
+   * - K1: revision 1.1, marks choosing the compares' top bits, ``make final``
+     - ``0d2c641``
+     - timing ECO on the routed layout; sign-off slack and electrical
+     - +0.121 at sign-off; loop-1 provision 0.562 (missed)
+     - 0
+     - +0.077
+     - -
+     - 0
+     - -
+     - ``candidate-1.1.rst``
+   * - K2: K1 with the qualified registers bounded through the flow
+     - ``f814398``
+     - as K1
+     - +0.059 at sign-off; provision 0.664 (missed)
+     - 0
+     - +0.071
+     - -
+     - -
+     - 2.517
+     - ``candidate-1.1.rst``
+   * - K3: sector for every pair of boundary forms
+     - ``1016f92``
+     - as K1
+     - -0.332 at sign-off; provision 1.543, decision -0.332 (missed)
+     - -
+     - +0.052
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - K4: marks choosing the forms' finished signs
+     - ``5f2c2ce``
+     - as K1, loop-1 report passes
+     - -0.034 at sign-off (CORDIC); provision 1.643
+     - -0.040
+     - +0.056
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - K5: K4 with the outline fixed, ECO round without the bound
+     - ``15aed82``
+     - as K1
+     - -0.034 at sign-off (CORDIC)
+     - -0.040
+     - +0.055
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - K6: K5 with every move in the ECO's last round
+     - ``ee07990``
+     - timing ECO (no move made)
+     - as K5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - K7: K5 without the lane gates (uncommitted trial)
+     - ``ee07990``
+     - timing ECO, flow's extraction
+     - -0.426
+     - -8.907
+     - +0.071
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - U12: late change on K5
+     - ``4ed3f65``
+     - routed change, frozen-part check, equivalence
+     - -1.749 (change's report)
+     - -1,029.8
+     - +0.055
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - U13: U12 with the change's nets repaired to 0.3 ns of slew
+     - ``30580c7``
+     - as U12
+     - -1.207 (change's report)
+     - -347.9
+     - +0.071
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
