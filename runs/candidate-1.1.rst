@@ -159,5 +159,23 @@ placement's room report), and beside the pending-write registers' centre for
 10 to 40 cells outside the 100-cell keep-out. Each delay SRAM gets 1.10 to
 1.12 ns of clock advance at the slow corner (1.0 ns planned).
 
+The synthesized netlist
+-----------------------
+
+``make loop1-synth`` on K4's synthesized netlist (no wires, synthesis's
+Liberty) shows that the late selects were not folded into the carry logic,
+as run L2's were: the paths from the qualified registers keep 2.323 to
+2.473 ns in the four lanes, where release 1.0's netlist kept 1.715 to
+1.840 ns from its qualified registers (run Q1, ``runs/loop1.rst``), and their
+worst paths start at ``pending_correct`` and end at ``pending_error``
+through the sector logic alone::
+
+   0    provision    34     2.473   >=1.500 met    g_lane[0]...pending_correct[24]$_DFF_PP0_/Q -> g_lane[0]...pending_error[1]$_DFF_PP0_/D
+   3    provision    34     2.323   >=1.500 met    g_lane[3]...pending_correct[16]$_DFF_PP0_/Q_N -> g_lane[3]...pending_error[15]$_DFF_PP0_/D
+   loop1-report: PASS, every lane keeps at least 1.5 ns from the qualified registers and more than 0 ns in the decision and the update
+
+In K2's netlist the select of the moved entry's two errors had been folded
+into one sum; the ``keep`` on both errors since K3 prevents it.
+
 Not run on these candidates: the whole sign-off (DRC, LVS, IR drop, gate-level
 simulation, equivalence), which belongs to the netlist freeze of revision 1.1.
