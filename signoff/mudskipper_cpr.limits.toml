@@ -83,12 +83,12 @@ load_ff = 20.0
 figure = "bench_lane_msym_per_s"
 min = 160.0
 
-# Outline fixed at RTL freeze: 61% starting utilization of the frozen
-# synthesis at 1.4:1 gives a die of 2519.52 x 1821.96 um (4,590,465 um2)
+# Outline fixed at RTL freeze: 61% starting utilization of the revision 1.1
+# synthesis (run K4) at 1.4:1 gives a die of 2554.56 x 1837.08 um (4,692,931 um2)
 [[goal]]
 figure = "die_area_um2"
-min = 4590000.0
-max = 4591000.0
+min = 4692500.0
+max = 4693500.0
 
 [[goal]]
 figure = "die_aspect"
