@@ -1,6 +1,6 @@
-diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
---- a/rtl/cpr_centroid.sv	2026-12-22 22:28:11.778600809 +0000
-+++ b/rtl/cpr_centroid.sv	2026-12-22 22:28:11.797920891 +0000
+diff -ruN a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
+--- a/rtl/cpr_centroid.sv	2026-12-23 01:24:18.551278705 +0000
++++ b/rtl/cpr_centroid.sv	2026-12-23 01:24:25.916648913 +0000
 @@ -8,6 +8,7 @@
    input  logic         clear,
    input  logic         test_mode,
@@ -9,35 +9,30 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    input  logic [183:0] slot_map,
    input  logic         d_valid,
    input  logic [15:0]  d_radius,
-@@ -127,6 +128,12 @@
+@@ -127,6 +128,10 @@
    // Pending write
    logic                  pending_valid;
    logic                  pending_step_valid;
-+  logic [3:0]            pending_bound;
-+  logic [4:0]            gate_sum;
-+  logic                  gate_positive;
-+  logic                  gate_negative;
-+  (* keep *) logic [5:0] gate_open;
++  logic [3:0]            pending_bound_not;
++  logic [3:0]            pending_bound_less;
++  logic                  gate_open;
 +  logic                  pending_write;
    logic [31:0]           pending_winner;
    logic [31:0]           pending_correct;
    logic [31:0]           pending_entry;
-@@ -402,10 +409,23 @@
+@@ -402,10 +407,20 @@
      end
    end
  
-+  // Judge the held error against the bound held beside it, in units of 256. A negative error e
-+  // passes when e[11:8] + bound + (e[7:0] != 0) exceeds 16, which needs no negation.
-+  assign gate_sum = {1'b0, pending_error[11:8]} + {1'b0, pending_bound} + 5'(|pending_error[7:0]);
-+  assign gate_positive = (pending_error[15:12] == 4'h0) & (pending_error[11:8] < pending_bound);
-+  assign gate_negative = (pending_error[15:12] == 4'hf) & (gate_sum > 5'd16);
++  // Judge the held error against the bound held beside it
++  cpr_gate_judge u_judge (
++    .error      (pending_error),
++    .bound_not  (pending_bound_not),
++    .bound_less (pending_bound_less),
++    .open       (gate_open)
++  );
 +
-+  // Copy the judgement for each group of its loads: the write, the step select, and each quarter
-+  // of the correction marks
-+  for (genvar c = 0; c < 6; c++) begin : judgement
-+    assign gate_open[c] = (pending_bound == 4'd0) | gate_positive | gate_negative;
-+  end
-+  assign pending_write = pending_valid & gate_open[0];
++  assign pending_write = pending_valid & gate_open;
 +
    // Expand pending write
    for (genvar k = 0; k < 32; k++) begin : hit_decode
@@ -47,7 +42,7 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
      assign entry_write[k] = pending_hit[k] | load_hit[k];
    end
  
-@@ -515,7 +535,7 @@
+@@ -515,7 +530,7 @@
      end
  
      assign ring_radius[j] = radius_register;
@@ -56,53 +51,78 @@ diff -ru a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
    end
  
    // Decode learning shifts, the angle one only while angle learning is on
-@@ -589,7 +609,7 @@
+@@ -589,7 +604,7 @@
    // sums are kept whole, so that the step's valid bit only chooses between them.
    assign held_entry_error = d_angle - pending_angle + pending_error;
    assign stepped_entry_error = d_angle - pending_angle + pending_error - {{3{pending_step[12]}}, pending_step} - 16'(pending_round);
 -  assign pending_entry_error = pending_step_valid ? stepped_entry_error : held_entry_error;
-+  assign pending_entry_error = (pending_step_valid & gate_open[1]) ? stepped_entry_error : held_entry_error;
++  assign pending_entry_error = (pending_step_valid & gate_open) ? stepped_entry_error : held_entry_error;
  
    // Compare every entry's lower boundary against the held angles and against the angles that the
    // pending write moves, and let the correction mark choose the finished compare
-@@ -657,7 +677,7 @@
+@@ -657,7 +672,7 @@
      end
  
      // Choose the finished form by the correction mark
 -    assign correction = pending_correct[k];
-+    assign correction = pending_correct[k] & gate_open[2 + k / 8];
++    assign correction = pending_correct[k] & gate_open;
      assign low_carry = correction ? form_carry[k][1] : form_carry[k][0];
      assign boundary_sign[k] = correction ? form_sign[k][1] : form_sign[k][0];
      assign carry_low[k] = low_carry;
-@@ -784,6 +804,7 @@
+@@ -784,6 +799,8 @@
      if (!rst_n) begin
        pending_valid <= 1'b0;
        pending_step_valid <= 1'b0;
-+      pending_bound <= '0;
++      pending_bound_not <= '0;
++      pending_bound_less <= '0;
        pending_winner <= '0;
        pending_correct <= '0;
        pending_entry <= '0;
-@@ -802,6 +823,7 @@
+@@ -802,6 +819,8 @@
      end else begin
        pending_valid <= decide;
        pending_step_valid <= decide & angle_learn;
-+      pending_bound <= update_gate;
++      pending_bound_not <= ~update_gate;
++      pending_bound_less <= update_gate - 4'd1;
        pending_winner <= winner;
        pending_correct <= correct_next;
        pending_entry <= winner;
-@@ -894,6 +916,9 @@
-     end
-   end
- 
-+  // Check the copies of the judgement
-+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) gate_open == {6{gate_open[0]}});
+diff -ruN a/rtl/cpr_gate_judge.sv b/rtl/cpr_gate_judge.sv
+--- a/rtl/cpr_gate_judge.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/cpr_gate_judge.sv	2026-12-23 01:24:33.592367727 +0000
+@@ -0,0 +1,29 @@
++// Centroid-update gate judgement
 +
-   // Check quarter copies against the pending write
-   for (genvar q = 0; q < 4; q++) begin : quarter_check
-     assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
-diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
---- a/rtl/cpr_lane.sv	2026-12-22 22:28:11.778702864 +0000
-+++ b/rtl/cpr_lane.sv	2026-12-22 22:28:11.784878696 +0000
++module cpr_gate_judge (
++  input  logic [15:0] error,
++  input  logic [3:0]  bound_not,
++  input  logic [3:0]  bound_less,
++  output logic        open
++);
++
++  logic       zero;
++  logic [4:0] positive_sum;
++  logic [4:0] negative_sum;
++  logic       positive;
++  logic       negative;
++
++  // Open on a zero bound
++  assign zero = &bound_not;
++
++  // Take a positive error below 256 * bound as e[11:8] - bound without a carry out
++  assign positive_sum = {1'b0, error[11:8]} + {1'b0, bound_not} + 5'd1;
++  assign positive = (error[15:12] == 4'h0) & ~positive_sum[4];
++
++  // Take a negative error above -256 * bound as a carry out, which needs no negation of the error
++  assign negative_sum = {1'b0, error[11:8]} + {1'b0, bound_less} + 5'(|error[7:0]);
++  assign negative = (error[15:12] == 4'hf) & negative_sum[4];
++
++  assign open = zero | positive | negative;
++
++endmodule
+diff -ruN a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
+--- a/rtl/cpr_lane.sv	2026-12-23 01:24:18.551388240 +0000
++++ b/rtl/cpr_lane.sv	2026-12-23 01:24:18.558949087 +0000
 @@ -40,6 +40,7 @@
    logic [3:0]   kp;
    logic [3:0]   ki;
@@ -127,9 +147,9 @@ diff -ru a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
      .slot_map      (slot_map),
      .d_valid       (d_valid),
      .d_radius      (d_radius),
-diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
---- a/rtl/cpr_lane_ctrl.sv	2026-12-22 22:28:11.778750675 +0000
-+++ b/rtl/cpr_lane_ctrl.sv	2026-12-22 22:28:11.787032590 +0000
+diff -ruN a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
+--- a/rtl/cpr_lane_ctrl.sv	2026-12-23 01:24:18.551435690 +0000
++++ b/rtl/cpr_lane_ctrl.sv	2026-12-23 01:24:18.559193678 +0000
 @@ -27,6 +27,7 @@
    output logic [3:0]   kp,
    output logic [3:0]   ki,
@@ -153,9 +173,9 @@ diff -ru a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
        slot_map <= slot_map_data;
      end
    end
-diff -ru a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
---- a/rtl/cpr_regs.sv	2026-12-22 22:28:11.778893686 +0000
-+++ b/rtl/cpr_regs.sv	2026-12-22 22:28:11.787306484 +0000
+diff -ruN a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
+--- a/rtl/cpr_regs.sv	2026-12-23 01:24:18.551601727 +0000
++++ b/rtl/cpr_regs.sv	2026-12-23 01:24:18.559427787 +0000
 @@ -92,6 +92,7 @@
  
    // Hold the register contents and status snapshots
