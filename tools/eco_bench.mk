@@ -61,3 +61,69 @@ eco-bench: $(ECO_BENCH_DIR)/files.f
 	done < $(ECO_BENCH_DIR)/selected.txt; \
 	echo "eco-bench: $$passed runs passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+
+# Exhaustive check of the gate judgement: the RTL form of the patched tree and the cell form of the
+# routed-database patch against the definition, over every bound and every 16-bit error
+ECO_JUDGE_DIR := $(ECO_DIR)/judge
+ECO_JUDGE_TB := eco/judge_tb.sv
+ECO_JUDGE_RTL := $(ECO_DIR)/rtl/cpr_gate_judge.sv
+ECO_JUDGE_CELLS := eco/cpr_gate_patch.sv
+ECO_CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_stdcell.v sg13g2_udp.v)
+ECO_JUDGE_SUMMARY = judge: 1048576 cases, 126961 open by the definition, $(1) RTL mismatches, $(2) cell mismatches
+
+.PHONY: eco-judge eco-judge-bad
+
+# Simulate one RTL form and one cell form into a log, and keep the exit code beside it
+define eco_judge_run
+	@for file in $(ECO_JUDGE_TB) $(2) $(3) $(ECO_CELL_MODELS); do \
+	  test -f "$$file" || { echo "$(1): FAIL, $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(ECO_JUDGE_DIR)
+	@echo "$(1): $(2) and $(3), log in $(ECO_JUDGE_DIR)/$(4).log"
+	@{ $(ECO_SIM) --cache $(ECO_JUDGE_DIR)/cache.$(4) --top judge_tb $(ECO_JUDGE_TB) $(2) $(3) \
+	  $(addprefix -v ,$(ECO_CELL_MODELS)) < /dev/null; echo $$? > $(ECO_JUDGE_DIR)/$(4).exit; } 2>&1 \
+	  | tee $(ECO_JUDGE_DIR)/$(4).log
+endef
+
+eco-judge: $(ECO_DIR)/rtl.stamp
+	$(call eco_judge_run,eco-judge,$(ECO_JUDGE_RTL),$(ECO_JUDGE_CELLS),good)
+	@test "$$(cat $(ECO_JUDGE_DIR)/good.exit)" = 0 \
+	  || { echo "eco-judge: FAIL, the simulator ended with exit code $$(cat $(ECO_JUDGE_DIR)/good.exit)"; exit 1; }
+	@grep -qx '$(call ECO_JUDGE_SUMMARY,0,0)' $(ECO_JUDGE_DIR)/good.log \
+	  || { echo "eco-judge: FAIL, no summary of 1048576 cases without mismatches"; exit 1; }
+	@grep -qx 'judge: PASS' $(ECO_JUDGE_DIR)/good.log || { echo "eco-judge: FAIL, no PASS line"; exit 1; }
+	@echo "eco-judge: PASS, both forms agree with the definition over 1048576 cases"
+
+# Ask for a failed run whose only mismatches are those of one form, one at e = -256 * B for every
+# bound B from 1 to 15, where the form opens and the definition does not
+define eco_judge_expect_edge
+	@test "$$(cat $(ECO_JUDGE_DIR)/$(1).exit)" != 0 \
+	  || { echo "eco-judge-bad: FAIL, the check passed the bad $(2) form"; exit 1; }
+	@grep -qx '$(3)' $(ECO_JUDGE_DIR)/$(1).log \
+	  || { echo "eco-judge-bad: FAIL, the $(1) run has no summary '$(3)'"; exit 1; }
+	@awk -v form=$(2) '$$1 == "judge:" && $$2 == "MISMATCH" { \
+	    count++; \
+	    if ($$3 != form || $$7 != -256 * $$5 || $$9 != "1" || $$11 != "0" || seen[$$5]++) wrong++; \
+	  } \
+	  END { \
+	    for (bound = 1; bound < 16; bound++) if (!(bound in seen)) wrong++; \
+	    if (count != 15 || wrong) { printf "eco-judge-bad: FAIL, %d mismatches listed, %d not as expected\n", count, wrong; exit 1 } \
+	    printf "eco-judge-bad: the %s form fails at e = -256 * B alone, bounds 1 to 15\n", form; \
+	  }' $(ECO_JUDGE_DIR)/$(1).log
+endef
+
+# Break each form at e = -256 * B: the RTL's negative half takes a carry in of 1 in place of the
+# low byte's OR, and the cell form's all-propagate case forgets the low byte
+eco-judge-bad: $(ECO_DIR)/rtl.stamp
+	@mkdir -p $(ECO_JUDGE_DIR)/bad
+	sed "s/5'(|error\[7:0\])/5'd1/" $(ECO_JUDGE_RTL) > $(ECO_JUDGE_DIR)/bad/cpr_gate_judge.sv
+	sed "s/u_neg_byte (.A1(low_zero\[0\])/u_neg_byte (.A1(1'b0)/" $(ECO_JUDGE_CELLS) > $(ECO_JUDGE_DIR)/bad/cpr_gate_patch.sv
+	@! cmp -s $(ECO_JUDGE_RTL) $(ECO_JUDGE_DIR)/bad/cpr_gate_judge.sv \
+	  || { echo "eco-judge-bad: FAIL, the bad RTL form equals the good one"; exit 1; }
+	@! cmp -s $(ECO_JUDGE_CELLS) $(ECO_JUDGE_DIR)/bad/cpr_gate_patch.sv \
+	  || { echo "eco-judge-bad: FAIL, the bad cell form equals the good one"; exit 1; }
+	$(call eco_judge_run,eco-judge-bad,$(ECO_JUDGE_DIR)/bad/cpr_gate_judge.sv,$(ECO_JUDGE_CELLS),bad-rtl)
+	$(call eco_judge_expect_edge,bad-rtl,rtl,$(call ECO_JUDGE_SUMMARY,15,0))
+	$(call eco_judge_run,eco-judge-bad,$(ECO_JUDGE_RTL),$(ECO_JUDGE_DIR)/bad/cpr_gate_patch.sv,bad-cells)
+	$(call eco_judge_expect_edge,bad-cells,cells,$(call ECO_JUDGE_SUMMARY,0,15))
+	@echo "eco-judge-bad: PASS, the check fails each bad form with 15 mismatches, all at e = -256 * B"
