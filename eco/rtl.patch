@@ -89,8 +89,8 @@ diff -ruN a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
        pending_entry <= winner;
 diff -ruN a/rtl/cpr_gate_judge.sv b/rtl/cpr_gate_judge.sv
 --- a/rtl/cpr_gate_judge.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cpr_gate_judge.sv	2026-12-23 01:24:33.592367727 +0000
-@@ -0,0 +1,29 @@
++++ b/rtl/cpr_gate_judge.sv	2026-12-23 01:26:47.914809947 +0000
+@@ -0,0 +1,26 @@
 +// Centroid-update gate judgement
 +
 +module cpr_gate_judge (
@@ -100,22 +100,19 @@ diff -ruN a/rtl/cpr_gate_judge.sv b/rtl/cpr_gate_judge.sv
 +  output logic        open
 +);
 +
-+  logic       zero;
-+  logic [4:0] positive_sum;
-+  logic [4:0] negative_sum;
-+  logic       positive;
-+  logic       negative;
++  logic zero;
++  logic positive;
++  logic negative;
 +
 +  // Open on a zero bound
 +  assign zero = &bound_not;
 +
-+  // Take a positive error below 256 * bound as e[11:8] - bound without a carry out
-+  assign positive_sum = {1'b0, error[11:8]} + {1'b0, bound_not} + 5'd1;
-+  assign positive = (error[15:12] == 4'h0) & ~positive_sum[4];
++  // Pass a positive error when e[11:8] + ~B + 1 has no carry out, that is e[11:8] < B
++  assign positive = (error[15:12] == 4'h0) & ({1'b0, error[11:8]} + {1'b0, bound_not} + 5'd1 < 5'd16);
 +
-+  // Take a negative error above -256 * bound as a carry out, which needs no negation of the error
-+  assign negative_sum = {1'b0, error[11:8]} + {1'b0, bound_less} + 5'(|error[7:0]);
-+  assign negative = (error[15:12] == 4'hf) & negative_sum[4];
++  // Pass a negative error when e[11:8] + (B - 1) + (e[7:0] != 0) carries out, which needs no
++  // negation of the error
++  assign negative = (error[15:12] == 4'hf) & ({1'b0, error[11:8]} + {1'b0, bound_less} + 5'(|error[7:0]) >= 5'd16);
 +
 +  assign open = zero | positive | negative;
 +
