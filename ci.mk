@@ -69,9 +69,11 @@ ci-equiv: ci-scan
 CI_LAYOUT_TARGET ?= final
 CI_EQUIV_TARGET ?= equiv-final
 
-# Run the late change's bench on the changed RTL
+# Run the late change's bench on the changed RTL, after the exhaustive check of
+# its judgement and that check's run on bad forms
 ci-eco-bench:
-	@echo "ci: late change's bench"
+	@echo "ci: late change's judgement and bench"
+	$(MAKE) -j 1 eco-judge eco-judge-bad
 	$(MAKE) -j 1 eco-bench
 
 # Make the late change on the routed base that ci-flow built, after the bench
