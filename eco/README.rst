@@ -9,11 +9,28 @@ the magnitude of the winner's phase error held in the pending-write register
 keeps the base behaviour, and the phase error sent to the loop filter is
 unchanged.
 
-``P`` takes a copy of the bound in force at the decision (``pending_bound``)
-on the edge that loads the decision, and the judgement compares the held error
-with it in the next cycle, the one that applies the write. Its result
-``gate_open`` cuts the three registers of ``P`` that revision 1.1 qualifies,
-which only choose finished results late in the cycle or enable the write:
+``P`` holds the bound in force at the decision in two forms, loaded on the
+edge that loads the decision and reset with the rest of ``P``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded with
+     - Flops a lane
+   * - ``pending_bound_not``
+     - ``~update_gate``
+     - 4
+   * - ``pending_bound_less``
+     - ``update_gate - 4'd1``
+     - 4
+
+The eight flops take the place of the four of a plain copy of the bound, so
+that the judgement needs no adder on the bound. The judgement
+(``cpr_gate_judge``) compares the held error with them in the next cycle, the
+one that applies the write. Its result ``gate_open`` cuts the three registers
+of ``P`` that revision 1.1 qualifies, which only choose finished results late
+in the cycle or enable the write:
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +58,9 @@ of a cancelled write is irrelevant.
 
 The change is held as patches against the base design, which stays as it is
 until the change is taken in. Both apply with ``patch -p1`` from the repository
-root.
+root. ``rtl.patch`` also adds the file ``rtl/cpr_gate_judge.sv``, which the
+changed design description (``design_eco.json``) lists, and which the
+synthesis and the checks of the patched copy read with its other files.
 
 .. list-table::
    :header-rows: 1
@@ -62,12 +81,14 @@ root.
      - ``update_gate`` from ``cpr_lane_ctrl`` to ``cpr_centroid``
    * -
      - ``cpr_centroid``
-     - new input ``update_gate[3:0]``; four flops ``pending_bound`` in ``P``,
-       loaded from ``update_gate`` with the rest of ``P``; the judgement of
-       ``pending_error`` against ``pending_bound`` in six kept copies of
-       ``gate_open``: copy 0 for ``pending_write``, copy 1 for the step
-       select, copies 2 to 5 for a quarter of the correction marks each; an
-       assertion that the copies agree
+     - new input ``update_gate[3:0]``; the eight flops ``pending_bound_not``
+       and ``pending_bound_less`` in ``P``; one ``cpr_gate_judge`` of
+       ``pending_error``, whose ``gate_open`` cuts ``pending_write``, the
+       step select and the correction marks
+   * -
+     - ``cpr_gate_judge``
+     - new module in the new file ``rtl/cpr_gate_judge.sv``, the judgement
+       of the held error against the two held forms of the bound
    * - ``bench.patch``
      - ``mudskipper_cpr_tb``
      - ``GATE`` joins the readable bits of ``CTRL``, so that its read-back is
@@ -80,15 +101,77 @@ root.
      - the reference keeps the update of each data decision as formed, its
        edge, and the values it replaces, whether the gate writes it or not
 
-The compare is written without negating the error, which saves levels at the
-head of loop 1. A negative error ``e`` passes when ``e[11:8] + GATE``, plus one
-for a nonzero low byte, exceeds 16 with ``e[15:12]`` all ones. An error of
--32768 therefore fails every bound, as the specification requires. An
-exhaustive comparison of this form with the rule of the specification, over
-every bound and every 16-bit error, finds no difference. The judgement stands
-at the head of every path from a qualified register, and loop 1 of revision
-1.1 keeps 1.5 ns on those paths for it (loop restructuring note, section
-"Provision for the late change").
+The judgement opens the gate when any of three terms holds, with ``B`` for
+``GATE`` and ``e`` for ``pending_error``. Each half of the error range takes
+one 4-bit carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Condition
+   * - zero bound
+     - ``pending_bound_not`` all ones
+   * - positive error below ``256 * B``
+     - ``e[15:12] == 0`` and no carry out of ``e[11:8] + ~B + 1``
+   * - negative error above ``-256 * B``
+     - ``e[15:12] == 15`` and a carry out of ``e[11:8] + (B - 1) + (e[7:0] != 0)``
+
+The negative term is written without negating the error, which saves levels
+at the head of loop 1. An error of -32768 fails every bound but 0, as the
+specification requires, since its top four bits are 8. The routed-database patch
+(``cpr_gate_patch.sv``) builds the same three terms in cells from both outputs
+of the flops, and both forms are checked against the specification's rule
+over every case (section "Exhaustive check of the judgement" below). Both
+held forms reset to zero, which is no bound's pair, but the three qualified
+registers reset to zero too, so the judgement cuts nothing until ``P`` has
+been loaded. The judgement stands at the head of every path from a qualified
+register, and loop 1 of revision 1.1 keeps 1.5 ns on those paths for it (loop
+restructuring note, section "Provision for the late change").
+
+Exhaustive check of the judgement
+---------------------------------
+
+``make eco-judge`` runs every bound ``B`` from 0 to 15 against every 16-bit
+error through the testbench ``judge_tb.sv``, with two forms side by side:
+
+* the module ``cpr_gate_judge`` of the patched copy, fed ``~B`` and ``B - 1``,
+* the cells of one lane of ``cpr_gate_patch.sv`` (``LANES = 1``), with the
+  kit's cell models, fed the held error and its complement, and its own
+  ``bound_not_next`` and ``bound_less_next`` for ``lane_gate = B`` and their
+  complements in place of the flops.
+
+Each output is compared with the specification's rule, open when ``B`` is 0
+or ``|e|`` is below ``256 * B``, an X counting as a mismatch. The testbench
+prints its progress after each bound and lists up to 64 mismatches of each
+form. The target passes only with exit code 0 and the summary of 1,048,576
+cases, 126,961 of them open by the rule, and no mismatch in either form.
+
+``make eco-judge-bad`` runs the same testbench twice, each time with one form
+broken so that it opens the gate at exactly ``e = -256 * B`` as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad copy
+     - Change
+   * - RTL form
+     - the carry in of the negative term is 1 in place of ``e[7:0] != 0``
+   * - cell form
+     - ``u_neg_byte`` reads 0 for the low byte's zero flag, so the
+       all-propagate case ignores the low byte
+
+It passes only where each run fails with 15 mismatches, all of the broken
+form, one at ``e = -256 * B`` for each bound from 1 to 15. A bound of 0 opens
+the gate for every error, so it gives none. Note that taking ``B`` in place of
+``B - 1`` in the negative term would be off by 256 errors rather than one,
+since it opens every error from ``-256 * B - 255`` to ``-256 * B``. CI runs
+both targets ahead of the bench.
+
+::
+
+    make eco-judge
+    make eco-judge-bad
 
 Trial against the base
 ----------------------
@@ -130,8 +213,9 @@ grid and the pins stay as they are (``make eco-frozen``).
    * - ``GATE`` flops of the lane (``u_control.update_gate``)
      - 4
      - beside ``KP``, on a ``clk_core`` leaf of the control registers
-   * - bound flops (``u_centroid.pending_bound``)
-     - 4
+   * - bound flops (``u_centroid.pending_bound_not``,
+       ``u_centroid.pending_bound_less``)
+     - 8
      - on the leaves of the pending-write registers nearest the held error,
        each leaf taking at most 8 sinks
    * - judgement and its six copies
