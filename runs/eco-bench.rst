@@ -345,3 +345,264 @@ Open and unchecked
   which the simulator reads as the standard says and Verilator does not, so
   its ``loops`` run reports 990 exact probes there against 1,006 in sign-off
   (``tools/README.rst``). The gate cases index through unsigned variables.
+
+Held forms of the bound: run B7
+-------------------------------
+
+Run B7 took the RTL patch of commit ``04c0fde``, in which ``P`` holds the bound
+as ``pending_bound_not`` (``~GATE``) and ``pending_bound_less`` (``GATE - 1``)
+and one judgement in the new module ``cpr_gate_judge`` cuts the three qualified
+registers, in place of ``pending_bound`` and six kept copies of the judgement.
+The judgement's terms are those of the routed-database patch
+(``eco/cpr_gate_patch.sv``). The runs were made on 2026-12-23 with the targets
+of commit ``fe35002`` and the bench patch unchanged. An earlier draft of the
+module (commit ``291b028``), which held each half's sum in a 5-bit signal and
+left four of its bits unused, gave the same bench and check lines and was
+rewritten only for the lint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Six copies (runs B6 and U3)
+     - Held forms (run B7)
+   * - bound flops a lane
+     - 4 (``pending_bound``)
+     - 8 (``pending_bound_not``, ``pending_bound_less``)
+   * - judgements a lane
+     - 6, with an assertion that they agree
+     - 1
+   * - bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - ``loops,gate``: lane-cycles compared, mismatches
+     - 300,516, 0
+     - 300,516, 0
+   * - ``loops,gate``: updates gated
+     - 12,764
+     - 12,764
+   * - exhaustive check of the judgement
+     - not run in the simulator
+     - 1,048,576 cases a form, 0 mismatches
+
+Bench
+~~~~~
+
+``make eco-bench`` passed all twelve runs in 30.6 s on four threads, each with
+zero output mismatches, and ``ECO_RUN='+test=gate_change'`` passed alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lane-cycles compared
+     - Mismatches
+     - Time (s)
+   * - ``workload``
+     - 160,888
+     - 0
+     - 4.2
+   * - ``gaps``
+     - 222,768
+     - 0
+     - 3.6
+   * - ``constellations``
+     - 136,272
+     - 0
+     - 2.2
+   * - ``loops,gate``
+     - 300,516
+     - 0
+     - 4.7
+   * - ``core_reset``
+     - 84,712
+     - 0
+     - 2.6
+   * - ``fabric_reset``
+     - 49,376
+     - 0
+     - 2.0
+   * - ``disable``
+     - 55,936
+     - 0
+     - 2.1
+   * - ``mailbox``
+     - 51,536
+     - 0
+     - 2.0
+   * - ``tags``
+     - 146,208
+     - 0
+     - 3.0
+   * - ``ahb``
+     - 15,072
+     - 0
+     - 0.4
+   * - ``handshake_sweep``
+     - 119,248
+     - 0
+     - 2.6
+   * - ``capture_race``
+     - 47,592
+     - 0
+     - 0.3
+   * - ``gate_change`` alone
+     - 40,900
+     - 0
+     - 2.2
+
+Every lane took ``CTRL`` 7 ``clk_core`` cycles after the address phase with no
+wait state, and met hits in both directions out of 40 changes each way. The
+hits are those of run B6, since the bench draws the same traffic and the
+design decides it alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Hits, 0 to 3 (``loops,gate``)
+     - Hits, 3 to 0 (``loops,gate``)
+     - Hits, 0 to 3 (``gate_change`` alone)
+     - Hits, 3 to 0 (``gate_change`` alone)
+   * - 0
+     - 9
+     - 10
+     - 12
+     - 8
+   * - 1
+     - 8
+     - 15
+     - 6
+     - 8
+   * - 2
+     - 12
+     - 12
+     - 20
+     - 7
+   * - 3
+     - 5
+     - 14
+     - 8
+     - 11
+
+::
+
+    PROGRESS gate change lane 2: 40 rises from 0 to 3 with 12 hits, 40 falls with 12 hits
+    SUMMARY outputs: 300516 lane-cycles compared, 0 mismatches
+    SUMMARY vectors: 48000 lane-cycles compared, 0 design mismatches, 0 reference mismatches
+    SUMMARY loop 1: 51388 decisions followed an update, 7133 differ on the table before it (649 in the point), 12764 updates gated
+    BENCH PASS
+
+The bench was seen to fail on a bad input (D10), the RTL form of
+``make eco-judge-bad`` copied into the patched tree, which opens the gate at
+exactly ``e = -256 * GATE``. ``+test=gate`` ended in ``BENCH FAIL 53726
+mismatches``, with 53,114 output mismatches in 239,500 lane-cycles and 516
+against the vectors, the first on lane 1 (``GATE = 3`` in the vectors).
+
+Exhaustive check of the judgement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-judge`` ran the RTL module and the cell form of one lane of
+``cpr_gate_patch.sv`` against the specification's rule in 0.3 s, and
+``make eco-judge-bad`` ran both bad copies in 0.4 s.
+
+::
+
+    judge: bound 15 done, 1048576 cases, 0 RTL and 0 cell mismatches so far
+    judge: 1048576 cases, 126961 open by the definition, 0 RTL mismatches, 0 cell mismatches
+    judge: PASS
+    eco-judge: PASS, both forms agree with the definition over 1048576 cases
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL mismatches
+     - Cell mismatches
+     - Exit
+   * - good forms
+     - 0
+     - 0
+     - 0
+   * - bad RTL form (carry in 1 in the negative term)
+     - 15, one at ``e = -256 * B`` for each ``B`` from 1 to 15
+     - 0
+     - 1
+   * - bad cell form (``u_neg_byte`` without the low byte)
+     - 0
+     - 15, one at ``e = -256 * B`` for each ``B`` from 1 to 15
+     - 1
+
+::
+
+    judge: MISMATCH rtl bound 1 error -256 open 1 expected 0
+    judge: MISMATCH rtl bound 15 error -3840 open 1 expected 0
+    judge: 1048576 cases, 126961 open by the definition, 15 RTL mismatches, 0 cell mismatches
+    eco-judge-bad: the rtl form fails at e = -256 * B alone, bounds 1 to 15
+    eco-judge-bad: the cells form fails at e = -256 * B alone, bounds 1 to 15
+    eco-judge-bad: PASS, the check fails each bad form with 15 mismatches, all at e = -256 * B
+
+A throw-away copy of the module that takes ``B`` in place of ``B - 1`` in the
+negative term, run with a cell form whose last gate ignores the zero-bound and
+all-propagate terms, gave 3,840 RTL mismatches, 256 for each bound from 1 to 15 (errors
+``-256 * B - 255`` to ``-256 * B``), and 65,521 cell mismatches, so that form
+is no single-error miss. The checks of ``eco-judge-bad`` also fail a run whose
+listed mismatches lie elsewhere (tried on that run's log, ``128 mismatches
+listed, 143 not as expected``), and ``eco-judge`` fails on the bad RTL form.
+
+Synthesis, reset check and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -f tools/eco.mk eco-trial ECO_LANES=4`` took 73 s for both
+syntheses. The new file is read with the rest of the patched copy.
+
+::
+
+    eco-trial: base_instances 127987
+    eco-trial: patched_instances 128137
+    eco-trial: difference 150
+    eco-trial: added_by_name 150
+    eco-trial: removed_by_name 0
+    eco-trial: added_named 64
+    eco-trial: loop1_slack_base -2.4482
+    eco-trial: loop1_slack_patched -2.5608
+    eco-trial: table_slack_base -3.7914
+    eco-trial: table_slack_patched -3.8695
+    eco-trial: PASS, 150 instances new by name and 150 more in all, both under 1% of 127987
+
+The 64 named new instances are the registers: 16 ``u_regs.update_gate``, 16
+``u_control.update_gate``, 16 ``pending_bound_not`` and 16
+``pending_bound_less``, with names such as
+``g_lane[N].u_lane.u_centroid.pending_bound_not[k]$_DFF_PP0_``. The other 86
+are logic, and no base instance was renamed, so this trial passes the 1% bar
+that U1 and U3 missed on an older base. The loop-1
+slacks are against the synthesis bound of 5.6 ns and are not comparable with
+U3's, which were taken on an earlier base RTL (130,491 instances).
+
+``make eco-reset-check`` passed on the patched RTL and on the patched
+synthesized netlist (1,704 checks each, 0 failures). ``make equiv-synth`` with
+``SYNTH_DIR=build/eco/synth``, ``LANES=4``, the patched copy's files as
+``SYNTH_RTL`` and ``-o build/eco/synth/mudskipper_cpr.v`` (so that the netlist
+is not rebuilt from ``rtl/``) proved the patched netlist equal to the patched
+RTL in 80 s (``Verdict: EQUIVALENT (exit 0)``, ``scan_en`` held at 0). ``verilator --lint-only -Wall`` on the patched copy
+gives the one warning of the base (``SYNCASYNCNET`` on ``rst_sync_n``) and none
+more.
+
+Not checked in run B7
+~~~~~~~~~~~~~~~~~~~~~
+
+* The change on the routed database (``make eco-change``), its frozen-part
+  check, ``make eco-equiv`` and sign-off were not run. The routed-database
+  script matches the bound registers by the name ``pending_bound[k]``, so it
+  must take the names ``pending_bound_not[k]`` and ``pending_bound_less[k]``
+  before it can place the new flops.
+* Sign-off's function checks in Verilator (``signoff run
+  signoff/mudskipper_cpr_eco.toml --only lock,design,bench,coverage,mutants``)
+  were not run on the new RTL, so coverage and mutants of the new module are
+  unmeasured.
+* The exhaustive check feeds the cell form ideal complements of the error and
+  of the bound. A netlist that swaps a flop's two outputs is caught only by
+  the equivalence of the routed change, not here.
+* The held forms both reset to zero, which no bound gives. This is harmless
+  only while the three qualified registers reset with them, which the reset
+  check shows in simulation, not by proof.

@@ -546,3 +546,14 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco-trial.rst``
+   * - B7: late change with the bound held as ``~GATE`` and ``GATE - 1``, one
+       judgement; bench, exhaustive check of the judgement, synthesis trial
+     - ``04c0fde``
+     - simulation, synthesis, equivalence of the synthesized netlist
+     - loop 1 -2.561 against the synthesis bound (base -2.448)
+     - -
+     - -
+     - -
+     - -
+     - +150 instances
+     - ``eco-bench.rst``
