@@ -214,18 +214,54 @@ grid and the pins stay as they are (``make eco-frozen``).
      - 4
      - beside ``KP``, on a ``clk_core`` leaf of the control registers
    * - bound flops (``u_centroid.pending_bound_not``,
-       ``u_centroid.pending_bound_less``)
+       ``u_centroid.pending_bound_less``), at the stronger drive
      - 8
-     - on the leaves of the pending-write registers nearest the held error,
-       each leaf taking at most 8 sinks
-   * - judgement and its six copies
-     - about 40
-     - at the mean place of the ``pending_error`` flops, given the strongest
-       cell of each function but inverters and buffers
+     - beside the judgement, on the free places of the pending-write leaves
+       nearest the held error's upper byte, each leaf taking at most 8 sinks
+   * - judgement (``cpr_gate_judgement``)
+     - 35
+     - in the room that the base keeps beside ``pending_error[15:8]``
+   * - tree from the judgement to the cut gates
+     - 11
+     - two roots beside the judgement, one branch buffer at the centre of each
+       group of at most 8 cut gates
    * - cut gates (AND for the loads of ``Q``, NAND for those of ``Q_N``)
-     - up to 68
+     - 68
      - beside each qualified register; every load but the scan path moves to
        the cut output
+
+The judgement is built by hand in four levels of the library's strongest
+cell of each function, since synthesis gave six levels of one-drive cells
+with slew buffers between them (trial U13). Its levels, with ``p`` and ``g``
+the propagate and generate bits of ``e[11:8]`` with one held form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+   * - 1
+     - ``p`` and ``g`` of both sums (``nand2``, ``nor2``), the equal bits of
+       ``e[11:8]`` and ``~(B - 1)`` (``a22oi``), ``e[15:12]`` all zeros and
+       all ones (``nand4``, ``nor4``), the low byte's zero halves (``nor4``),
+       the zero bound from the ``~B`` flops' inverted outputs (``nor4``)
+   * - 2
+     - positive: the carry terms of the upper and lower bit pairs
+       (``a221oi``, ``nand2``, ``a21oi``); negative: the same with
+       ``e[15:12] == 15`` folded in (``nor3``, ``o21ai``), the nonzero low
+       byte with it (``a21oi``), all four bits propagating (``nor4``)
+   * - 3
+     - positive term (``o21ai``), carry without the low byte (``a221oi``),
+       the all-propagate case with the low byte or the zero bound (``a21oi``)
+   * - 4
+     - ``gate_open`` (``nand3``)
+
+The negative term takes the carry of ``e[11:8] + (B - 1)`` without the low
+byte, or, where the low byte is nonzero, the case in which all four bits
+propagate, since only then does the extra one reach the top. The patch
+synthesis keeps the module's cells, and the change's script takes out any
+inverter pair that synthesis still puts on its nets. The change's repair
+leaves the judgement's nets alone.
 
 The register block's 16 ``GATE`` flops join ``clk_fabric`` leaves beside
 ``CTRL``. The bound flops of a lane reset through a buffer of their own, fed

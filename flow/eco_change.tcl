@@ -16,7 +16,8 @@ load_design 6_final_base.odb 6_final_base.sdc
 set_propagated_clock [all_clocks]
 
 foreach name {ECO_PATCH_CELLS ECO_NEW_REGISTERS ECO_CLOCK_LEAF_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES
-              ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT ECO_CLOCK_ARRIVAL_TOLERANCE RCX_RULES TECH_LEF FILL_CELLS SCAN_FLOP_CELL} {
+              ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT ECO_CLOCK_ARRIVAL_TOLERANCE ECO_TREE_FANOUT ECO_TREE_BRANCH ECO_TREE_ROOT ECO_BOUND_FLOP_CELL ECO_ROOM_AREA ECO_ROOM_REACH
+              RCX_RULES TECH_LEF FILL_CELLS SCAN_FLOP_CELL} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco-change: FAIL, $name is not set"
     exit 1
@@ -29,7 +30,7 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 source $::env(ECO_PATCH_CELLS)
 
 # Read the new registers' names, one a line: GATE in the lanes and the
-# register block, and the bound held beside each pending write
+# register block, and the two forms of the bound held beside each pending write
 set channel [open $::env(ECO_NEW_REGISTERS)]
 set new_registers {}
 foreach line [split [read $channel] "\n"] {
@@ -39,8 +40,8 @@ foreach line [split [read $channel] "\n"] {
   }
   if { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_control\.update_gate\[(\d+)\]\$} $name -> lane bit] } {
     lappend new_registers [list lane $lane $bit $name]
-  } elseif { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_centroid\.pending_bound\[(\d+)\]\$} $name -> lane bit] } {
-    lappend new_registers [list bound $lane $bit $name]
+  } elseif { [regexp {^g_lane\[(\d+)\]\.u_lane\.u_centroid\.pending_bound_(not|less)\[(\d+)\]\$} $name -> lane form bit] } {
+    lappend new_registers [list bound_$form $lane $bit $name]
   } elseif { [regexp {^u_regs\.update_gate\[(\d+)\]\$} $name -> index] } {
     lappend new_registers [list regs [expr { $index / 4 }] [expr { $index % 4 }] $name]
   } else {
@@ -128,10 +129,11 @@ proc is_scan_data { iterm } {
   return [expr { [[$iterm getMTerm] getName] eq "SCD" }]
 }
 
-# The held error of a lane's pending write, which the judgement reads
-proc error_registers { lane } {
+# The held error of a lane's pending write, which the judgement reads; the
+# judgement stands beside the upper byte
+proc error_registers { lane {first 0} } {
   set registers {}
-  for {set k 0} {$k < 16} {incr k} {
+  for {set k $first} {$k < 16} {incr k} {
     lappend registers [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[$k\]"]
   }
   return $registers
@@ -166,6 +168,38 @@ while { [dict exists $registers "g_lane\[$lanes\].u_lane.u_centroid.pending_vali
 }
 puts "eco-change: $lanes lanes"
 
+# Give the keep-outs that the base reserved for the change back to placement,
+# and put each lane's judgement in the nearest one to its upper error byte,
+# else beside that byte
+set rooms {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set width [ord::dbu_to_microns [expr { [$box xMax] - [$box xMin] }]]
+  set height [ord::dbu_to_microns [expr { [$box yMax] - [$box yMin] }]]
+  if { $width * $height <= $::env(ECO_ROOM_AREA) } {
+    lappend rooms [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+puts "eco-change: [llength $rooms] keep-outs given back to placement"
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign [mean_centre [error_registers $lane 8]] x y
+  set ::error_spot($lane) [list $x $y]
+  set best_distance [ord::microns_to_dbu $::env(ECO_ROOM_REACH)]
+  foreach room $rooms {
+    lassign $room rx ry
+    set distance [expr { abs($rx - $x) + abs($ry - $y) }]
+    if { $distance <= $best_distance } {
+      set ::error_spot($lane) $room
+      set best_distance $distance
+    }
+  }
+  lassign $::error_spot($lane) sx sy
+  puts [format "eco-change: lane %d judgement at (%.1f %.1f), %.0f um from the upper error byte" $lane \
+    [ord::dbu_to_microns [expr { round($sx) }]] [ord::dbu_to_microns [expr { round($sy) }]] \
+    [ord::dbu_to_microns [expr { round(abs($sx - $x) + abs($sy - $y)) }]]]
+}
+
 # Add the GATE and bound registers: scan flops like every other, reset and
 # scan enable from a register of the same block, placed beside the logic they
 # feed
@@ -179,15 +213,19 @@ foreach entry $new_registers {
   if { $escaped } {
     set name [string map {\[ \\\[ \] \\\]} $name]
   }
-  set flop [odb::dbInst_create $block $flop_master $name]
+  set master $flop_master
+  if { [string match bound_* $role] } {
+    set master [[ord::get_db] findMaster $::env(ECO_BOUND_FLOP_CELL)]
+  }
+  set flop [odb::dbInst_create $block $master $name]
   if { $flop eq "NULL" } {
     puts "eco-change: FAIL, $name could not be created"
     exit 1
   }
   lappend new_flops $flop
-  if { $role eq "bound" } {
+  if { [string match bound_* $role] } {
     set reference [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[15\]"]
-    set neighbours [error_registers $lane]
+    set neighbours [error_registers $lane 8]
   } elseif { $role eq "lane" } {
     set reference [register "g_lane\[$lane\].u_lane.u_control.kp\[0\]"]
     set neighbours {}
@@ -204,14 +242,18 @@ foreach entry $new_registers {
   [$flop findITerm RESET_B] connect [pin_net $reference RESET_B]
   [$flop findITerm SCE] connect [pin_net $reference SCE]
   dict set flop_reference [$flop getName] $reference
-  dict set flop_place [$flop getName] [mean_centre $neighbours]
+  if { [string match bound_* $role] } {
+    dict set flop_place [$flop getName] $::error_spot($lane)
+  } else {
+    dict set flop_place [$flop getName] [mean_centre $neighbours]
+  }
   set q_net [odb::dbNet_create $block "${::prefix}${role}_gate_${lane}_${bit}"]
   [$flop findITerm Q] connect $q_net
   dict set ::patch_flop_q $role $lane $bit $q_net
   dict set ::patch_flop $role $lane $bit $flop
 }
 puts "eco-change: [llength $new_flops] registers added"
-foreach role {lane regs bound} {
+foreach role {lane regs bound_not bound_less} {
   if { ![dict exists $::patch_flop $role] } {
     puts "eco-change: FAIL, no new register of role $role"
     exit 1
@@ -228,8 +270,14 @@ proc patch_net { port } {
     pending_error {
       return [output_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] Q]
     }
-    pending_bound {
-      return [dict get $::patch_flop_q bound [expr { $index / 4 }] [expr { $index % 4 }]]
+    pending_error_n {
+      return [output_net [register "g_lane\[[expr { $index / 16 }]\].u_lane.u_centroid.pending_error\[[expr { $index % 16 }]\]"] Q_N]
+    }
+    bound_not - bound_less {
+      return [dict get $::patch_flop_q $bus [expr { $index / 4 }] [expr { $index % 4 }]]
+    }
+    bound_not_n - bound_less_n {
+      return [output_net [dict get $::patch_flop [string range $bus 0 end-2] [expr { $index / 4 }] [expr { $index % 4 }]] Q_N]
     }
     lane_gate {
       return [dict get $::patch_flop_q lane [expr { $index / 4 }] [expr { $index % 4 }]]
@@ -287,7 +335,7 @@ foreach cell $patch_cells {
     puts "eco-change: FAIL, no cell $master_name"
     exit 1
   }
-  set inst [odb::dbInst_create $block $master "${::prefix}$name"]
+  set inst [odb::dbInst_create $block $master "${::prefix}[string map {\[ _ \] _ . _} $name]"]
   lappend patch_insts $inst
   foreach {pin port} $pins {
     if { ![dict exists $patch_nets $port] } {
@@ -301,6 +349,57 @@ foreach cell $patch_cells {
   }
 }
 puts "eco-change: [llength $patch_insts] patch cells added"
+
+# Take out the inverter pairs that synthesis put on the judgement's own nets,
+# so that it keeps its four levels
+set collapsed 0
+set gone [dict create]
+foreach inst $patch_insts {
+  if { [dict exists $gone $inst] || ![string match sg13g2_inv_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set middle [pin_net $inst A]
+  set driver [$middle getFirstOutput]
+  if { $driver eq "NULL" || [llength [$middle getITerms]] != 2 } {
+    continue
+  }
+  set first [$driver getInst]
+  if { [lsearch -exact $patch_insts $first] < 0 || ![string match sg13g2_inv_* [[$first getMaster] getName]] } {
+    continue
+  }
+  set source [pin_net $first A]
+  set source_driver [$source getFirstOutput]
+  if { $source_driver eq "NULL" || ![string match *u_judgement* [[$source_driver getInst] getName]] } {
+    continue
+  }
+  set output [pin_net $inst Y]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  dict for {port patch_net} $patch_nets {
+    if { $patch_net eq $output || $patch_net eq $middle } {
+      dict set patch_nets $port $source
+    }
+  }
+  set patch_insts [lsearch -all -inline -not -exact $patch_insts $inst]
+  set patch_insts [lsearch -all -inline -not -exact $patch_insts $first]
+  dict set gone $inst 1
+  dict set gone $first 1
+  odb::dbInst_destroy $inst
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $output
+  odb::dbNet_destroy $middle
+  incr collapsed
+}
+puts "eco-change: $collapsed inverter pairs taken out of the judgement"
+
+set patch_names [dict create]
+foreach inst $patch_insts {
+  dict set patch_names [$inst getName] 1
+}
 
 proc patch_output { port } {
   if { ![dict exists $::patch_nets $port] } {
@@ -331,17 +430,15 @@ proc scan_source { net } {
   }
 }
 
-# Qualified registers of a lane, each with the copy of the judgement that
-# cuts it: the write, the step select, and each quarter of the marks
+# Qualified registers of a lane
 proc qualified_registers { lane } {
-  set registers [list [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] 0 \
-    [register "g_lane\[$lane\].u_lane.u_centroid.pending_step_valid"] 1]
+  set registers [list [register "g_lane\[$lane\].u_lane.u_centroid.pending_valid"] \
+    [register "g_lane\[$lane\].u_lane.u_centroid.pending_step_valid"]]
   for {set k 0} {$k < 32} {incr k} {
-    lappend registers [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"] [expr { 2 + $k / 8 }]
+    lappend registers [register "g_lane\[$lane\].u_lane.u_centroid.pending_correct\[$k\]"]
   }
   return $registers
 }
-set judgement_copies 6
 
 # Patch cells of the judgement, from a net back to the patch's inputs
 proc judgement_cells { net } {
@@ -351,7 +448,7 @@ proc judgement_cells { net } {
   while { [llength $queue] > 0 } {
     set inst [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    if { [dict exists $seen [$inst getName]] || ![string match "${::prefix}_*" [$inst getName]] } {
+    if { [dict exists $seen [$inst getName]] || ![dict exists $::patch_names [$inst getName]] } {
       continue
     }
     dict set seen [$inst getName] 1
@@ -393,41 +490,83 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 puts "eco-change: $upsized judgement cells given their strongest drive"
 
-# Copy the last cell of each lane's judgement, once for each group of cut
-# gates, so that each copy drives its own wire to its group
 set judgement_net [dict create]
-set judgement_last [dict create]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set net [patch_output "gate_open\[$lane\]"]
-  set last [[$net getFirstOutput] getInst]
-  dict set judgement_net $lane 0 $net
-  dict set judgement_last $lane 0 $last
-  for {set copy 1} {$copy < $judgement_copies} {incr copy} {
-    set name "${::prefix}judgement_${lane}_$copy"
-    set clone [odb::dbInst_create $block [$last getMaster] $name]
-    set output [odb::dbNet_create $block "${name}_out"]
-    foreach iterm [$last getITerms] {
-      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] } {
-        continue
+  dict set judgement_net $lane [patch_output "gate_open\[$lane\]"]
+}
+
+# Time each lane's judgement, from the held registers' outputs to its own
+# output on its worst path, and its tree, from there to the latest cut gate's
+# output, at the slow corner
+proc pin_arrival { pin } {
+  return [expr { max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+}
+proc eco_budget { title } {
+  set channel [open $::eco_report a]
+  puts $channel "== judgement and tree, $title"
+  for {set lane 0} {$lane < $::lanes} {incr lane} {
+    set driver [[dict get $::judgement_net $lane] getFirstOutput]
+    set out_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set out_pin [sta::find_pin $out_name]
+    set paths [find_timing_paths -through $out_pin -path_delay max -corner slow -group_path_count 1]
+    if { [llength $paths] == 0 } {
+      puts "eco-change: FAIL, no path through $out_name"
+      exit 1
+    }
+    set start_name ""
+    set judged ""
+    foreach point [get_property [lindex $paths 0] points] {
+      set name [get_full_name [get_property $point pin]]
+      if { $start_name eq "" && [regexp {/(Q|Q_N)$} $name] } {
+        set start_name $name
+        set start [get_property $point arrival]
       }
-      if { [$iterm isOutputSignal] } {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect $output
-      } else {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      if { $name eq [get_full_name $out_pin] } {
+        set judged [get_property $point arrival]
       }
     }
-    lappend patch_insts $clone
-    dict set judgement_net $lane $copy $output
-    dict set judgement_last $lane $copy $clone
+    if { $start_name eq "" } {
+      puts "eco-change: FAIL, the judgement's worst path through $out_name starts at no register output"
+      exit 1
+    }
+    if { $judged eq "" } {
+      puts "eco-change: FAIL, $out_name is not on its own worst path"
+      exit 1
+    }
+    set latest ""
+    set latest_arrival -1e9
+    foreach cell [dict get $::lane_cuts $lane] {
+      foreach iterm [$cell getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set output [[$iterm getMTerm] getName]
+        }
+      }
+      set arrival [pin_arrival [sta::find_pin "[$cell getName]/$output"]]
+      if { $arrival > $latest_arrival } {
+        set latest $cell
+        set latest_arrival $arrival
+      }
+    }
+    lassign [centre [$driver getInst]] jx jy
+    lassign [centre $latest] cx cy
+    set distance [ord::dbu_to_microns [expr { round(abs($cx - $jx) + abs($cy - $jy)) }]]
+    puts $channel [format "lane %d: judgement %.3f ns (%s at %.3f ns to %s at %.3f ns), tree %.3f ns (to %s at %.3f ns, %.0f um away), together %.3f ns" \
+      $lane [expr { $judged - $start }] $start_name $start $out_name $judged [expr { $latest_arrival - $judged }] \
+      [$latest getName] $latest_arrival $distance [expr { $latest_arrival - $start }]]
   }
+  close $channel
+  set channel [open $::eco_report r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set first [lsearch -exact $lines "== judgement and tree, $title"]
+  puts [join [lrange $lines $first [expr { $first + $::lanes }]] "\n"]
 }
-puts "eco-change: $judgement_copies copies of the judgement a lane, last cell [[[dict get $judgement_last 0 0] getMaster] getName]"
 
 # Feed the scan successor of each register that the gate qualifies straight
 # from its output, so that the moved loads below take no scan path with them
 set gated {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  foreach {register copy} [qualified_registers $lane] {
+  foreach register [qualified_registers $lane] {
     lappend gated $register
   }
 }
@@ -476,12 +615,14 @@ while { [set out_port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL" } {
 }
 puts "eco-change: $bypassed scan inputs and outputs now fed straight from a gated register"
 
-# Cut each qualified register's outputs with its copy of the judgement: an
-# AND for the loads of Q and a NAND for those of Q_N, each beside its
-# register. Every load but the scan path moves to the cut output.
+# Cut each qualified register's outputs with the judgement: an AND for the
+# loads of Q and a NAND for those of Q_N, each beside its register. Every load
+# but the scan path moves to the cut output, and the judgement reaches the cut
+# gates through the lane's tree below.
 set and_master [[ord::get_db] findMaster sg13g2_and2_2]
 set nand_master [[ord::get_db] findMaster sg13g2_nand2_2]
 set gate_anchor [dict create]
+set lane_cuts [dict create]
 set moved_loads 0
 proc move_loads { from to } {
   lappend ::moved_from [$from getName]
@@ -497,7 +638,7 @@ proc move_loads { from to } {
     incr ::moved_loads
   }
 }
-proc cut_register { register copy lane master pin } {
+proc cut_register { register lane master pin } {
   set net [[$register findITerm $pin] getNet]
   if { $net eq "NULL" } {
     return
@@ -516,24 +657,110 @@ proc cut_register { register copy lane master pin } {
   set output [odb::dbNet_create $::block "${name}_out"]
   move_loads $net $output
   [$cell findITerm A] connect [pin_net $register Q]
-  [$cell findITerm B] connect [dict get $::judgement_net $lane $copy]
   [$cell findITerm [expr { [$master getName] eq "sg13g2_and2_2" ? "X" : "Y" }]] connect $output
   lappend ::patch_insts $cell
   dict set ::gate_anchor $name $register
+  dict lappend ::lane_cuts $lane $cell
 }
 set cut_count 0
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  foreach {register copy} [qualified_registers $lane] {
-    cut_register $register $copy $lane $and_master Q
-    cut_register $register $copy $lane $nand_master Q_N
+  foreach register [qualified_registers $lane] {
+    cut_register $register $lane $and_master Q
+    cut_register $register $lane $nand_master Q_N
   }
   for {set bit 0} {$bit < 4} {incr bit} {
-    [[dict get $::patch_flop bound $lane $bit] findITerm D] connect [dict get $::patch_flop_q lane $lane $bit]
+    foreach form {not less} {
+      [[dict get $::patch_flop bound_$form $lane $bit] findITerm D] connect [patch_output "bound_${form}_next\[[expr { 4 * $lane + $bit }]\]"]
+    }
     [[dict get $::patch_flop lane $lane $bit] findITerm D] connect [patch_output "lane_gate_next\[[expr { 4 * $lane + $bit }]\]"]
     [[dict get $::patch_flop regs $lane $bit] findITerm D] connect [patch_output "regs_gate_next\[[expr { 4 * $lane + $bit }]\]"]
   }
 }
 puts "eco-change: $cut_count cutting gates, $moved_loads loads moved to their outputs"
+
+# Build each lane's tree from the judgement to its cut gates: cut gates in
+# groups of at most ECO_TREE_FANOUT, split along the longer side of their
+# spread, each group driven by a branch buffer at its centre, the branches
+# grouped again the same way while more than two roots would be needed, and
+# one or two root buffers beside the judgement. The repair is left only the
+# sizing.
+set tree_positions [dict create]
+set tree_buffers [dict create]
+proc tree_split { loads } {
+  if { [llength $loads] <= $::env(ECO_TREE_FANOUT) } {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -real -index $axis $loads]
+  set groups [expr { int(ceil([llength $loads] / double($::env(ECO_TREE_FANOUT)))) }]
+  set half [expr { int(round([llength $loads] * (($groups + 1) / 2) / double($groups))) }]
+  return [concat [tree_split [lrange $sorted 0 [expr { $half - 1 }]]] [tree_split [lrange $sorted $half end]]]
+}
+proc tree_split_in_two { loads } {
+  set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
+  set ys [lsort -real [lmap load $loads { lindex $load 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr { [llength $loads] / 2 }]
+  return [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+}
+proc tree_buffer { lane level index master loads x y } {
+  set name "${::prefix}tree_${lane}_${level}_$index"
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block "${name}_out"]
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    [lindex $load 0] connect $net
+  }
+  lappend ::patch_insts $buffer
+  dict set ::tree_positions $name [list $x $y]
+  dict lappend ::tree_buffers $lane $buffer
+  return [list [$buffer findITerm A] $x $y]
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set loads {}
+  foreach cell [dict get $lane_cuts $lane] {
+    lassign [centre [dict get $gate_anchor [$cell getName]]] x y
+    lappend loads [list [$cell findITerm B] $x $y]
+  }
+  set level 0
+  while { 1 } {
+    set groups [tree_split $loads]
+    set next {}
+    set index 0
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr { $sum_x + [lindex $load 1] }]
+        set sum_y [expr { $sum_y + [lindex $load 2] }]
+      }
+      lappend next [tree_buffer $lane $level [incr index] $::env(ECO_TREE_BRANCH) $group \
+        [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
+    }
+    set loads $next
+    incr level
+    if { [llength $loads] <= 2 * $::env(ECO_TREE_FANOUT) } {
+      break
+    }
+  }
+  lassign $::error_spot($lane) x y
+  set roots [expr { [llength $loads] > $::env(ECO_TREE_FANOUT) ? 2 : 1 }]
+  set index 0
+  foreach group [expr { $roots == 2 ? [tree_split_in_two $loads] : [list $loads] }] {
+    lassign [tree_buffer $lane root [incr index] $::env(ECO_TREE_ROOT) $group $x $y] root_input
+    $root_input connect [dict get $judgement_net $lane]
+  }
+  puts "eco-change: lane $lane tree: [llength [dict get $lane_cuts $lane]] cut gates, [llength [dict get $tree_buffers $lane]] buffers in [expr { $level + 1 }] levels"
+}
 
 # Read GATE back: the port's driver now feeds the patch, which drives the
 # port through a buffer of its own
@@ -550,13 +777,6 @@ for {set bit 24} {$bit < 28} {incr bit} {
   [$buffer findITerm A] connect [patch_output "read_data\[$bit\]"]
   [$buffer findITerm X] connect $port_net
   lappend ::port_buffers $buffer
-}
-
-# Keep each lane's judgement and its copies together beside the held error,
-# so that the compare reads short wires and each copy drives its own wire to
-# its cut gates
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set ::error_spot($lane) [mean_centre [error_registers $lane]]
 }
 
 # Remove the old buffers, inverters and hold cells left without loads, working
@@ -840,6 +1060,50 @@ proc hang_on_leaf { flop x y } {
   return [list $best $best_distance]
 }
 
+# List the free places on the pending-write leaves nearest each lane's upper
+# error byte, which the bound flops take
+set channel [open $::eco_report a]
+puts $channel "== free places on pending-write leaves near pending_error\[15:8\]"
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set reference [register "g_lane\[$lane\].u_lane.u_centroid.pending_error\[15\]"]
+  set tree [leaf_tree [pin_net $reference CLK]]
+  set reference_arrival [clock_arrival $reference]
+  lassign [mean_centre [error_registers $lane 8]] x y
+  set places {}
+  foreach net $leaves {
+    if { [leaf_tree $net] ne $tree } {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    set pending 0
+    foreach sink $sinks {
+      if { [string match "*u_centroid.pending_*" [string map {\\ {}} [$sink getName]]] } {
+        incr pending
+      }
+    }
+    set free [expr { $::env(ECO_CLOCK_LEAF_LIMIT) - [llength $sinks] }]
+    if { $pending == 0 || $free <= 0 || abs([clock_arrival [lindex $sinks 0]] - $reference_arrival) > $::env(ECO_CLOCK_ARRIVAL_TOLERANCE) } {
+      continue
+    }
+    lassign [centre [[$net getFirstOutput] getInst]] cx cy
+    lappend places [list [$net getName] [llength $sinks] $free [ord::dbu_to_microns [expr { round(abs($cx - $x) + abs($cy - $y)) }]]]
+  }
+  set places [lsort -real -index 3 $places]
+  set total 0
+  foreach place [lrange $places 0 11] {
+    lassign $place name sinks free distance
+    incr total $free
+    puts $channel [format "lane %d: %s, %d sinks, %d free, %.0f um from the upper byte" $lane $name $sinks $free $distance]
+  }
+  puts $channel [format "lane %d: %d free places on the %d nearest leaves for 8 bound flops" $lane $total [llength [lrange $places 0 11]]]
+}
+close $channel
+
 set touched_leaves {}
 foreach flop $new_flops {
   lassign [dict get $flop_place [$flop getName]] x y
@@ -850,7 +1114,9 @@ foreach flop $new_flops {
       lappend sinks [$iterm getInst]
     }
   }
-  dict set flop_place [$flop getName] [mean_centre $sinks]
+  if { ![string match *pending_bound_* [$flop getName]] } {
+    dict set flop_place [$flop getName] [mean_centre $sinks]
+  }
   [$flop findITerm CLK] connect $best
   lappend touched_leaves $best
   puts [format "eco-change: %s on %s, now %d sinks, %.0f um from its driver" [$flop getName] [$best getName] \
@@ -882,14 +1148,13 @@ dict for {name register} $gate_anchor {
 }
 puts "eco-change: [dict size $anchored] cutting gates placed at their registers"
 
-# Place the judgement and its copies at the held error
+# Place the judgement beside the held error's upper byte, and the tree's
+# buffers where the tree put them
 set judged 0
+set judgement_insts [dict create]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set cells [judgement_cells [dict get $judgement_net $lane 0]]
-  dict for {copy clone} [dict get $judgement_last $lane] {
-    lappend cells $clone
-  }
-  foreach inst $cells {
+  foreach inst [judgement_cells [dict get $judgement_net $lane]] {
+    dict set judgement_insts [$inst getName] $lane
     if { [dict exists $anchored [$inst getName]] } {
       continue
     }
@@ -898,7 +1163,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     incr judged
   }
 }
-puts "eco-change: $judged judgement cells placed at the held error"
+dict for {name position} $tree_positions {
+  dict set anchored $name 1
+  dict set positions $name $position
+}
+puts "eco-change: $judged judgement cells placed at the held error, [dict size $tree_positions] tree buffers at their loads"
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $patch_insts {
     if { [dict exists $anchored [$inst getName]] } {
@@ -998,7 +1267,7 @@ foreach inst [$block getInsts] {
 }
 set reset_master [[ord::get_db] findMaster sg13g2_buf_4]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set bound_flops [dict values [dict get $::patch_flop bound $lane]]
+  set bound_flops [concat [dict values [dict get $::patch_flop bound_not $lane]] [dict values [dict get $::patch_flop bound_less $lane]]]
   lassign [mean_centre $bound_flops] x y
   set best ""
   set best_distance 1e18
@@ -1047,6 +1316,21 @@ foreach net [$block getNets] {
   }
 }
 puts "eco-change: [llength $held_nets] nets of the base held during the design repair"
+
+# Hold the judgement's nets as well, inputs and output, so that no buffer
+# comes inside its four levels
+set judgement_held 0
+dict for {name lane} $judgement_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      incr judgement_held
+    }
+  }
+}
+puts "eco-change: $judgement_held nets of the judgement held during the design repair"
 estimate_parasitics -placement
 
 # Hold the nets that the repair may touch to a tight slew, so that it sizes
@@ -1061,6 +1345,18 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 legalize_new
+
+# Time the judgement and its tree on the placement's wire estimate
+estimate_parasitics -placement
+set budget_only [expr { [info exists ::env(ECO_BUDGET_ONLY)] && $::env(ECO_BUDGET_ONLY) }]
+if { $budget_only } {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_budget.odb
+}
+eco_budget "placed, wire estimate"
+if { $budget_only } {
+  puts "eco-change: budget only, stopping before the route"
+  exit 0
+}
 
 # Route again every net on a new or changed cell, and the clock leaves that
 # took a new sink
@@ -1131,6 +1427,7 @@ proc route_changed { } {
 route_changed
 eco_extract change
 eco_report "late change routed, before repair"
+eco_budget "routed, before repair"
 
 # Repair setup and hold where the change took them below their margins, by
 # the moves that leave the clock trees as they are
@@ -1150,6 +1447,7 @@ if { $setup * 1e9 < $::env(ECO_SETUP_MARGIN) || $hold * 1e9 < $::env(ECO_HOLD_MA
   route_changed
   eco_extract after
   eco_report "late change routed, after repair"
+  eco_budget "routed, after repair"
 }
 
 # Count what the change added, moved and resized
