@@ -208,6 +208,23 @@ $(ECO_LAYOUT_FINAL).def: $(ECO_LAYOUT_DIR)/change.inputs
 	mkdir -p $(ECO_LAYOUT_DIR)
 	cp $(ECO_CHANGE_RESULTS)/6_final.def $@
 
+# The judgement and its tree placed on a copy of the routed base and timed on
+# the placement's wire estimate, without routing
+ECO_BUDGET_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/mudskipper_cpr/budget
+ECO_BUDGET_REPORT := $(ECO_DIR)/budget.rpt
+
+.PHONY: eco-budget
+
+eco-budget: $(ECO_CHANGE_INPUTS)
+	rm -rf $(ECO_BUDGET_RESULTS) $(LAYOUT_WORK)/reports/ihp-sg13g2/mudskipper_cpr/budget
+	mkdir -p $(ECO_BUDGET_RESULTS)
+	cp $(LAYOUT_ECO_RESULTS)/6_final.odb $(ECO_BUDGET_RESULTS)/6_final_base.odb
+	cp $(LAYOUT_ECO_RESULTS)/6_final.sdc $(ECO_BUDGET_RESULTS)/6_final_base.sdc
+	$(LAYOUT_MAKE) FLOW_VARIANT=budget run RUN_SCRIPT=$(abspath flow/eco_change.tcl) RUN_LOG_NAME_STEM=6_0_budget ECO_BUDGET_ONLY=1 \
+	  ECO_PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) ECO_NEW_REGISTERS=$(abspath $(ECO_NEW_REGISTERS))
+	cp $(LAYOUT_WORK)/reports/ihp-sg13g2/mudskipper_cpr/budget/6_0_change.rpt $(ECO_BUDGET_REPORT)
+	@grep -A 4 '^== judgement and tree' $(ECO_BUDGET_REPORT) | sed 's/^/eco-budget: /'
+
 eco-change-gds: $(ECO_LAYOUT_FINAL).gds
 
 $(ECO_LAYOUT_FINAL).gds: $(ECO_LAYOUT_FINAL).def
