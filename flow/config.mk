@@ -67,6 +67,7 @@ export SCAN_CORE_CHAINS      = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export KEEPOUT_LANE_CELLS    = 100
 export KEEPOUT_REGS_CELLS    = 60
+export KEEPOUT_ERROR_FLOP_CELL = sg13g2_sdfrbp_2
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/resize_start.tcl
 
 # Timing repair and placement reports. The room report counts the free rows
@@ -123,7 +124,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_reports.tcl
 # may cost is raised from the repair's default, since the core has room. Hold
 # is repaired only where the ECO takes it below its margin.
 export ECO_UPDATE_SLACK    = 0.6
-export ECO_PROVISION_SLACK = 1.7
+export ECO_PROVISION_SLACK = 2.4
 export ECO_SETUP_MARGIN    = 0.1
 export ECO_HOLD_MARGIN     = 0.03
 export ECO_CAP_SLOW        = 1.12

@@ -62,20 +62,35 @@ proc reserve { insts cells mean_area label } {
 }
 puts [format "Keep-outs: mean cell area %.2f um2" $mean_area]
 
-# Reserve room at each lane's pending-write register
+# Reserve room beside each lane's upper byte of the held error, where the
+# late change's judgement and the bound registers go
 for { set lane 0 } { $lane < $lanes } { incr lane } {
   set insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { [string match *u_centroid.pending_* $name] && [lane_of $name] == $lane } {
+    if { [regexp {u_centroid\.pending_error\\?\[(\d+)\\?\]} $name -> bit] && $bit >= 8 && [lane_of $name] == $lane } {
       lappend insts $inst
     }
   }
   if { [llength $insts] == 0 } {
-    utl::error FLW 9051 "Lane $lane has no pending-write register."
+    utl::error FLW 9051 "Lane $lane has no held error register."
   }
-  reserve $insts $::env(KEEPOUT_LANE_CELLS) $mean_area "lane $lane pending write"
+  reserve $insts $::env(KEEPOUT_LANE_CELLS) $mean_area "lane $lane held error"
 }
+
+# Give the held error's registers the stronger drive, since the judgement's
+# first level loads both their outputs
+set error_master [[ord::get_db] findMaster $::env(KEEPOUT_ERROR_FLOP_CELL)]
+set upsized 0
+foreach inst [$block getInsts] {
+  if { [regexp {u_centroid\.pending_error\\?\[\d+\\?\]} [$inst getName]] } {
+    if { [[$inst getMaster] getName] ne [$error_master getName] && ![$inst swapMaster $error_master] } {
+      utl::error FLW 9053 "[$inst getName] takes no [$error_master getName]."
+    }
+    incr upsized
+  }
+}
+puts "Keep-outs: $upsized held error registers at [$error_master getName]"
 
 # Reserve room in the register block
 set insts {}

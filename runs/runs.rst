@@ -557,3 +557,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - +150 instances
      - ``eco-bench.rst``
+   * - Z5: CORDIC angle chosen among finished sums (not taken)
+     - ``a4721c1`` (branch only)
+     - synthesis
+     - CORDIC +0.242 (no wires; Z0 +0.171)
+     - -
+     - -
+     - -
+     - -
+     - 1.899
+     - ``cordic.rst``
