@@ -69,10 +69,14 @@ finish well before the sign of ``y_mid``.
 Change
 ------
 
-Each stage forms ``z_above = z_mid + ATAN[SECOND]`` and
-``z_below = z_mid - ATAN[SECOND]`` as kept words, and the sign of ``y_mid``
-chooses between them (run Z5, commit ``a4721c1``). x, y and the radius stay as
-they were. The function, the registers and the latency are unchanged.
+The RTL stays as it is. Synthesis holds the CORDIC's register inputs to 5.4
+ns (``cordic_bound``, read by ``constraints/margin.sdc`` in synthesis only),
+as in run Z8, since no form of the stage gained on x and y while synthesis
+built the CORDIC only as fast as loop 1's estimated miss. The angle chosen
+among finished sums (run Z5, commit ``a4721c1`` on its own branch) is not
+taken: it gained only on the angle, and with the bound it would leave the
+core at 61.228%, outside its window. The bound is judged on the routed layout
+of revision 1.1 (run K9, ``candidate-1.1.rst``).
 
 Results
 -------
