@@ -166,6 +166,11 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def upper_error_byte(name):
+    match = re.search(r"\.u_centroid\.pending_error\[(\d+)\]", plain(name))
+    return match is not None and int(match.group(1)) >= 8
+
+
 def lane_of(name):
     match = re.search(r"lane[^0-9.]{0,3}(\d+)", plain(name))
     return int(match.group(1)) if match else -1
@@ -417,8 +422,8 @@ def check_keepouts(layout, settings, stage, checker):
              if layout.masters[component.master].kind != "BLOCK"]
     mean_area = sum(master.width * master.height for master in cells) / len(cells)
     unused = list(hard)
-    groups = [(f"lane {lane} pending write", KEEPOUT_LANE_CELLS,
-               lambda name, lane=lane: ".u_centroid.pending_" in plain(name) and lane_of(name) == lane)
+    groups = [(f"lane {lane} held error", KEEPOUT_LANE_CELLS,
+               lambda name, lane=lane: upper_error_byte(name) and lane_of(name) == lane)
               for lane in range(layout.lanes)]
     groups.append(("register block", KEEPOUT_REGS_CELLS, lambda name: plain(name).startswith("u_regs.")))
     for label, count, member in groups:
