@@ -85,7 +85,7 @@ doc/images/layout.png: $(LAYOUT_DIR)/picture-routed.inputs
 # and with the Liberty that synthesis read.
 SIGNOFF_DIR ?= build/signoff/mudskipper_cpr
 LOOP1_QUALIFIED ?= *u_centroid.pending_valid *u_centroid.pending_correct* *u_centroid.pending_step_valid
-LOOP1_PROVISION ?= 2.2
+LOOP1_PROVISION ?= 2.46
 LOOP1_SLACK ?= 0
 LOOP1_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 LOOP1_LIBS = $(foreach lib,sg13g2_stdcell RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
