@@ -1,5 +1,5 @@
-Run record: revision 1.1 candidates K1 to K5
-============================================
+Run record: revision 1.1 candidates K1 to K10
+=============================================
 
 Revision 1.1 restructures loop 1 so that the registers of the pending-write
 register that the late change qualifies (``pending_valid``, the 32
@@ -179,3 +179,109 @@ into one sum; the ``keep`` on both errors since K3 prevents it.
 
 Not run on these candidates: the whole sign-off (DRC, LVS, IR drop, gate-level
 simulation, equivalence), which belongs to the netlist freeze of revision 1.1.
+
+Room for the judgement and the restated provision (K8 to K10)
+-------------------------------------------------------------
+
+The third attempt at the late change builds its judgement by hand in four cell
+levels beside the held error's upper byte (``runs/eco-trial.rst``, section
+"Third attempt"). Placed on K5 (runs J1 to J4), it took 1.47 to 2.00 ns,
+because K5 has no room there: its keep-outs stood at the mean place of all
+177 pending-write registers, 200 to 350 um from ``pending_error[15:8]``, the
+bound flops were legalized 150 um away and the error registers' outputs came
+at up to 0.65 ns of slew. The RTL stays as in K5, and the base's layout
+changes:
+
+* The lane keep-out (100 cells) is centred on ``pending_error[15:8]``, and the
+  change gives it back and places the judgement, the bound flops and the
+  tree's roots there (``flow/keepouts.tcl``).
+* The held error's registers take ``sg13g2_sdfrbp_2``, since the judgement's
+  first level loads both of their outputs.
+* The paths from the qualified registers are held 1.1 ns inside loop 1's
+  bound, in place of 0.4 ns, towards a provision of 2.2 ns, and the timing ECO
+  holds them to 2.4 ns (``ECO_PROVISION_SLACK``).
+* Synthesis holds the CORDIC's register inputs to 5.4 ns (runs Z7 and Z8,
+  ``runs/cordic.rst``), since it built them only as fast as loop 1's missed
+  aim. K8 lacks this bound; K9 and K10 have it.
+
+Per lane at global route (the layout's estimate, slow corner, ns), lanes 0 to
+3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - From the qualified registers
+     - Decision
+     - Update
+   * - K5
+     - as released to the trial of U13
+     - 1.611 / 1.652 / 1.574 / 1.758
+     - 0.349 / 0.393 / 0.348 / 0.627
+     - -0.041 / -0.095 / -0.324 / -0.071
+   * - K8
+     - keep-out at the upper byte, error registers at drive 2, 1.1 ns
+     - 1.735 / 1.855 / 1.822 / 1.734
+     - 0.446 / 0.406 / 0.241 / 0.238
+     - -0.133 / -0.213 / -0.224 / -0.168
+   * - K9
+     - K8 with the CORDIC bound
+     - 1.661 / 1.688 / 1.584 / 1.762
+     - 0.165 / 0.149 / 0.093 / 0.260
+     - 0.223 / -0.011 / -0.223 / -0.265
+   * - K10
+     - K9 with the qualified registers held 0.4 ns inside, as in K5
+     - 1.356 / 1.654 / 1.697 / 1.339
+     - 0.312 / 0.269 / 0.499 / 0.439
+     - 0.064 / 0.087 / -0.034 / -0.057
+
+Holding the qualified registers' paths 1.1 ns inside gained 0.1 to 0.3 ns on
+them (K9 against K10), and cost the decision half 0.1 to 0.2 ns. The update
+half is repaired by the timing ECO in every run. After the timing ECO the
+flow's report reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, slow (ns)
+     - Decision / update / qualified (ns)
+   * - K9
+     - -0.155
+     - -0.143 / +0.115 / 1.537
+   * - K10
+     - -0.219
+     - -0.104 / -0.219 / 1.258
+
+K9 keeps the most for the late change and misses the least, so it is the base
+of the trial (U14) and its settings are those of the RTL freeze. K8 was not
+taken past global route, and K10 not to sign-off.
+
+K9 at sign-off (``signoff run ... --only slack,electrical``): setup -0.081 ns
+at the slow corner in ``func``, 24 endpoints of the decision half at
+``quarter_error`` (worst ``g_lane[0]...u_phase.d_angle[1]`` to
+``quarter_error[38]``); +1.162 ns typical and +1.447 ns fast; hold +0.060 ns
+(fast); ``shift`` met at every corner; electrical passes. No CORDIC endpoint
+misses. ``make loop1-report`` at the restated provision::
+
+   0    provision    34     1.573   >=2.460 missed ...pending_correct[16]$_DFF_PP0_/Q -> ...quarter_error[10]$_DFF_PP0_/D
+   0    decision    286    -0.081    >0.000 missed ...u_phase.d_angle[1]$_DFF_PP0_/Q -> ...quarter_error[38]$_DFF_PP0_/D
+   1    provision    34     1.638   >=2.460 missed
+   2    provision    34     1.615   >=2.460 missed
+   2    decision    286    -0.046    >0.000 missed
+   3    provision    34     1.665   >=2.460 missed
+   loop1-report: FAIL, loop 1 misses: provision under 2.46 ns in lanes 0 (1.573 ns), 1 (1.638 ns), 2 (1.615 ns), 3 (1.665 ns); decision not above 0 ns in lanes 0 (-0.081 ns), 2 (-0.046 ns)
+
+The update half keeps 0.155 to 0.193 ns, and lanes 1 and 3 keep 0.110 and
+0.082 ns in the decision. The base therefore keeps 0.80 to 0.89 ns less than
+the restated provision, and the layout's bound gained at most 0.3 ns of it.
+
+K9's synthesis gives 127,878 cells, 124,963 logic cells and 15,349 flops at
+``LANES = 4``, and a starting utilization of 60.96% in K4's outline
+(``flow/outline.tcl``), so the outline stays. The floorplan and scan target
+check passes at 61.23% at the floorplan and 66.11% placed, once it matches
+each lane's keep-out to the upper error byte; with the old match (the mean of
+all pending-write registers) it failed K9 on six keep-out faults. Sign-off's
+placement and goal checks give a die of 4,692,900 um2 at an aspect of 1.3906,
+within the locked goals.

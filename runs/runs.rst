@@ -567,3 +567,63 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - 1.899
      - ``cordic.rst``
+   * - J1 to J4: late change's judgement in four cell levels and its tree placed on K5, timed on the placement's estimate
+     - ``2413c6e``
+     - placement of the change
+     - judgement 1.47 to 2.00, tree 0.98 to 1.79
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - K8: keep-out at the upper error byte, error registers at drive 2, qualified registers held 1.1 ns inside
+     - ``b5c7478`` (no CORDIC bound)
+     - global route
+     - -0.309
+     - -3.217
+     - +0.017
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - K9: K8 with synthesis's CORDIC bound
+     - ``509fecd``
+     - sign-off's slack and electrical checks, loop-1 report
+     - -0.081
+     - -0.991
+     - +0.060
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - K10: K9 with the qualified registers held 0.4 ns inside
+     - ``509fecd`` with the bound changed
+     - timing ECO
+     - -0.219 (flow's report)
+     - -8.792
+     - +0.065
+     - -
+     - -
+     - -
+     - ``candidate-1.1.rst``
+   * - J5: the judgement and tree placed on K9
+     - ``c9ca9fa``
+     - placement of the change
+     - judgement 0.86 to 1.23, tree 0.93 to 1.15
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
+   * - U14: late change on K9, judgement in four cell levels, planned tree
+     - ``c9ca9fa``
+     - routed change, sign-off's slack check, frozen-part check, equivalence, scan shift, reset check
+     - -0.577
+     - -103.2
+     - +0.060
+     - -
+     - -
+     - -
+     - ``eco-trial.rst``
