@@ -103,51 +103,68 @@ The structure that they choose from:
 Provision for the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The late change (the centroid-update gate) takes a copy of the bound into
-``P`` at the decision edge and judges the error held in ``P`` against it in
-the next cycle, the one that applies the write. The judgement then cuts the
-qualified registers: an AND on ``pending_valid``, ``pending_step_valid`` and
-each ``pending_correct`` bit, after a buffer tree that fans the judgement out
-to 34 cut gates a lane. Every path from a qualified register therefore grows
-by the judgement, its fan-out and the cut gate, and must keep enough setup
-slack in the base to absorb them.
+The late change (the centroid-update gate) holds the bound in ``P`` at the
+decision edge, as ``~B`` and ``B - 1``, and judges the error held in ``P``
+against it in the next cycle, the one that applies the write. The judgement
+then cuts the qualified registers: an AND on the loads of ``Q`` and a NAND on
+those of ``Q_N`` of ``pending_valid``, ``pending_step_valid`` and each
+``pending_correct`` bit, 68 cut gates a lane, fed by a tree of two roots and
+nine branch buffers. Every path from a qualified register therefore grows by
+the judgement, the tree and the cut gate, and must keep enough setup slack in
+the base to absorb them.
+
+The judgement is four levels of the strongest cells (late change's README,
+section "Change on the routed database"). Each half of the error range is
+one 4-bit carry of ``e[11:8]`` with a held form of the bound, and the zero
+bound comes from the ``~B`` flops at the first level, so no level waits on
+an adder of the bound. The two parts are timed on the placed change by ``make
+eco-budget``, per lane, from the held registers' outputs to the judgement's
+output and from there to the latest cut gate's output:
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the added delay (slow corner)
-     - ns
-     - Source
-   * - judgement: magnitude compare of the held error with the held bound, from
-       register outputs at about 0.4 ns
-     - 0.60
-     - trial T8, judgement ready about 1.0 ns after the clock edge
-   * - fan-out to the cut gates and the gates themselves (34 loads a copy)
-     - 0.63
-     - trial T7, the decision half's loss to its cut gates and their buffers
-   * - reserve for wire within 50 um of ``P``, the change's repair and
-       extraction
-     - 0.27
-     -
-   * - provision
-     - 1.50
-     -
+   * - Part of the added delay (slow corner, run J5 on K9)
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - judgement, from the held registers' outputs to ``gate_open``
+     - 0.860
+     - 1.228
+     - 1.114
+     - 1.110
+   * - tree, from ``gate_open`` to the latest cut gate's output
+     - 1.023
+     - 0.931
+     - 1.146
+     - 1.014
+   * - together (ns)
+     - 1.883
+     - 2.158
+     - 2.260
+     - 2.125
 
-The provision replaces the 1 ns rule of release 1.0, which counted the gate
-as one AND on the outputs of ``P``. That rule held only while the gate was
-judged in the decision cycle, where it ended on the critical path of the
-decision itself; trials T9 to T14 showed the decided error leaving 0.4 to
-0.9 ns for a judgement that needs about 1 ns. Judged in the applying cycle,
-the gate no longer meets the decided error, but it delays every qualified
-register, so the figure to keep is the slack of those registers' paths, not of
-the loop as a whole. The rest of loop 1 needs only positive slack.
+The provision is the sum of the two parts plus 0.2 ns for the change's wires
+and repair. The worst lane gives 2.26 + 0.2 = 2.46 ns, which replaces the 1.5 ns of the
+second attempt (0.60 ns for the judgement, 0.63 ns for its fan-out and the cut
+gate, 0.27 ns of reserve), whose judgement took 2.14 ns in trial U13. On the
+routed change (trial U14) the two parts together take 2.16 to 2.35 ns after
+the change's repair, within the provision. The figure holds only where the
+base keeps room for the judgement beside ``pending_error[15:8]``: placed on
+run K5, whose keep-outs lay 200 to 350 um away, the judgement took 1.47 to
+2.00 ns (runs J1 to J4, ``runs/eco-trial.rst``).
 
 ``make loop1-report`` measures both on the routed layout, at the slow corner
 with sign-off's extraction, in every lane: the worst setup slack of every path
-that starts at a qualified register must be at least 1.5 ns, and the worst
-slack of the decision (every path into the stage-C registers) and of the
+that starts at a qualified register must be at least the provision, and the
+worst slack of the decision (every path into the stage-C registers) and of the
 update (every path from ``P``) must be positive. ``make loop1-synth`` takes
-the same measure on the synthesized netlist, without wires.
+the same measure on the synthesized netlist, without wires. The layout holds
+the qualified registers' paths to the provision as well: placement, the tree's
+repair and global routing bound them 1.1 ns inside loop 1's own bound, and the
+timing ECO holds them to 0.2 ns beyond the provision before it repairs the
+rest.
 
 Loop 2: phase correction
 ------------------------
@@ -183,12 +200,20 @@ to 3.8 ns against 1.0 to 1.2 ns for the decision. The first form of the
 restructuring, whose marks chose the compares' top bits, kept only 0.56 to
 1.26 ns on the routed layout (runs K1 and K2).
 
-The routed trial of the late change on K5 still misses setup by 1.207 ns
-(trial U13, ``runs/eco-trial.rst``): its judgement takes 2.8 ns from the held
-error's register to the cut gates, where the provision counts 1.23 ns. The
-provision above therefore stands unconfirmed, and either the judgement gets a
-faster form or the provision a larger figure before the RTL of revision 1.1
-is frozen.
+The routed trial of the late change on K5 missed setup by 1.207 ns (trial
+U13, ``runs/eco-trial.rst``): its judgement took 2.8 ns from the held error's
+register to the cut gates, where the provision counted 1.23 ns. The third
+attempt builds the judgement in four cell levels with a planned tree, and
+restates the provision at 2.46 ns. On run K9, whose layout gives the judgement
+room and holds the qualified registers 1.1 ns inside loop 1's bound, the
+qualified registers keep 1.573 to 1.665 ns at sign-off, the decision misses
+by 0.081 and 0.046 ns in lanes 0 and 2 and keeps 0.110 and 0.082 ns in lanes 1
+and 3, and the update keeps 0.155 to 0.193 ns. The late change made on K9
+misses setup by 0.577 ns at sign-off (trial U14), its best figure, since the
+base keeps 0.8 to 0.9 ns less than the change needs, and the layout's bound
+gained at most 0.3 ns (runs K8 to K10, ``runs/candidate-1.1.rst``). A larger
+gain would take the qualified registers' paths out of the decision's logic,
+which is a change of the RTL.
 
 Both revisions run cycle for cycle against the reference model. Every bench
 run compares each lane's decisions, errors and table writes with the model;

@@ -525,3 +525,17 @@ layout), a provision given as ``1.5ns`` and a pattern list with an open brace
 each failed with their own line. The routed mode was not run, since no layout
 was built, and the branch for a group with no constrained path was not
 reached by any input.
+
+Run Q6: the restated provision on run K9
+----------------------------------------
+
+The provision is restated at 2.46 ns from the placed judgement and tree (run
+J5, ``runs/eco-trial.rst``), and ``make loop1-report`` holds it by default.
+On K9's routed layout with sign-off's extraction (``SIGNOFF_DIR`` of K9's
+slack check) the report fails in every lane on the provision and in lanes 0
+and 2 on the decision, and names each miss::
+
+   loop1-report: FAIL, loop 1 misses: provision under 2.46 ns in lanes 0 (1.573 ns), 1 (1.638 ns), 2 (1.615 ns), 3 (1.665 ns); decision not above 0 ns in lanes 0 (-0.081 ns), 2 (-0.046 ns)
+
+The miss stands in ``signoff/pending`` (row ``loop1-report``), so CI's loop-1
+step passes on the listed row alone.
