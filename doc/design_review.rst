@@ -375,3 +375,143 @@ was corrected and the row says so.
        the decision, so no bypass feeds the outputs.
      - Bench output comparison in every run.
      - passed (bench 16 of 16 at commit ``0d2c641``)
+
+The judgement after the routed trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed trials of revision 1.1 put the late change's miss in the
+judgement itself (R18 to R22). The plan of the third attempt (loop note,
+section "Provision for the late change", and the late change's README) holds
+the bound in two forms and builds the judgement in four cell levels with a
+planned tree. A fresh reviewer who had only the requirements and that changed
+plan worked cases through the RTL patch and the cell form, and gave V13 to
+V19. Cases that passed are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R18
+     - The judgement synthesized from the held error and a plain copy of the
+       bound had six levels of one-drive cells and three slew buffers, 2.14
+       ns from ``pending_error`` to its copies, and setup missed by 1.207 ns
+       (trial U13).
+     - serious
+     - ``P`` holds ``~B`` and ``B - 1``, so that each half is one 4-bit carry,
+       and the judgement is built by hand in four levels of the strongest
+       cells (``cpr_gate_judgement``), kept from synthesis and repair.
+     - ``make eco-judge`` and ``make eco-judge-bad``; ``make eco-budget``;
+       the routed trial.
+     - passed for the form: both forms agree with the rule over 1,048,576 cases and each bad form fails at exactly ``e = -256 * B`` (run B7); the judgement takes 0.96 to 1.16 ns routed on K9 (trial U14)
+   * - R19
+     - The four levels and the tree were estimated at 0.95 and 0.70 ns, 1.65
+       ns against the 1.23 ns provided.
+     - serious
+     - Both times are taken on the placed change, and the provision restated
+       from them.
+     - ``make eco-budget`` per lane; ``make loop1-report`` at the restated
+       provision; the routed trial.
+     - open: placed on K9 the two parts take 1.88 to 2.26 ns (run J5), the provision is restated at 2.46 ns, and K9 keeps 1.573 to 1.665 ns, so ``make loop1-report`` fails and trial U14 misses by 0.577 ns at sign-off
+   * - R20
+     - The tree was sized for 34 cut gates, but there is one AND for the
+       loads of ``Q`` and one NAND for those of ``Q_N`` of each qualified
+       register.
+     - minor
+     - The change's script counts the cut gates and builds the tree for them.
+     - Change's report: 68 cut gates a lane, 11 buffers in two levels.
+     - passed (every lane has 68 cut gates in runs J1 to J5)
+   * - R21
+     - The held forms need 8 flops a lane, where a leaf of 7 sinks takes one.
+     - minor
+     - The free places of the pending-write leaves nearest the upper error
+       byte are listed before the change, and the flops take the nearest.
+     - Change's report, section "free places"; ``make eco-frozen``.
+     - passed: 12 to 35 free places a lane near the upper byte for 8 flops; ``make eco-frozen`` passes in U14 (36 flops hung again after legalization, up to 179 um from their driver)
+   * - R22
+     - Two CORDIC paths missed setup by 0.034 ns in run K5, and the change's
+       repair leaves the base's nets alone.
+     - minor
+     - Synthesis holds the CORDIC's register inputs to 5.4 ns, since it built
+       them only as fast as loop 1's estimated miss (runs Z7 and Z8); no RTL
+       form helped (runs Z1 to Z6).
+     - Sign-off's slack check on the base.
+     - passed: no CORDIC endpoint misses at sign-off on run K9; the decision half misses by 0.081 ns there and stands in ``signoff/pending``
+   * - V13
+     - Bit 0 of ``B - 1`` is always the inverse of bit 0 of ``B``, so
+       ``pending_bound_less[0]`` equals ``pending_bound_not[0]``.
+     - minor
+     - None needed: synthesis keeps both registers, since the design keeps
+       every register, and the second one splits the judgement's first-level
+       load.
+     - Synthesis trial of the patched RTL (both registers in every lane);
+       ``make eco-equiv``.
+     - passed for synthesis (run B7)
+   * - V14
+     - A scan flush of all zeros or all ones leaves the judgement open, so it
+       cannot show a cut gate on a scan path.
+     - minor
+     - The change feeds every scan input of a qualified register's successor
+       from the register itself, and the check uses other patterns.
+     - ``make eco-scan-shift``, which shifts its own patterns through every
+       chain.
+     - passed: ``make eco-scan-shift`` on U14, 16 chains with the pattern ``0011...`` and a single 1 in zeros, 0 wrong bits
+   * - V15
+     - The change adds about 122 cells a lane, where the plan keeps room for
+       about 100 beside ``P``.
+     - minor
+     - The room (keep-out) now lies beside ``pending_error[15:8]`` and takes
+       the judgement, the bound flops and the tree's roots (about 46 cells);
+       the cut gates and branch buffers stand at the qualified registers.
+     - Change's report: added and moved instances against 0.8%.
+     - passed: U14 added 914 and moved 7 instances (0.55%); the judgement stands 0 to 11 um from the upper byte
+   * - V16
+     - The bound flops take ``sg13g2_sdfrbp_2``, where the specification
+       names ``sg13g2_sdfrbp_1`` for every flop.
+     - minor
+     - The specification names the cell that synthesis maps every flop to;
+       the layout resizes flops as timing needs, in the base as well.
+     - Floorplan and scan target check, which accepts every scan flop of the
+       kit.
+     - passed (the base already holds ``sg13g2_sdfrbp_2`` flops)
+   * - V17
+     - After a reset of the fabric domain alone, ``CTRL`` reads ``GATE = 0``
+       while the lane keeps its copy of the old bound, as it keeps ``KP`` and
+       ``KI``.
+     - minor
+     - The specification now says so; the software writes ``CTRL`` again
+       after such a reset.
+     - No bench run resets one domain alone with a nonzero bound.
+     - open: untested
+   * - V18
+     - The README called the ``a22oi`` outputs "the equal bits of ``e[11:8]``
+       and ``~(B - 1)``", which inverts their sense.
+     - minor
+     - Wording corrected: they are 1 where ``e[i]`` equals bit ``i`` of ``B - 1``.
+     - ``make eco-judge``.
+     - passed
+   * - V19
+     - ``GATE`` crosses from ``clk_fabric`` into the lane like the rest of
+       ``CTRL``, and the change builds that capture from its own cells.
+     - minor
+     - None needed: the capture enable comes from the lane's request
+       synchronizer as in the base.
+     - Sign-off's crossing check on the changed layout.
+     - open: sign-off's crossing check was not run on the changed layout
+
+The reviewer also confirmed by simulation, with its own testbenches: both
+forms of the judgement against the rule over all 1,048,576 cases, and the
+worked cases of bounds 0, 1 and 15 at errors of plus and minus ``256 * B`` and
+one either side, -4096, -32768 and 32767; a bound captured on the edge before
+the decision, on the decision edge and on the applying edge (the old bound
+judges a decision loaded on the capture edge); a bubble, a pilot and a mailbox
+write in the applying cycle; a reset of the core domain between decision and
+applying edge, and the reset values of the new registers, after which the
+judgement opens and the cut registers read zero; and the cell form's ``GATE``
+capture, write, clear and read-back against the RTL over 400,000 random
+vectors.

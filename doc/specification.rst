@@ -443,7 +443,10 @@ correction marks. It does not change the phase error that the loop filter
 receives. A decision made in the cycle that ends with clock edge ``t`` is
 judged with the ``GATE`` value that the lane holds before edge ``t``; a value
 captured at edge ``t`` applies from the decision that ends at edge ``t + 1``
-on.
+on. The lane's copy of ``GATE`` is cleared by the core reset, as ``KP`` and
+``KI`` are. A reset of the fabric domain alone clears the register block's
+copy, which then reads 0, while the lane keeps its bound until ``CTRL`` is
+written again, so software writes ``CTRL`` after such a reset.
 
 Floorplan
 ---------

@@ -241,8 +241,8 @@ the propagate and generate bits of ``e[11:8]`` with one held form:
    * - Level
      - Cells
    * - 1
-     - ``p`` and ``g`` of both sums (``nand2``, ``nor2``), the equal bits of
-       ``e[11:8]`` and ``~(B - 1)`` (``a22oi``), ``e[15:12]`` all zeros and
+     - ``p`` and ``g`` of both sums (``nand2``, ``nor2``), the bits where
+       ``e[11:8]`` equals ``B - 1`` (``a22oi``), ``e[15:12]`` all zeros and
        all ones (``nand4``, ``nor4``), the low byte's zero halves (``nor4``),
        the zero bound from the ``~B`` flops' inverted outputs (``nor4``)
    * - 2
