@@ -126,8 +126,9 @@ over every case (section "Exhaustive check of the judgement" below). Both
 held forms reset to zero, which is no bound's pair, but the three qualified
 registers reset to zero too, so the judgement cuts nothing until ``P`` has
 been loaded. The judgement stands at the head of every path from a qualified
-register, and loop 1 of revision 1.1 keeps 1.5 ns on those paths for it (loop
-restructuring note, section "Provision for the late change").
+register, and loop 1 of revision 1.1 provides 2.46 ns on those paths for it,
+the judgement's and its tree's time placed beside the held error plus 0.2 ns
+(loop restructuring note, section "Provision for the late change").
 
 Exhaustive check of the judgement
 ---------------------------------

@@ -118,7 +118,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_reports.tcl
 # update half, the paths from the pending-write register into the table, to
 # ECO_UPDATE_SLACK, the bound that gained most in the trials of run R10, and
 # holds the paths from the registers that the late change qualifies to
-# ECO_PROVISION_SLACK, 0.2 ns beyond their provision, and then repairs setup
+# ECO_PROVISION_SLACK, the 2.2 ns that the layout aims at plus 0.2 ns (run K9), and then repairs setup
 # to a small margin beyond sign-off, by resizing, pin swaps
 # and buffers, which leave the clock trees as they are. The area that a gain
 # may cost is raised from the repair's default, since the core has room. Hold
