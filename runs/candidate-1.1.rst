@@ -285,3 +285,9 @@ each lane's keep-out to the upper error byte; with the old match (the mean of
 all pending-write registers) it failed K9 on six keep-out faults. Sign-off's
 placement and goal checks give a die of 4,692,900 um2 at an aspect of 1.3906,
 within the locked goals.
+
+On K9, ``make scan-shift`` passes on all 16 chains, ``make reset-check`` on the
+RTL and the synthesized netlist (1,704 checks each), and ``make equiv-final``
+proves the final netlist equivalent to the RTL. The whole sign-off (DRC, LVS,
+IR drop, gate-level simulation, crossings) was not run; it belongs to the
+netlist freeze of revision 1.1.
