@@ -22,6 +22,8 @@ proc band_guard_boxes { } {
     if { $lower != ($band % 2 == 1) } {
       set left [expr { $core_right - $table_width }]
       set right [expr { $core_right - $::env(BAND_GUARD_EDGE) }]
+    } elseif { !$::env(BAND_GUARD_WEST) } {
+      continue
     } else {
       set left [expr { $core_left + $::env(BAND_GUARD_EDGE) }]
       set right [expr { $core_left + $delay_width }]

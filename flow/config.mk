@@ -60,6 +60,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BAND_GUARD_SRAM        = 40
 export BAND_GUARD_EDGE        = 30
+# The west guards (delay SRAM column) can be given back to the lanes with 0
+export BAND_GUARD_WEST        = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_start.tcl
 
 # Scan chains and keep-outs
