@@ -627,3 +627,43 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco-trial.rst``
+   * - K11: K9 with the timing ECO holding the qualified registers to 1.7 ns
+     - ``6a9963d`` with the bound changed
+     - timing ECO
+     - -0.171 (flow's report)
+     - -4.258
+     - +0.216
+     - -
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - K12: K9 with the west band guards released, seed 1
+     - ``ea0853b`` with ``BAND_GUARD_WEST = 0``
+     - global route
+     - -0.436
+     - -3.929
+     - +0.030
+     - 8,767 first, 1 last
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - K13: K12 on seed 2
+     - as K12
+     - global route
+     - -0.700
+     - -36.953
+     - +0.057
+     - 11,409 first, 1 last
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - K14: K9 on seed 2
+     - ``ea0853b``, seed 2
+     - timing ECO
+     - -0.151 (flow's report)
+     - -0.542
+     - +0.219
+     - 7,661 first, 1 last
+     - -
+     - -
+     - ``closure-1.1.rst``
