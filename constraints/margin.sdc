@@ -22,9 +22,10 @@ set provision_bound [expr { $loop1_bound - 1.1 }]
 set provision_starts [get_pins -hierarchical {*u_centroid.pending_valid*/CLK *u_centroid.pending_correct*/CLK *u_centroid.pending_step_valid*/CLK}]
 set_max_delay $provision_bound -from $provision_starts
 
-# Hold the CORDIC's register inputs to a bound of their own in synthesis only,
-# which otherwise builds them just fast enough to match loop 1's estimated
-# miss there, and left two stage-11 paths 0.034 ns short at sign-off (run K5)
+# Hold the CORDIC's and the phase loop's register inputs to a bound of their
+# own in synthesis only, which otherwise builds them just fast enough to match
+# loop 1's estimated miss there; two stage-11 CORDIC paths were 0.034 ns short
+# at sign-off in run K5 and the phase accumulator 0.073 ns in run K14
 if {[info exists cordic_bound]} {
-    set_max_delay $cordic_bound -to [get_pins -hierarchical {*u_polar.g_stage*.g_inner.*_held*/D *u_polar.out_radius*/D *u_polar.out_angle*/D}]
+    set_max_delay $cordic_bound -to [get_pins -hierarchical {*u_polar.g_stage*.g_inner.*_held*/D *u_polar.out_radius*/D *u_polar.out_angle*/D *u_phase.phi*/D *u_phase.acc*/D *u_phase.d_angle*/D}]
 }

@@ -56,6 +56,9 @@ export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 # Global placement. Each lane that shares a band has its rows in one SRAM
 # column closed, but for the rows next to its SRAMs and at the core edge.
 export PLACE_DENSITY          = 0.70
+# Seed 2 of global placement left the most in loop 1 on the frozen netlist
+# (runs K9 and K14, K15 and K16)
+export GLOBAL_PLACEMENT_ARGS  = -random_seed 2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BAND_GUARD_SRAM        = 40
