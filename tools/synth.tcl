@@ -35,7 +35,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Hold loop 1 to 5.6 ns by the layout estimate. The placement's 4.85 ns would
 # put the clock out of reach, which lets every other path slip as far. Hold
-# the CORDIC's registers to 5.4 ns for the same reason (runs Z7 and Z8).
+# the CORDIC's and the phase loop's registers to 5.4 ns for the same reason
+# (runs Z7, Z8 and K16).
 set loop1_bound 5.6
 set cordic_bound 5.4
 read_sdc constraints/margin.sdc
