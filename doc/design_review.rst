@@ -417,7 +417,7 @@ V19. Cases that passed are listed after the table.
        from them.
      - ``make eco-budget`` per lane; ``make loop1-report`` at the restated
        provision; the routed trial.
-     - open: placed on K9 the two parts take 1.88 to 2.26 ns (run J5), the provision is restated at 2.46 ns, and K9 keeps 1.573 to 1.665 ns, so ``make loop1-report`` fails and trial U14 misses by 0.577 ns at sign-off
+     - open: placed on K9 the two parts take 1.88 to 2.26 ns (run J5), the provision is restated at 2.46 ns, and K9 keeps 1.573 to 1.665 ns, so ``make loop1-report`` fails and trial U14 misses by 0.577 ns at sign-off; on run K16 the base keeps 1.768 to 1.823 ns and trial U15 misses by 0.403 ns
    * - R20
      - The tree was sized for 34 cut gates, but there is one AND for the
        loads of ``Q`` and one NAND for those of ``Q_N`` of each qualified
@@ -441,7 +441,7 @@ V19. Cases that passed are listed after the table.
        them only as fast as loop 1's estimated miss (runs Z7 and Z8); no RTL
        form helped (runs Z1 to Z6).
      - Sign-off's slack check on the base.
-     - passed: no CORDIC endpoint misses at sign-off on run K9; the decision half misses by 0.081 ns there and stands in ``signoff/pending``
+     - passed: no CORDIC endpoint misses at sign-off on run K9; with the bound extended to the phase loop (run K16) sign-off's slack check meets setup (+0.117 ns) and hold (+0.042 ns)
    * - V13
      - Bit 0 of ``B - 1`` is always the inverse of bit 0 of ``B``, so
        ``pending_bound_less[0]`` equals ``pending_bound_not[0]``.

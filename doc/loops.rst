@@ -213,7 +213,10 @@ misses setup by 0.577 ns at sign-off (trial U14), its best figure, since the
 base keeps 0.8 to 0.9 ns less than the change needs, and the layout's bound
 gained at most 0.3 ns (runs K8 to K10, ``runs/candidate-1.1.rst``). A larger
 gain would take the qualified registers' paths out of the decision's logic,
-which is a change of the RTL.
+which is a change of the RTL. In the base's closure after the freeze (run
+K16, ``runs/closure-1.1.rst``) the qualified registers keep 1.768 to 1.823
+ns, the decision 0.181 to 0.385 ns and the update 0.281 to 0.422 ns, and the
+late change misses by 0.403 ns (trial U15).
 
 Both revisions run cycle for cycle against the reference model. Every bench
 run compares each lane's decisions, errors and table writes with the model;

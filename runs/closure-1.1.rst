@@ -69,3 +69,99 @@ fell by 0.4 to 1.1 ns and the first overflow rose by half. The guards stay
 (``BAND_GUARD_WEST = 1``). Both global routes ended with at most one track
 over. Seed 2 with the guards (K14) keeps more in the decision and at the
 qualified registers than seed 1 (K9), and is taken on to the routed layout.
+
+The phase accumulator
+---------------------
+
+K14 after the timing ECO misses only at the phase accumulator: the flow's
+report gives -0.151 ns at ``u_phase.phi[23]`` of all four lanes, decision
++0.123 ns and update +0.070 ns. Sign-off's slack check gives -0.073 ns on 3
+endpoints, ``g_lane[3]...u_phase.phi[2]`` to ``phi[23]``, with hold +0.073 ns
+and electrical passing. ``phi <= phi + acc + prop`` is a 24-bit sum of three
+words, which synthesis built, like the CORDIC, only as fast as loop 1's
+estimated miss. Synthesis's bound on the CORDIC registers now covers the
+phase loop's ``phi``, ``acc`` and ``d_angle`` registers as well (run K15 on
+seed 1, K16 on seed 2). Without wires the worst ``phi`` path goes from +0.412
+to +1.241 ns, loop 1 from +0.750 to +0.705 ns and the CORDIC from +0.967 to
++0.794 ns; the synthesis gives 125,535 logic cells (128,410 cells) and a
+starting utilization of 61.11% in the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup after the ECO (flow's report)
+     - Decision / update / qualified
+   * - K15 (seed 1)
+     - -0.314
+     - -0.201 / -0.314 / 1.413
+   * - K16 (seed 2)
+     - +0.112
+     - +0.139 / +0.242 / 1.749
+
+K16 at sign-off (``--only slack,electrical``): setup +0.117 ns at the slow
+corner in ``func``, +0.952 ns typical, +1.314 ns fast; hold +0.042 ns (fast),
++0.102 ns typical; ``shift`` met at every corner; electrical passes. The
+check fails only on the pending row of the setup miss, which no longer fails,
+and the row is removed. ``make loop1-report`` on K16::
+
+   0    provision    34     1.768   >=2.460 missed
+   0    decision    286     0.181    >0.000 met
+   0    update      177     0.281    >0.000 met
+   1    provision    34     1.823   >=2.460 missed
+   1    decision    286     0.217    >0.000 met
+   1    update      177     0.375    >0.000 met
+   2    provision    34     1.774   >=2.460 missed
+   2    decision    286     0.287    >0.000 met
+   2    update      177     0.383    >0.000 met
+   3    provision    34     1.790   >=2.460 missed
+   3    decision    286     0.385    >0.000 met
+   3    update      177     0.422    >0.000 met
+
+K16's settings are committed (``1628ddb``: the bound in
+``constraints/margin.sdc``, ``GLOBAL_PLACEMENT_ARGS = -random_seed 2`` in
+``flow/config.mk``). K15 shows that the seed still moves loop 1 by 0.3 to
+0.4 ns, so the settings hold for this netlist and not beyond it.
+
+Late change on K16 (trial U15)
+------------------------------
+
+``make eco-change`` on K16's routed database, as U14 on K9. The change's
+report before repair gives -0.652 ns and after repair -0.432 ns of setup, hold
++0.041 ns, and 1.462 ns from the qualified registers. Per lane after the
+repair (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Judgement
+     - Tree
+   * - 0
+     - 1.196
+     - 0.971
+   * - 1
+     - 1.163
+     - 1.048
+   * - 2
+     - 1.070
+     - 1.214
+   * - 3
+     - 1.255
+     - 1.096
+
+Sign-off's slack check on the changed layout (own folder): setup -0.403 ns at
+the slow corner in ``func`` (321 of 31,360 endpoints, worst
+``g_lane[2]...pending_error[2]`` through the judgement and a cut gate to
+``quarter_error[22]``), +0.950 ns typical, +1.313 ns fast; hold +0.042 ns.
+The change added 921 instances and moved 41 (0.56% of K16's 171,847 without
+fill), and resized 61. ``make eco-frozen`` passes (64 new registers, chains of
+982 or 983 and 675 flops; 36 new flops hung again on a nearer leaf). This is
+the late change's best figure, against -0.577 ns in U14, since K16 keeps 0.2
+ns more at the qualified registers.
+
+On K16's base, the floorplan and scan target check passes (61.37% at the
+floorplan, 67.16% placed), ``make scan-shift`` passes on all chains, ``make
+reset-check`` on the RTL and the synthesized netlist (1,704 checks each), and
+``make equiv-final`` proves the final netlist equivalent to the RTL. The whole
+sign-off of K16 has not been run.

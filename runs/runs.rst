@@ -667,3 +667,33 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``closure-1.1.rst``
+   * - K15: K9 with the phase loop's registers under synthesis's bound, seed 1
+     - ``1628ddb`` on seed 1
+     - timing ECO
+     - -0.314 (flow's report)
+     - -16.702
+     - +0.067
+     - -
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - K16: K15 on seed 2
+     - ``1628ddb``
+     - sign-off's slack and electrical checks, loop-1 report, floorplan check, scan shift, reset check, final equivalence
+     - +0.117
+     - 0
+     - +0.042
+     - 7,661 first at K14's settings; not read for K16
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - U15: late change on K16
+     - ``1628ddb``
+     - routed change, sign-off's slack check, frozen-part check
+     - -0.403
+     - -63.25
+     - +0.042
+     - -
+     - -
+     - -
+     - ``closure-1.1.rst``
