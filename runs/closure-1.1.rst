@@ -156,7 +156,9 @@ the slow corner in ``func`` (321 of 31,360 endpoints, worst
 ``quarter_error[22]``), +0.950 ns typical, +1.313 ns fast; hold +0.042 ns.
 The change added 921 instances and moved 41 (0.56% of K16's 171,847 without
 fill), and resized 61. ``make eco-frozen`` passes (64 new registers, chains of
-982 or 983 and 675 flops; 36 new flops hung again on a nearer leaf). This is
+982 or 983 and 675 flops; 36 new flops hung again on a nearer leaf), ``make
+eco-equiv`` proves the changed netlist equivalent to the changed RTL (106 s),
+and ``make eco-scan-shift`` and ``make eco-reset-check`` pass. This is
 the late change's best figure, against -0.577 ns in U14, since K16 keeps 0.2
 ns more at the qualified registers.
 

@@ -683,7 +683,7 @@ cells without fill. A dash means the stage did not produce the figure.
      - +0.117
      - 0
      - +0.042
-     - 7,661 first at K14's settings; not read for K16
+     - 6,769 first, 1 last
      - -
      - -
      - ``closure-1.1.rst``
