@@ -167,3 +167,32 @@ floorplan, 67.16% placed), ``make scan-shift`` passes on all chains, ``make
 reset-check`` on the RTL and the synthesized netlist (1,704 checks each), and
 ``make equiv-final`` proves the final netlist equivalent to the RTL. The whole
 sign-off of K16 has not been run.
+
+Whole sign-off of K16
+---------------------
+
+``signoff run signoff/mudskipper_cpr.toml`` on K16's build, with the files of
+commit ``78a3892`` (K16's settings committed), in 54 minutes on a machine
+shared with a CI run: 28 checks pass, among them bench (16 of 16), coverage,
+mutants, equivalence, rtl, structure, gate-level simulation (24 of 24),
+placement, macros, grid, routing, antenna, DRC (the kit's main rules; extra
+rules and density left out as at release 1.0), LVS (11 of 11), IR drop,
+power, electrical, parasitics, slack (36 of 36: setup +0.117 ns, hold +0.042
+ns), corners, clocks, constraints, exceptions and goals. Two fail::
+
+   FAIL  crossings    5 of 6 items passed, 577 s
+           fail unlisted/func: 704 crossings with no [[crossing]] entry: ahb_hresetn (asynchronous) to g_lane[3].u_lane.u_control.status_request (clk_core).
+   FAIL  record       12 of 18 items passed, 0 s
+           fail cell_area_um2: 2.537e+06, recorded as 2.4046e+06 (within 4.81e+04)
+
+``record`` compares the run with release 1.0's row of ``runs/signoff.csv``,
+which revision 1.1's netlist freeze replaces. ``crossings`` finds
+``ahb_hresetn`` reaching 704 ``clk_core`` registers of the lanes' control
+(``command_pending``, ``kp`` and the other ``CTRL`` copies, ``status_request``)
+in the functional mode. The only path in the RTL is the test bypass of the
+fabric reset's synchronizer in ``cpr_reset_sync`` (``rst_out_n = test_mode ?
+rst_in_n : second_stage``), which ``scan_mode = 0`` closes in that mode, and
+release 1.0's netlist passed the same check. The cause in K16's netlist was
+not found in this run of work, so the whole sign-off of revision 1.1 is not
+passed and its netlist is not frozen. An earlier attempt at this run filled
+the disk and was stopped; its partial results are not counted.

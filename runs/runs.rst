@@ -697,3 +697,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``closure-1.1.rst``
+   * - S16: whole sign-off of K16
+     - ``78a3892``
+     - whole sign-off
+     - +0.117
+     - 0
+     - +0.042
+     - -
+     - kit's main rules clean
+     - 2.537
+     - ``closure-1.1.rst``
