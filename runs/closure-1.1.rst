@@ -192,7 +192,19 @@ which revision 1.1's netlist freeze replaces. ``crossings`` finds
 in the functional mode. The only path in the RTL is the test bypass of the
 fabric reset's synchronizer in ``cpr_reset_sync`` (``rst_out_n = test_mode ?
 rst_in_n : second_stage``), which ``scan_mode = 0`` closes in that mode, and
-release 1.0's netlist passed the same check. The cause in K16's netlist was
-not found in this run of work, so the whole sign-off of revision 1.1 is not
+release 1.0's netlist passed the same check. In K16's final netlist the
+timer, with the functional constraints (``scan_mode`` held at 0), still finds
+a path from the port to ``kp[0]`` through gates that synthesis built for the
+lane's capture condition, not through the synchronizer's bypass alone::
+
+   6.253 ^ ahb_hresetn (in)
+   ...   (seven buffers)
+   7.406 v _201069_/Y (sg13g2_nand2b_1)
+   7.547 v _201311_/X (sg13g2_and2_1)
+   ...   (five buffers and inverters)
+   8.577 ^ g_lane[0].u_lane.u_control.kp[0]$_DFFE_PP0P_/D (sg13g2_sdfrbp_1)
+
+Which part of the RTL that gate tree stands for was not found in this run of
+work, so the whole sign-off of revision 1.1 is not
 passed and its netlist is not frozen. An earlier attempt at this run filled
 the disk and was stopped; its partial results are not counted.
