@@ -204,7 +204,17 @@ lane's capture condition, not through the synchronizer's bypass alone::
    ...   (five buffers and inverters)
    8.577 ^ g_lane[0].u_lane.u_control.kp[0]$_DFFE_PP0P_/D (sg13g2_sdfrbp_1)
 
-Which part of the RTL that gate tree stands for was not found in this run of
-work, so the whole sign-off of revision 1.1 is not
+The same path is in the synthesized netlists of K9 and K16, so synthesis
+makes it, not the layout. Synthesis merged the capture condition of ``CTRL``
+(``ctrl_request_sync & ~ctrl_request_seen & fabric_reset_core_n``) with the
+synchronizer's bypass (``scan_mode ? ahb_hresetn : second_stage``) into
+reconvergent gates: ``scan_mode`` enters at a ``nand2`` with
+``second_stage``, while ``ahb_hresetn`` enters later at the ``nand2b`` above.
+The function is unchanged (the final equivalence proves it), but
+``scan_mode = 0`` no longer blocks the port at any one gate, so the path stays
+in the functional mode as a structural crossing. The next step is to keep the
+bypass as a cell of its own in synthesis (the synchronizer's output held from
+optimization), which changes the netlist and needs the base's closure again;
+it was not taken in this run of work, so the whole sign-off of revision 1.1 is not
 passed and its netlist is not frozen. An earlier attempt at this run filled
 the disk and was stopped; its partial results are not counted.
