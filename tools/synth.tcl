@@ -29,6 +29,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep each reset synchronizer whole, so that its test bypass stays a cell of
+# its own whose select scan_mode blocks the unsynchronized reset in the
+# functional mode. Merged into the logic that reads it, the bypass left no
+# single gate that scan_mode = 0 holds, and the timer then traced the fabric
+# reset straight into the lanes' control registers (run S16).
+set_keep_hierarchy -ports cpr_reset_sync
+
 # Read the RTL and the functional constraints
 read_rtl -top mudskipper_cpr -parameter LANES=$lanes rtl/*.sv
 read_sdc -read_dir /opt/signoff constraints/func.sdc
