@@ -14,8 +14,12 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 set loop1_bound 4.4
 source [file join [file dirname [info script]] .. constraints margin.sdc]
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners, keeping the port buffers, then
+# legalize
+source [file join [file dirname [info script]] port_buffers.tcl]
+hold_port_buffers
 repair_timing_helper
+release_port_buffers
 unset_path_exceptions -to $loop1_ends
 unset_path_exceptions -from $provision_starts
 detailed_placement

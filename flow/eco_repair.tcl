@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Keep the port buffers through every repair of this stage
+source [file join [file dirname [info script]] port_buffers.tcl]
+hold_port_buffers
+
 # First hold loop 1's update half to ECO_UPDATE_SLACK at the period:
 # set_max_delay counts from the same clock edges as the period. The bound ends
 # at registers, so that the scan outputs behind P keep their own budget. The
@@ -77,6 +81,7 @@ if { $hold * 1e9 < $::env(ECO_HOLD_MARGIN) } {
   puts [format "eco: hold keeps %.3f ns, repairing" [expr { $hold * 1e9 }]]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+release_port_buffers
 
 # Legalize the resized and added cells around the others
 set resized {}

@@ -14,7 +14,10 @@ close $channel
 # and sign-off never sees it.
 source [file join [file dirname [info script]] .. constraints margin.sdc]
 
-# Repair setup, then hand over to the legalizer
+# Repair setup with the port buffers kept, then hand over to the legalizer
+source [file join [file dirname [info script]] port_buffers.tcl]
+hold_port_buffers
 repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
+release_port_buffers
 unset_path_exceptions -to $loop1_ends
 unset_path_exceptions -from $provision_starts
