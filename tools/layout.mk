@@ -32,7 +32,7 @@ LAYOUT_SETTINGS := flow/config.mk tools/layout.mk
 LAYOUT_FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) \
 	flow/lanes.tcl flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/anchors.tcl \
 	flow/capture.tcl flow/port_flops.tcl flow/sram_ends.tcl flow/supplies.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-LAYOUT_PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/place_start.tcl flow/band_guards.tcl \
+LAYOUT_PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/place_start.tcl flow/band_guards.tcl flow/port_buffers.tcl \
 	flow/scan_stitch.tcl flow/resize_start.tcl flow/keepouts.tcl \
 	flow/place_repair.tcl flow/place_reports.tcl flow/report_clusters.tcl flow/report_room.tcl
 LAYOUT_CTS_INPUTS := $(LAYOUT_DIR)/place.def $(LAYOUT_SETTINGS) constraints/margin.sdc flow/lane_gates.tcl flow/cts_repair.tcl flow/sram_clock.tcl flow/stage_reports.tcl \
@@ -135,3 +135,16 @@ $(LAYOUT_FINAL).def: $(LAYOUT_DIR)/final.inputs
 $(LAYOUT_FINAL).gds: $(LAYOUT_DIR)/gds.inputs
 	$(LAYOUT_ECO_MAKE) do-gds
 	cp $(LAYOUT_ECO_RESULTS)/6_final.gds $@
+
+# The port-buffer guard of the repairs (flow/port_buffers.tcl) on a placed
+# layout whose buffer of ahb_hrdata[12] is replaced by a nand2: it must fail
+.PHONY: port-buffers-bad
+port-buffers-bad: $(LAYOUT_DIR)/place.def
+	@mkdir -p build/checks
+	@env LEF_FILES="$(addprefix $(LAYOUT_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)" \
+	  LIB_FILES="$(LOOP1_LIBS)" DEF_FILE=$< SDC_FILE=$(LAYOUT_SDC) FLOW_DIR=flow \
+	  /usr/local/bin/laypnr -no_init -no_splash -exit tests/cases/flow/port_buffers_bad.tcl > build/checks/port_buffers_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^port-buffers: FAIL, 1 ports lost their buffer' build/checks/port_buffers_bad.log; then \
+	  echo "port-buffers-bad: PASS, the guard caught the bad input: $$(grep '^port-buffers: FAIL' build/checks/port_buffers_bad.log)"; \
+	else tail -n 5 build/checks/port_buffers_bad.log; echo "port-buffers-bad: FAIL, exit code $$status"; exit 1; fi
