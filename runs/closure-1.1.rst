@@ -218,3 +218,69 @@ optimization), which changes the netlist and needs the base's closure again;
 it was not taken in this run of work, so the whole sign-off of revision 1.1 is not
 passed and its netlist is not frozen. An earlier attempt at this run filled
 the disk and was stopped; its partial results are not counted.
+
+Crossings and port buffers (runs K17 to K19)
+--------------------------------------------
+
+Synthesis now keeps each ``cpr_reset_sync`` whole (commit ``dec5a08``), so
+that its test bypass stays a cell of its own, a ``sg13g2_mux2_2`` whose select
+is ``scan_mode``, in all four synchronizers. The frozen RTL is unchanged. The
+new netlist has 124,648 logic cells (128,545 cells, 3,891 buffers, 6 ties),
+against K16's 125,535, since synthesis builds the rest anew. With the
+functional constraints and the slow library, the timer of the synthesized
+netlist finds paths from ``ahb_hresetn`` to one ``clk_core`` register, the
+synchronizer's first stage, where K16's synthesized netlist gave 705
+endpoints (the same probe on both netlists, ``find_timing_paths -from
+ahb_hresetn -to [all_registers -clock clk_core]``, up to 5,000 endpoints).
+
+Run K17 took the new netlist through the committed layout settings (seed 2)
+and run K18 through seed 1, side by side, each with 6 threads, in 6 and 7
+minutes. At the flow's final report K17 kept +0.204 ns of setup and K18
++0.099 ns; hold +0.066 and +0.056 ns (fast). First global-route overflow
+8,552 and 11,017 tracks, 1 and 4 at the end. Sign-off's slack, electrical
+and crossing checks on K17 (own ``--out``)::
+
+   PASS  crossings    6 of 6 items passed, 122 s
+   FAIL  electrical   18 of 19 items passed, 399 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: ahb_hrdata[12], ahb_hrdata[13]
+   PASS  slack        36 of 36 items passed, 401 s
+   figures: period_ns=6.25 setup_slack_ns=0.071874 hold_slack_ns=0.062369
+
+The crossing is closed. The port buffers of ``ahb_hrdata[12]`` and ``[13]``
+were in K17's placed layout (``output8572``) but not after the clock tree:
+the setup repair behind the tree rebuilt each buffer, with the inverter
+before it, into a ``sg13g2_nand2_2`` (``remap140337``) that drove the port.
+K16 had kept them by chance. The layout's three repairs (after placement,
+after the tree, and the timing ECO on the routed database) now hold every
+port's buffer ``dont_touch`` for the length of the repair and fail the stage
+if a port that met only buffers before meets logic after
+(``flow/port_buffers.tcl``, commit ``82cdde6``); the mark is taken off after
+each repair, since the late change's script rewires a scan output's buffer.
+An input under case analysis, ``scan_mode``, has no port buffer from the
+start and is not held. ``make port-buffers-bad`` replaces the buffer of
+``ahb_hrdata[12]`` in a placed layout by a ``nand2`` after the buffers are
+held, and the guard fails as it must::
+
+   port-buffers: FAIL, 1 ports lost their buffer in the repair: {ahb_hrdata[12] (bad_port_gate sg13g2_nand2_2)}
+
+Loop 1 on K17 (``make loop1-report`` with K17's sign-off extraction): the
+qualified registers keep 1.775 / 1.764 / 1.724 / 1.788 ns (lanes 0 to 3),
+the decision 0.296 / 0.348 / 0.421 / 0.268 ns, the update 0.328 / 0.277 /
+0.272 / 0.295 ns.
+
+Run K19 is K17 with the guard (commit ``82cdde6``, seed 2): all 448 buffered
+ports keep their buffers through the three repairs; the flow's final report
+reads setup +0.158 ns and hold +0.066 ns; first global-route overflow 8,396
+tracks, 2 at the end. A second build from the same inputs (after an edit of
+the layout's make include) gave the routed DEF byte for byte. Sign-off's
+slack, electrical and crossing checks (own ``--out``)::
+
+   PASS  crossings    6 of 6 items passed, 136 s
+   PASS  electrical   19 of 19 items passed, 436 s
+   PASS  slack        36 of 36 items passed, 437 s
+   figures: period_ns=6.25 setup_slack_ns=0.072366 hold_slack_ns=0.072566
+
+Loop 1 on K19: qualified registers 1.673 / 1.762 / 1.827 / 1.753 ns (against
+2.46 ns; listed), decision 0.072 / 0.290 / 0.191 / 0.204 ns, update 0.327 /
+0.321 / 0.324 / 0.221 ns. K19 is the base layout that goes to the whole
+sign-off.

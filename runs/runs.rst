@@ -707,3 +707,33 @@ cells without fill. A dash means the stage did not produce the figure.
      - kit's main rules clean
      - 2.537
      - ``closure-1.1.rst``
+   * - K17: reset synchronizers kept whole in synthesis, seed 2
+     - ``dec5a08``
+     - sign-off's slack, electrical and crossing checks, loop-1 report
+     - +0.072
+     - 0
+     - +0.062
+     - 8,552 first, 1 last
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - K18: K17 on seed 1
+     - ``dec5a08`` with seed 1
+     - final (flow's report)
+     - +0.099
+     - 0
+     - +0.056
+     - 11,017 first, 4 last
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - K19: K17 with the port buffers held through the repairs
+     - ``82cdde6``
+     - sign-off's slack, electrical and crossing checks, loop-1 report
+     - +0.072
+     - 0
+     - +0.073
+     - 8,396 first, 2 last
+     - -
+     - -
+     - ``closure-1.1.rst``
