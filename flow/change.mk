@@ -30,3 +30,8 @@ export ECO_BOUND_FLOP_CELL          = sg13g2_sdfrbp_2
 # error byte
 export ECO_ROOM_AREA                = 2000
 export ECO_ROOM_REACH               = 150
+
+# A register that the judgement reads keeps the Liberty fanout limit of 8
+# pins: beyond it, the base's loads hang on a buffer of this cell
+export ECO_FANOUT_LIMIT             = 8
+export ECO_FANOUT_BUFFER            = sg13g2_buf_2

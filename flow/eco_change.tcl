@@ -16,7 +16,7 @@ load_design 6_final_base.odb 6_final_base.sdc
 set_propagated_clock [all_clocks]
 
 foreach name {ECO_PATCH_CELLS ECO_NEW_REGISTERS ECO_CLOCK_LEAF_REACH ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_SLOW ECO_CAP_FAST ECO_MOVES
-              ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT ECO_CLOCK_ARRIVAL_TOLERANCE ECO_TREE_FANOUT ECO_TREE_BRANCH ECO_TREE_ROOT ECO_BOUND_FLOP_CELL ECO_ROOM_AREA ECO_ROOM_REACH
+              ECO_AREA_PER_PERIOD ECO_CLOCK_LEAF_LIMIT ECO_CLOCK_ARRIVAL_TOLERANCE ECO_TREE_FANOUT ECO_TREE_BRANCH ECO_TREE_ROOT ECO_BOUND_FLOP_CELL ECO_ROOM_AREA ECO_ROOM_REACH ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER
               RCX_RULES TECH_LEF FILL_CELLS SCAN_FLOP_CELL} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     puts "eco-change: FAIL, $name is not set"
@@ -157,6 +157,26 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set base_count [dict size $before]
+
+# Lock the clock trees' cells (every driver of a clock net) for the whole
+# change: in trial U19 a leaf buffer moved by one site in a repair, which
+# sign-off's frozen check fails. They are unlocked before the database is
+# written, so that they keep the base's placement status.
+set clock_cells {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+puts "eco-change: [llength $clock_cells] clock tree cells locked"
 
 remove_fillers
 global_route -start_incremental
@@ -1344,6 +1364,45 @@ set_max_transition 100 [current_design]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+
+# Keep the Liberty fanout limit on the registers that the judgement reads,
+# whose nets the repair left alone: where the judgement's inputs take such a
+# net over ECO_FANOUT_LIMIT pins, the base's own loads move behind a buffer
+# of their own, and the judgement keeps the register's pin. In trial U19
+# pending_error[10] of lane 3 drove 10 pins.
+set fanout_buffers 0
+set judgement_nets [dict create]
+dict for {name lane} $judgement_insts {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal] } {
+      dict set judgement_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $judgement_nets {
+  set loads 0
+  set base_pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if { [dict exists $before [$inst getName]] } {
+      lappend base_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if { $loads > $::env(ECO_FANOUT_LIMIT) && [llength $base_pins] > 1 } {
+    set buffer [insert_buffer -buffer_cell $::env(ECO_FANOUT_BUFFER) -load_pins $base_pins \
+      -buffer_name ${::prefix}fanout -net_name ${::prefix}fanout]
+    # The timing repairs that follow may take buffers out: not this one
+    set_dont_touch $buffer
+    incr fanout_buffers
+    puts "eco-change: $name drove $loads pins; its [llength $base_pins] base loads now hang on a buffer"
+  }
+}
+puts "eco-change: $fanout_buffers buffers keep the judgement's registers within $::env(ECO_FANOUT_LIMIT) loads"
 legalize_new
 
 # Time the judgement and its tree on the placement's wire estimate
@@ -1474,6 +1533,11 @@ set channel [open $::eco_report a]
 puts $channel [format "instances: %d before, %d added, %d moved, %d resized" $base_count $added $moved $resized]
 close $channel
 puts [format "eco-change: instances %d before, %d added, %d moved, %d resized" $base_count $added $moved $resized]
+
+# Give the clock trees' cells back their placement status
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Fill and write the database of the change's own flow variant
 filler_placement $::env(FILL_CELLS)
