@@ -1,13 +1,13 @@
 # Continuous integration
 
-CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early ci-layout ci-scan ci-loop1 ci-equiv \
+CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early ci-layout ci-routing ci-scan ci-loop1 ci-equiv \
 	ci-eco-bench ci-eco ci-eco-equiv
 
 .PHONY: ci ci-steps $(CI_STEPS)
 
 # Run independent steps side by side. Each tool keeps its own fixed thread
 # count; the layout flow itself runs one stage at a time.
-CI_JOBS ?= 5
+CI_JOBS ?= 6
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
@@ -41,11 +41,17 @@ ci-early: ci-flow
 	@echo "ci: early sign-off of the placed layout"
 	signoff run signoff/mudskipper_cpr.toml --early build/layout/place.def --out build/signoff-ci-early
 
-# Judge the routed layout: legal cells and macros, supplies, routes, router
-# rules, and setup and hold in both modes with extracted wires
+# Judge the routed layout: legal cells and macros, supplies, router rules, and
+# setup and hold in both modes with extracted wires
 ci-layout: ci-flow
 	@echo "ci: sign-off of the routed layout"
-	signoff run signoff/mudskipper_cpr.toml --only placement,macros,grid,routing,antenna,slack --out build/signoff-ci-layout
+	signoff run signoff/mudskipper_cpr.toml --only placement,macros,grid,antenna,slack --out build/signoff-ci-layout
+
+# Judge the routes in a run of their own beside the others, since this check
+# alone takes about 25 minutes
+ci-routing: ci-flow
+	@echo "ci: sign-off's routing check of the routed layout"
+	signoff run signoff/mudskipper_cpr.toml --only routing --out build/signoff-ci-routing
 
 # Shift through every scan chain of the final netlist, and check the reset
 ci-scan: ci-flow
