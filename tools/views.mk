@@ -9,6 +9,24 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_DIR)/abstract/netlist.v &: $(VIEWS_DEF)
 	$(call views_run,abstract,env $(VIEWS_ENV) ABSTRACT_FILE=$(VIEWS_DIR)/$(VIEWS_DESIGN).lef \
 	  NETLIST_FILE=$(VIEWS_DIR)/abstract/netlist.v $(VIEWS_TOOL_RUN) scripts/views_abstract.tcl)
 
+# Antenna values of the abstract against the routed layout, and the same check
+# on a copy of the abstract without them, which must fail
+$(VIEWS_DIR)/antenna.check: $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_DEF) scripts/views_antenna.tcl
+	$(call views_run,antenna,env $(VIEWS_ENV) ABSTRACT_FILE=$< ANTENNA_TABLE=$(VIEWS_DIR)/antenna.txt \
+	  $(VIEWS_TOOL_RUN) scripts/views_antenna.tcl)
+	grep '^views-antenna: PASS' $(VIEWS_DIR)/logs/antenna.log | tee $@
+
+views-antenna-bad: $(VIEWS_DIR)/$(VIEWS_DESIGN).lef
+	@mkdir -p $(VIEWS_DIR)/bad
+	sed -f tests/cases/views/no_antenna.sed $< > $(VIEWS_DIR)/bad/$(VIEWS_DESIGN).lef
+	@! cmp -s $< $(VIEWS_DIR)/bad/$(VIEWS_DESIGN).lef || { echo "views-antenna-bad: FAIL, the bad input equals the good one"; exit 1; }
+	@if env $(VIEWS_ENV) ABSTRACT_FILE=$(VIEWS_DIR)/bad/$(VIEWS_DESIGN).lef ANTENNA_TABLE=$(VIEWS_DIR)/bad/antenna.txt \
+	  $(VIEWS_TOOL_RUN) scripts/views_antenna.tcl > $(VIEWS_DIR)/bad/antenna.log 2>&1; then \
+	  echo "views-antenna-bad: FAIL, the check passed an abstract without antenna values"; exit 1; \
+	elif grep -q '^views-antenna: FAIL, .* faults in the abstract' $(VIEWS_DIR)/bad/antenna.log; then \
+	  echo "views-antenna-bad: PASS, the check caught the bad input: $$(grep '^views-antenna: FAIL' $(VIEWS_DIR)/bad/antenna.log)"; \
+	else tail -n 5 $(VIEWS_DIR)/bad/antenna.log; echo "views-antenna-bad: FAIL, the check stopped for another reason"; exit 1; fi
+
 # Copy the final netlist once it equals the DEF's. laypnr declares the wires
 # in an order of its own and heads the file with its version, so both are
 # compared without those lines.
