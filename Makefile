@@ -25,7 +25,7 @@ include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
 .PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report loop1-synth clock-report signoff clean \
-	views views-sdc-bad eco-frozen eco-reset-check eco-scan-shift eco-loop1-report signoff-eco views-eco
+	views views-sdc-bad views-antenna-bad eco-frozen eco-reset-check eco-scan-shift eco-loop1-report signoff-eco views-eco
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -169,7 +169,8 @@ VIEWS_ENV = VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DE
 	VIEWS_SPEF_$(corner)=$(VIEWS_DIR)/$(VIEWS_DESIGN)_$(corner).spef)
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v \
 	$(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode).sdc $(VIEWS_DIR)/timing/$(mode).check)
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode).sdc $(VIEWS_DIR)/timing/$(mode).check) \
+	$(VIEWS_DIR)/antenna.check
 
 # Keep each mode's timing from its original constraints
 .SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/timing/$(mode).signoff.rpt)
@@ -277,10 +278,10 @@ eco-reset-check:
 eco-scan-shift:
 	$(MAKE) scan-shift CHECKS_DIR=build/checks-eco SCAN_LAYOUT_DEF=$(ECO_LAYOUT_FINAL).def
 
-# The late change of revision 1.0 cuts the write-valid bit, the correction
-# marks and the angle-step select, and is already made in this layout, so
+# The late change of revision 1.1 cuts the write-valid bit, the correction
+# marks and the angle-step valid bit, and is already made in this layout, so
 # those registers keep no provision and need only meet
-ECO_LOOP1_QUALIFIED ?= *u_centroid.pending_valid *u_centroid.pending_correct* *u_centroid.pending_angle_select*
+ECO_LOOP1_QUALIFIED ?= *u_centroid.pending_valid *u_centroid.pending_correct* *u_centroid.pending_step_valid
 
 eco-loop1-report:
 	$(MAKE) loop1-report SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LOOP1_DEF=$(ECO_LAYOUT_FINAL).def LOOP1_REPORT=build/checks-eco/loop1.rpt \

@@ -1,0 +1,3 @@
+# Deliberate bad input for the antenna check of the views: the abstract
+# without its antenna values
+/ANTENNA/d
