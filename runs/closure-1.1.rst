@@ -284,3 +284,117 @@ Loop 1 on K19: qualified registers 1.673 / 1.762 / 1.827 / 1.753 ns (against
 2.46 ns; listed), decision 0.072 / 0.290 / 0.191 / 0.204 ns, update 0.327 /
 0.321 / 0.324 / 0.221 ns. K19 is the base layout that goes to the whole
 sign-off.
+
+Whole sign-off of K19 (run S19)
+-------------------------------
+
+``signoff run signoff/mudskipper_cpr.toml --record`` on K19's build, with the
+files of commit ``e8131f9``, in 42 minutes beside other runs, ends with
+``SIGNOFF PASS``: 29 checks pass and five have nothing to judge (frozen,
+rebuilt, levels and faults, and record, which the run wrote)::
+
+   PASS  crossings    6 of 6 items passed, 394 s
+   PASS  electrical   19 of 19 items passed, 601 s
+   PASS  slack        36 of 36 items passed, 612 s
+   PASS  gatesim      24 of 24 items passed, 961 s
+   PASS  ir           2 of 2 items passed, 1956 s
+   PASS  lvs          11 of 11 items passed, 2234 s
+   PASS  drc          3 of 3 items passed, 2486 s
+   figures: ... synth_cells=1.2854e+05 die_area_um2=4.6929e+06 core_area_um2=4.5984e+06
+     cell_area_um2=2.5149e+06 wire_length_um=8.52e+06 power_mw=123.04 period_ns=6.25
+     setup_slack_ns=0.072366 hold_slack_ns=0.072566 ...
+   SIGNOFF PASS mudskipper_cpr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+IR drop 0.110% on VDD and 0.089% on VSS; LVS compared 312,360 instances,
+186,556 nets and 462 ports; DRC ran the kit's 590 main rules clean (extra
+rules and density left out, as at release 1.0); bench 16 of 16, lines 100%,
+branches 99.459%, mutants 27 of 30 and 19 of 20 in control logic. The
+figures went to ``runs/signoff.csv`` (commit ``77f869e``). The project's own
+checks pass on K19 as well: floorplan and scan targets (61.48% at the
+floorplan, 67.07% placed), clock report, reset check (1,704 checks on the RTL
+and on the synthesized netlist), scan shift (16 chains) and final equivalence
+(79 s); the loop-1 report fails on the provision only, as listed.
+
+Late change on the frozen base (trials U19 and U20)
+---------------------------------------------------
+
+``make eco-change`` on K19 (trial U19, commit ``e8131f9``) placed each
+lane's judgement 2 to 10 um from its upper error byte and passed
+``make eco-frozen``, ``eco-equiv`` (80 s), ``eco-scan-shift`` and
+``eco-reset-check``. Sign-off's checks of the changed layout (own ``--out``)
+found two faults besides the known setup miss::
+
+   FAIL  frozen       7 of 8 items passed, 327 s
+           fail clock_tree: 1 changes: clkbuf_leaf_124__000455_ (was sg13g2_buf_4 ... at 819.36 264.6 MX,
+             is sg13g2_buf_4 ... at 819.84 264.6 MX)
+   FAIL  electrical   13 of 19 items passed, 386 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst g_lane[3].u_lane.u_centroid.pending_error[10]$_DFF_PN0_/Q 10 (at most 8)
+   OPEN  slack        35 of 36 items passed, 388 s
+           fail setup/func/slow_1p08V_125C: -0.51905 ns ...
+
+A leaf buffer of the clock tree moved by one site during the change's timing
+repair, since the script locked the base's cells only around its own
+legalizations. ``pending_error[10]`` of lane 3 drove 10 pins once the
+judgement took three of them, and the design repair, which holds the base's
+nets and the judgement's, could not split it. The script now locks every
+driver of a clock net for the whole change and unlocks it before writing, and
+hangs the base's loads of such a register on a buffer of its own, held
+``dont_touch`` through the later repairs, so that the judgement keeps the
+register's pin (commit ``bbf947c``).
+
+Trial U20 (commit ``bbf947c``): 3,426 clock tree cells locked, one fanout
+buffer added (lane 3, bit 10), 933 instances added, 30 moved and 76 resized
+(0.56% of K19's 170,542 instances without fill). Judgement and tree, routed,
+after the change's repair (slow corner)::
+
+   lane 0: judgement 1.091 ns, tree 1.246 ns, together 2.337 ns
+   lane 1: judgement 1.137 ns, tree 1.100 ns, together 2.237 ns
+   lane 2: judgement 1.112 ns, tree 1.026 ns, together 2.139 ns
+   lane 3: judgement 0.992 ns, tree 1.131 ns, together 2.123 ns
+
+Sign-off's checks of U20 (own ``--out``)::
+
+   PASS  crossings    6 of 6 items passed, 186 s
+   PASS  frozen       8 of 8 items passed, 313 s
+   PASS  electrical   19 of 19 items passed, 393 s
+   OPEN  slack        35 of 36 items passed, 394 s
+           fail setup/func/slow_1p08V_125C: -0.47043 ns (at least 0), g_lane[1].u_lane.u_centroid.pending_error[14]$_DFF_PN0_/Q_N
+             to g_lane[1].u_lane.u_centroid.quarter_error[19]$_DFF_PN0_/D; 289 of 31360 endpoints miss, by 86.89 ns in all
+   figures: period_ns=6.25 setup_slack_ns=-0.47043 hold_slack_ns=0.07148
+
+The crossing check of the changed layout passes, so the functional mode has
+no new path from either reset or across the clocks. ``make
+eco-loop1-report`` on U20 (with the qualified registers of revision 1.1,
+commit ``2857ae1``): the cut registers keep 1.386 to 1.596 ns, and the
+decision and update miss by 0.432 to 0.470 ns through the judgement. The
+late change on the frozen base misses by 0.470 ns, against the best figure
+of 0.403 ns (U15 on K16), since K19 keeps about 0.05 to 0.1 ns less from the
+qualified registers than K16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Base
+     - Setup at sign-off (ns)
+     - Hold (ns)
+     - Added and moved
+     - Frozen, electrical, crossings
+   * - U15
+     - K16
+     - -0.403
+     - +0.042
+     - 921 and 41
+     - frozen passed; others not run
+   * - U19
+     - K19
+     - -0.519
+     - +0.072
+     - 932 and 14
+     - frozen and electrical failed, crossings passed
+   * - U20
+     - K19
+     - -0.470
+     - +0.071
+     - 933 and 30
+     - all passed

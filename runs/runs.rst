@@ -737,3 +737,33 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``closure-1.1.rst``
+   * - S19: whole sign-off of K19, recorded
+     - ``e8131f9``
+     - whole sign-off, ``SIGNOFF PASS``
+     - +0.072
+     - 0
+     - +0.073
+     - -
+     - kit's main rules clean
+     - 2.515
+     - ``closure-1.1.rst``
+   * - U19: late change on K19
+     - ``e8131f9``
+     - routed change, sign-off's slack, electrical, crossing and frozen checks
+     - -0.519
+     - -
+     - +0.072
+     - -
+     - -
+     - -
+     - ``closure-1.1.rst``
+   * - U20: U19 with the clock trees locked and the fanout kept
+     - ``bbf947c``
+     - routed change, sign-off's slack, electrical, crossing and frozen checks
+     - -0.470
+     - -86.89
+     - +0.071
+     - -
+     - -
+     - -
+     - ``closure-1.1.rst``
