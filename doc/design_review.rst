@@ -417,7 +417,7 @@ V19. Cases that passed are listed after the table.
        from them.
      - ``make eco-budget`` per lane; ``make loop1-report`` at the restated
        provision; the routed trial.
-     - open: placed on K9 the two parts take 1.88 to 2.26 ns (run J5), the provision is restated at 2.46 ns, and K9 keeps 1.573 to 1.665 ns, so ``make loop1-report`` fails and trial U14 misses by 0.577 ns at sign-off; on run K16 the base keeps 1.768 to 1.823 ns and trial U15 misses by 0.403 ns
+     - open: placed on K9 the two parts take 1.88 to 2.26 ns (run J5), the provision is restated at 2.46 ns, and K9 keeps 1.573 to 1.665 ns, so ``make loop1-report`` fails and trial U14 misses by 0.577 ns at sign-off; on run K16 the base keeps 1.768 to 1.823 ns and trial U15 misses by 0.403 ns; on the frozen base (run K19) it keeps 1.673 to 1.827 ns and trial U20 misses by 0.470 ns (release run H2)
    * - R20
      - The tree was sized for 34 cut gates, but there is one AND for the
        loads of ``Q`` and one NAND for those of ``Q_N`` of each qualified
@@ -441,7 +441,7 @@ V19. Cases that passed are listed after the table.
        them only as fast as loop 1's estimated miss (runs Z7 and Z8); no RTL
        form helped (runs Z1 to Z6).
      - Sign-off's slack check on the base.
-     - passed: no CORDIC endpoint misses at sign-off on run K9; with the bound extended to the phase loop (run K16) sign-off's slack check meets setup (+0.117 ns) and hold (+0.042 ns)
+     - passed: no CORDIC endpoint misses at sign-off on run K9; with the bound extended to the phase loop (run K16) sign-off's slack check meets setup (+0.117 ns) and hold (+0.042 ns); the frozen base passes the whole sign-off (run S19: setup +0.072 ns, hold +0.073 ns)
    * - V13
      - Bit 0 of ``B - 1`` is always the inverse of bit 0 of ``B``, so
        ``pending_bound_less[0]`` equals ``pending_bound_not[0]``.
@@ -460,7 +460,7 @@ V19. Cases that passed are listed after the table.
        from the register itself, and the check uses other patterns.
      - ``make eco-scan-shift``, which shifts its own patterns through every
        chain.
-     - passed: ``make eco-scan-shift`` on U14, 16 chains with the pattern ``0011...`` and a single 1 in zeros, 0 wrong bits
+     - passed: ``make eco-scan-shift`` on U14 and on U19, 16 chains with the pattern ``0011...`` and a single 1 in zeros, 0 wrong bits
    * - V15
      - The change adds about 122 cells a lane, where the plan keeps room for
        about 100 beside ``P``.
@@ -469,7 +469,7 @@ V19. Cases that passed are listed after the table.
        the judgement, the bound flops and the tree's roots (about 46 cells);
        the cut gates and branch buffers stand at the qualified registers.
      - Change's report: added and moved instances against 0.8%.
-     - passed: U14 added 914 and moved 7 instances (0.55%); the judgement stands 0 to 11 um from the upper byte
+     - passed: U14 added 914 and moved 7 instances (0.55%); U20 on the frozen base added 933 and moved 30 (0.56% of 170,542 without fill); the judgement stands 0 to 11 um from the upper byte
    * - V16
      - The bound flops take ``sg13g2_sdfrbp_2``, where the specification
        names ``sg13g2_sdfrbp_1`` for every flop.
@@ -502,7 +502,36 @@ V19. Cases that passed are listed after the table.
      - None needed: the capture enable comes from the lane's request
        synchronizer as in the base.
      - Sign-off's crossing check on the changed layout.
-     - open: sign-off's crossing check was not run on the changed layout
+     - passed: sign-off's crossing check passes on the changed layout of trials U19 and U20 (6 of 6 items)
+   * - R23
+     - Synthesis merged the test bypass of the fabric reset's synchronizer
+       (``scan_mode ? ahb_hresetn : second_stage``) into the lanes' ``CTRL``
+       capture gates, so ``scan_mode = 0`` blocked ``ahb_hresetn`` at no
+       single gate, and sign-off's crossing check found it reaching 704
+       ``clk_core`` registers in the functional mode (run S16).
+     - serious
+     - Synthesis keeps each ``cpr_reset_sync`` whole, so that the bypass is a
+       ``mux2`` cell selected by ``scan_mode``.
+     - Sign-off's crossing check on the base and the changed layout; a timer
+       probe of the synthesized netlist (705 endpoints before, 1 after).
+     - passed: crossings 6 of 6 on K17, K19 (S19) and U20
+   * - R24
+     - The setup repair behind the clock tree rebuilt the port buffers of
+       ``ahb_hrdata[12]`` and ``[13]`` into ``nand2`` gates that drove the
+       ports (run K17).
+     - minor
+     - The layout's repairs hold every port buffer ``dont_touch`` and fail
+       the stage if a buffered port meets logic after a repair.
+     - Sign-off's ``port_buffers`` item; ``make port-buffers-bad``.
+     - passed: electrical 19 of 19 on K19; the guard fails on the bad input
+   * - R25
+     - The late change moved a clock leaf buffer by one site, and the
+       judgement took one register over the fanout limit of 8 (trial U19).
+     - minor
+     - The change locks every clock driver for its whole length, and hangs
+       the base's loads of such a register on a buffer of their own.
+     - Sign-off's ``frozen`` and ``electrical`` checks on the changed layout.
+     - passed: frozen 8 of 8 and electrical 19 of 19 on U20
 
 The reviewer also confirmed by simulation, with its own testbenches: both
 forms of the judgement against the rule over all 1,048,576 cases, and the
