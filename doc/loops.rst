@@ -216,7 +216,22 @@ gain would take the qualified registers' paths out of the decision's logic,
 which is a change of the RTL. In the base's closure after the freeze (run
 K16, ``runs/closure-1.1.rst``) the qualified registers keep 1.768 to 1.823
 ns, the decision 0.181 to 0.385 ns and the update 0.281 to 0.422 ns, and the
-late change misses by 0.403 ns (trial U15).
+late change misses by 0.403 ns (trial U15), the best figure of revision 1.1.
+
+At release 1.1 (run H2, the clean run of the netlist-frozen base, whose layout
+equals run K19's) the qualified registers keep 1.673 to 1.827 ns against the
+provision of 2.46 ns, while the decision keeps 0.072 to 0.290 ns and the
+update 0.221 to 0.327 ns in every lane, so loop 1 closes at 160 MHz with the
+restructuring and only the provision is short. The late change made on that
+database misses setup by 0.470 ns (trial U20): its judgement takes 0.99 to
+1.14 ns and its tree 1.03 to 1.25 ns after the held error, 2.12 to 2.34 ns in
+all, against the 1.67 to 1.83 ns that the base keeps. In both releases the
+restructuring of loop 1 is what the base's timing rests on: release 1.0 moved
+the decision and the table update into one cycle around the pending write, and
+revision 1.1 moved the qualified registers out of the head of the decision,
+which raised their slack from 0.4 to 0.9 ns (release 1.0) to 1.7 to 1.8 ns
+without changing the loop's function or latency. Closing the late change would
+take the remaining 0.5 to 0.7 ns out of the decision's own logic.
 
 Both revisions run cycle for cycle against the reference model. Every bench
 run compares each lane's decisions, errors and table writes with the model;
