@@ -112,6 +112,17 @@ foreach row $rows {
 }
 close $table
 
+# Largest of the {area layer} pairs: the abstract gives a pin's gate and
+# diffusion areas as seen from each layer of its wire, the highest layer
+# seeing them all
+proc area_max {pairs} {
+  set largest 0.0
+  foreach pair $pairs {
+    set largest [expr {max($largest, [lindex $pair 0])}]
+  }
+  return $largest
+}
+
 # Read the abstract's pins as a library cell
 read_lef -library $::env(ABSTRACT_FILE)
 set master ""
@@ -137,9 +148,9 @@ foreach row $rows {
   set model [$mterm getDefaultAntennaModel]
   set lef_gate 0.0
   if { $model ne "NULL" && $model ne "" } {
-    set lef_gate [area_sum [$model getGateArea]]
+    set lef_gate [area_max [$model getGateArea]]
   }
-  set lef_diff [area_sum [$mterm getDiffArea]]
+  set lef_diff [area_max [$mterm getDiffArea]]
   if { abs($lef_gate - $gate) > 0.001 } {
     lappend faults "$name: gate area $lef_gate in the abstract, $gate in the layout"
   }
