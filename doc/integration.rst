@@ -2,15 +2,19 @@ Integration notes
 =================
 
 Mudskipper-CPR is delivered as one hardened block, ``mudskipper_cpr``, with
-``LANES = 4``. Its die is 2519.52 x 1821.96 um, its signal pins lie on the
-west, east and south edges, and its supplies are TopMetal1 straps. This page
-tells you what the chip must provide around the block and how to build the
-views that you integrate. The ports and registers are in the interface
-description and the behaviour in the specification.
+``LANES = 4``. In revision 1.1 its die is 2554.56 x 1837.08 um, its signal
+pins lie on the west, east and south edges, and its supplies are TopMetal1
+straps. This page tells you what the chip must provide around the block and
+how to build the views that you integrate. The ports and registers are in the
+interface description and the behaviour in the specification.
 
-The figures come from run R10, the routed layout that passed the whole
-sign-off run, unless they name run V1, which built the views of R10 and
-measured them on the same layout (*Hand-off views run record: R10*).
+The base layout of revision 1.1 is run K19, the netlist-frozen layout, and its
+whole sign-off, run S19, passed. The late change, revision
+``mudskipper_cpr_eco``, is trial U20 on K19 (*Run record: closure of revision
+1.1, runs K11 to K14*, sections "Whole sign-off of K19 (run S19)" and "Late
+change on the frozen base (trials U19 and U20)"). Run V4 built the base's
+views from K19's final DEF, and run V5 those of the late change from U20. Each
+figure below names the run that made it.
 
 Pins and edges
 --------------
@@ -21,7 +25,9 @@ lanes are horizontal strips stacked from south to north. Each lane's ``sym_``
 and ``freq_`` pins lie on the west edge within that lane's strip and its
 ``dem_`` pins on the east edge within the same strip, so you can route every
 lane straight across. Every pin is 0.20 um wide and 0.72 um deep and touches
-the die edge. The positions below are read from the abstract of run V1.
+the die edge. The positions below are the pin centres in the abstract of run
+V4. The ECO revision's abstract (run V5) has the same pins at the same
+places.
 
 .. list-table::
    :header-rows: 1
@@ -33,24 +39,26 @@ the die edge. The positions below are read from the abstract of run V1.
    * - ``sym_*`` and ``freq_estimate`` of lanes 0, 1, 2 and 3
      - west
      - Metal3
-     - y 24.3 to 327.1, 595.5 to 897.9, 923.9 to 1226.7 and 1495.1 to 1797.5
+     - y 24.36 to 330.96, 599.34 to 905.52, 931.56 to 1238.16 and 1506.54 to
+       1812.72
    * - ``clk_core``, ``rst_core_n``
      - west
      - Metal3
-     - y 913.4 and 908.4, at the boundary of lanes 1 and 2
+     - y 921.06 and 916.02, at the boundary of lanes 1 and 2
    * - ``dem_*`` of lanes 0, 1, 2 and 3
      - east
      - Metal3
-     - y 26.4 to 325.0, 598.0 to 895.8, 926.0 to 1224.6 and 1497.6 to 1795.4
+     - y 26.46 to 328.86, 601.86 to 903.42, 933.66 to 1236.06 and 1509.06 to
+       1810.62
    * - ``ahb_*``, ``clk_fabric``, ``scan_en``, ``scan_mode``, ``scan_in[15]``,
        ``scan_out[15]``
      - south
      - Metal4
-     - x 1163.9 to 1357.8
+     - x 1181.28 to 1375.20
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - south
      - Metal4
-     - x 92.5 to 2426.8, spread along the edge
+     - x 93.60 to 2460.96, spread along the edge
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline,
 so the chip reaches the pins at the edges and routes over the block on
@@ -85,34 +93,50 @@ the lanes seeing a fabric reset before the registers clear.
 Every port budget counts from the mean arrival of the block's own clock at its
 registers, not from the clock pin. The stand-alone constraints of the views
 name the register nearest that mean at the slow, typical and fast corners as
-``-reference_pin``: ``g_lane[0].u_lane.u_phase.phi[2]$_DFFE_PP0P_/CLK`` for
-``clk_core`` and ``u_regs.g_lane[2].frames[2]$_DFFE_PN0P_/CLK`` for
-``clk_fabric`` (run V1). Balance ``clk_core`` between this block
-and its two neighbours so that their leaf clocks arrive together, and allow for
-the block's own clock arrival, from the clock pin with the constraints' driver
-and 5% derates (early and late, in ns):
+``-reference_pin``. In the base's views (run V4) these are
+``g_lane[2].u_lane.u_centroid.neighbour_angle[144]$_DFFE_PN0P_/CLK`` for
+``clk_core`` and ``u_regs.control[31]$_DFFE_PP_/CLK`` for ``clk_fabric``. The
+ECO revision's views (run V5) name
+``g_lane[2].u_lane.u_centroid.neighbour_angle[119]$_DFFE_PN0P_/CLK`` and
+``u_regs.slot_entry[60]$_DFFE_PP_/CLK``, so use the constraints of the
+revision that you integrate.
+
+Balance ``clk_core`` between this block and its two neighbours so that their
+leaf clocks arrive together, and allow for the block's own clock arrival. The
+layout flow's clock report of run K19 gives it from the clock pin, derates
+included, late at the slow corner and early at the fast corner (ns):
 
 .. list-table::
    :header-rows: 1
 
    * - Sink
-     - Slow (1.08 V, 125 C)
-     - Typical (1.20 V, 25 C)
-     - Fast (1.32 V, -40 C)
-   * - ``clk_core`` reference register
-     - 1.80 to 1.99
-     - 1.16 to 1.28
-     - 0.79 to 0.88
-   * - ``clk_core`` SRAM clock pins, fed ahead of the registers
-     - 0.74 to 1.28
-     - 0.49 to 0.85
-     - 0.34 to 0.59
-   * - ``clk_fabric`` reference register
-     - 0.56 to 0.62
-     - 0.38 to 0.42
-     - 0.28 to 0.31
+     - Slow (1.08 V, 125 C), late
+     - Fast (1.32 V, -40 C), early
+   * - ``clk_core`` registers (14,690)
+     - 1.805 to 2.168, mean 1.949
+     - 0.709 to 0.850, mean 0.764
+   * - ``clk_core`` port registers (328)
+     - 1.849 to 2.003
+     - 0.737 to 0.796
+   * - ``clk_core`` SRAM clock pins (8), fed ahead of the registers
+     - 0.827 to 0.980
+     - 0.334 to 0.386
+   * - ``clk_fabric`` registers (659)
+     - 0.717 to 0.744, mean 0.732
+     - 0.292 to 0.309, mean 0.299
+   * - ``clk_fabric`` port registers (326)
+     - 0.727 to 0.743
+     - 0.295 to 0.306
 
-These arrivals come from run V1, with the extracted wires of each corner.
+Sign-off puts the late mean arrival of ``clk_core`` at 1.979, 1.256 and
+0.842 ns at the slow, typical and fast corners, and that of ``clk_fabric`` at
+0.758, 0.495 and 0.343 ns (run S19). At the slow corner no port register lies
+more than 0.171 ns from the mean on ``clk_core`` or 0.031 ns on
+``clk_fabric`` (run S19).
+
+The delay SRAMs get 0.970 to 1.092 ns of clock advance on the mean at the slow
+corner and the statistics SRAMs 1.017 to 1.122 ns, against the planned 1.0 ns
+(run K19). Lane 0's delay SRAM is the one below the plan, by 0.030 ns.
 
 The budgets of the functional mode ``func`` leave the share of the period
 below to the chip. Minimum delays are hold budgets.
@@ -184,21 +208,26 @@ Power
 -----
 
 The block's supplies are its TopMetal1 straps, 2.2 um wide, 33 for ``VDD`` and
-33 for ``VSS``. They run north to south over the full core height, ``VDD`` and
-``VSS`` in turn, with 75.6 um between two straps of one net. The chip feeds them
-from TopMetal2 straps that run east to west, ``VDD`` and ``VSS`` in turn, with
-151.2 um between two straps of one net, the first ``VDD`` strap 37.8 um above
-the die's south edge and each ``VSS`` strap half a pitch above a ``VDD`` one.
-Sign-off takes every crossing of a TopMetal2 strap with a TopMetal1 strap of
-the same net as a feed point, 396 on each rail, so the chip must put a via
-stack at each of them.
+34 for ``VSS`` (run K19). They run north to south over the full core height,
+``VDD`` and ``VSS`` in turn, with 75.6 um between two straps of one net. The
+chip feeds them from TopMetal2 straps that run east to west, ``VDD`` and
+``VSS`` in turn, with 151.2 um between two straps of one net, the first ``VDD``
+strap 37.8 um above the die's south edge and each ``VSS`` strap half a pitch
+above a ``VDD`` one. Every crossing of a TopMetal2 strap with a TopMetal1 strap
+of the same net is a feed point, 396 on ``VDD`` and 408 on ``VSS``, and the
+chip must put a via stack at each of them. ``make power-sources`` writes them
+from the final DEF for the IR drop check.
 
-Sign-off analysed the block's static IR drop from those feed points and found
-0.09% on ``VDD`` and on ``VSS`` (run R10), within the block's own limit of 3%
-a rail. The drop of the chip's TopMetal2 grid and bumps up to the feed points
-comes on top of it, so the chip's budget must leave room for it. If your
-TopMetal2 straps have another pitch or offset, write the feed points again
-with ``scripts/power_sources.py`` (``--pitch`` and ``--offset``) and run the IR
+Sign-off analysed the block's static IR drop from the feed points and found
+0.110% (1.32 mV) on ``VDD`` and 0.089% (1.06 mV) on ``VSS`` (run S19), within
+the block's own limit of 3% a rail. Note that S19 read feed points written for
+release 1.0's outline, which has one ``VSS`` strap fewer. It therefore fed
+``VSS`` at 396 points and left out the 12 on the easternmost ``VSS`` strap
+(x 2526.56 um). Feeding that strap as well can only lower the drop. The drop
+of the chip's TopMetal2 grid and bumps up to the feed points comes on top of
+the block's, so the chip's budget must leave room for it. If your TopMetal2
+straps have another pitch or offset, write the feed points again with
+``scripts/power_sources.py`` (``--pitch`` and ``--offset``) and run the IR
 drop check again.
 
 Fill and density
@@ -223,18 +252,23 @@ no chain has a lockup latch.
    * - Chains
      - Clock
      - Flops in each chain
-   * - 0 to 13
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13
      - ``clk_core``
      - 979
-   * - 14
+   * - 2, 5, 8, 11 and 14
      - ``clk_core``
      - 980
    * - 15
      - ``clk_fabric``
      - 659
 
-These lengths are those of the R10 netlist (15,345 flops), traced by
-``scripts/scan_chains.py`` in run V1. The modes are set at the ports:
+These lengths are those of K19 (15,349 flops), traced from its final DEF by
+``scripts/scan_chains.py``, and the scan shift check passed on all 16 chains
+(run K19). The late change adds 64 registers to the existing chains. In trial
+U20 chains 0, 1, 5, 6, 11, 12 and 14 hold 982 flops, the other ``clk_core``
+chains 983, and chain 15 holds 675 (``make eco-frozen``).
+
+The modes are set at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -302,14 +336,14 @@ them:
      - folder of ``func.sdc`` and ``shift.sdc``
      - ``constraints``
 
-For the ECO revision, for example::
-
-    make views VIEWS_REVISION=eco VIEWS_DESIGN=mudskipper_cpr_eco \
-        VIEWS_DEF=... VIEWS_NETLIST=... VIEWS_GDS=...
+``make views-eco`` builds the ECO revision's views into ``build/views/eco/``
+from the late change's final database. Its layout keeps the top cell name
+``mudskipper_cpr``, so the views of both revisions name the same cell. Keep
+them in separate libraries.
 
 The target runs two steps at a time, each with 4 threads, and fails when any
-view or check fails. It took 15 minutes in run V1, most of it in the four
-timing sessions of the constraints.
+view or check fails. It took 11 minutes in run V4 and 9 minutes in run V5,
+most of it in the four timing sessions of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +353,8 @@ timing sessions of the constraints.
    * - ``mudskipper_cpr.gds``
      - a copy of the flow's final GDS
    * - ``mudskipper_cpr.lef``
-     - abstract: outline, signal pins, ``VDD`` and ``VSS`` on TopMetal1,
-       obstructions from Metal1 to TopMetal1
+     - abstract: outline, signal pins with their antenna values, ``VDD`` and
+       ``VSS`` on TopMetal1, obstructions from Metal1 to TopMetal1
    * - ``mudskipper_cpr_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
        ``_fast_1p32V_m40C.lib``
      - timing model of the ``func`` mode, each written in a session that
@@ -328,7 +362,8 @@ timing sessions of the constraints.
        without its driving cells
    * - ``mudskipper_cpr.v``
      - the final netlist, without supply pins, fill cells and antenna diodes,
-       checked equal to the DEF's netlist
+       checked equal to the DEF's netlist (170,539 instances in run V4 and
+       171,464 in run V5)
    * - ``mudskipper_cpr_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
      - wires extracted as sign-off extracts them, with the technology LEF's via
@@ -338,22 +373,48 @@ timing sessions of the constraints.
      - stand-alone constraints of each mode
    * - ``timing/func.check``, ``timing/shift.check``
      - the proof that each stand-alone copy times as the original
+   * - ``antenna.check``, ``antenna.txt``
+     - the result of the antenna check, and the gate, diffusion and wire
+       areas of each signal pin in the routed layout
 
 The netlist has no supply pins because the kit's Verilog cell models have
 none, so it serves gate-level simulation and flat timing as it is. The
 timing models leave out the driving cells of the constraints, because a
 model would otherwise count the clock pin's driver into every arc.
 
-The constraints in ``constraints/`` source sign-off's helper to find the mean
-clock arrival. ``scripts/views_sdc.tcl`` expands them on the routed layout,
-with the three corners loaded, into plain SDC that sources nothing: the
-helper's chosen register takes the place of each ``at_mean_arrival`` result,
-and the clocks are propagated unconditionally. A second session then reads the
-stand-alone copy alone, and ``make views`` fails unless both give the same
-clocks, worst and total slack at every corner, worst slack through every port,
-worst 20 endpoints of every path group at every corner, ``check_setup`` report
-and limit violations. ``make views-sdc-bad`` runs the same check on a copy
-whose reference registers are removed, and passes only if the check fails.
+The constraints in ``constraints/`` source a procedure of the sign-off command,
+``at_mean_arrival``, to find the mean clock arrival. ``scripts/views_sdc.tcl``
+expands them on the routed layout, with the three corners loaded, into plain
+SDC that sources nothing: the register that the procedure chooses takes the
+place of each ``at_mean_arrival`` result, and the clocks are propagated
+unconditionally. A second session then reads the stand-alone copy alone, and
+``make views`` fails unless both give the same clocks, worst and total slack
+at every corner, worst slack through every port, worst 20 endpoints of every
+path group at every corner, ``check_setup`` report and limit violations.
+``make views-sdc-bad`` runs the same check on a copy whose reference registers
+are removed, and passes only if the check fails.
+
+The abstract carries the antenna values of the block's side of each signal
+pin: the area, side area and cut area of the pin's wire inside the block on
+each layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``,
+``ANTENNAPARTIALCUTAREA``), the diffusion area of the drivers and antenna
+diodes on its net (``ANTENNADIFFAREA``), and for an input the gate area that
+it reaches and the largest ratios that the block's own wire gives
+(``ANTENNAGATEAREA``, ``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
+``ANTENNAMAXCUTCAR``). The chip's router can therefore judge the wires that it
+adds to each pin. In runs V4 and V5, 451 of the 460 signal pins carry them.
+The other nine are inputs that no cell reads and that have no wire inside the
+block, the AHB attributes ``ahb_hburst[2:0]``, ``ahb_hmastlock``,
+``ahb_hprot[3:0]`` and ``ahb_htrans[0]``, which the block ignores.
+
+``scripts/views_antenna.tcl`` checks the values against the routed layout.
+The gate and diffusion areas of each pin must equal those of the cells on its
+net, and a pin whose net has wire inside the block must carry a partial metal
+area. The check passed on all 460 signal pins in runs V4 and V5. ``make
+views-antenna-bad`` runs it on a copy of the abstract without its antenna
+lines and passes only if the check fails, which it did with 905 faults on
+the abstracts of V4 and V5. Check the antenna rule on the merged GDS all the same, since
+only there are the block's wires and the chip's seen together.
 
 Software
 --------
@@ -372,25 +433,58 @@ coasts: the reference model's carriers lock with ``KP = 5``, ``KI = 14`` and
 ``LEARN = 2``, and went unstable across 720-symbol gaps with ``KI`` of 11 or
 less.
 
+Changes from release 1.0
+------------------------
+
+Revision 1.1 restructures loop 1 in ``cpr_centroid`` for the late change,
+with no change of function or latency, so software and the register map stay
+as they were. For the chip, the following changed:
+
+* The die grew from 2519.52 x 1821.96 um to 2554.56 x 1837.08 um to hold the
+  restructured logic (*Mudskipper-CPR*, section "Outline of revision 1.1").
+  The east edge lies 35.04 um further east and the north edge 15.12 um
+  further north.
+* Every port keeps its edge, layer, size and order. The lane strips grew with
+  the core, so the west and east pins of each lane lie up to 15.2 um higher
+  (lane 3 the most), ``clk_core`` and ``rst_core_n`` about 7.6 um higher, and
+  the south group 17.4 um further east. The spread scan pins now reach from
+  x 93.60 to 2460.96 um.
+* The wider die has one more ``VSS`` strap at its east edge, so the chip
+  feeds ``VSS`` at 408 points instead of 396.
+* ``func.sdc`` and ``shift.sdc`` are those of release 1.0, so every period,
+  uncertainty, port budget, driver and load is unchanged. The clock arrivals
+  and the reference registers of the stand-alone constraints are new.
+* The SRAM clock pins get about 1 ns of advance at the slow corner, where
+  release 1.0's delay SRAMs got 0.65 to 0.88 ns.
+* Each lane has one more flop (``pending_step_valid``), 15,349 in all, so
+  chains 2, 5, 8 and 11 now hold 980 flops.
+* The abstract carries antenna values, and ``make views`` checks them against
+  the routed layout (``antenna.check``).
+
 Known limitations
 -----------------
 
-Release 1.0 holds both revisions. The base revision passes the sign-off
-command with the release bars from a clean checkout (run H1, with the layout
-of run F1, tag ``netlist-freeze``), but not the project's own loop-1 target,
-and the ECO revision does not meet timing. These points are open:
+Revision 1.1 holds both revisions. The base revision passes the whole
+sign-off (run S19, on K19's layout), but not the project's loop-1 provision
+for the late change, and the ECO revision does not meet timing. These points
+are open:
 
-* Loop 1 keeps 0.332 ns in its worst decision half and 0.395 ns in its worst
-  update half at sign-off (run F1), short of the 1 ns kept for the late change.
-* The ECO revision, made on the frozen base's routed database, is proved equal
-  to its RTL but misses setup by 1.8 ns at the slow corner (runs C5 and H1). Use the
-  base revision; the ECO revision's views (run V3, on run C5's database) are
-  for integration trials only.
-* The kit's extra DRC rules were left out of the whole sign-off run, and
-  density was not checked, because the block has no metal fill. Fill and
-  density are the chip's.
-* The delay SRAMs get 0.65 to 0.88 ns of clock advance at the slow corner,
-  below the planned 1.0 ns, so their inputs carry hold cells.
+* The registers that the late change qualifies (``pending_valid``,
+  ``pending_correct`` and ``pending_step_valid``) must keep 2.46 ns on every
+  path for the change's judgement and its tree. They keep 1.673 to 1.827 ns.
+  The rest of loop 1 keeps positive slack, 0.072 to 0.290 ns in the decision
+  and 0.221 to 0.327 ns in the update (run K19).
+* The ECO revision misses setup by 0.470 ns at the slow corner at sign-off
+  (trial U20, on the frozen base). Its best figure is 0.403 ns, in trial U15
+  on the earlier layout K16. U20 passes sign-off's frozen-part, electrical
+  and crossing checks. The equivalence check proved the changed netlist equal
+  to the changed RTL in trial U19 on K19, before the clock trees were locked
+  and one fanout buffer was added, and it has not been repeated on U20. Use
+  the base revision. The ECO revision and its views (run V5) are for
+  integration trials only.
+* The kit's extra DRC rules were left out of run S19, as the sign-off command
+  does for a design of over 10,000 cells, and density was not checked,
+  because the block has no metal fill. Fill and density are the chip's.
 * Synthesis reads the kit's Liberty (revision 0.1.4), while the layout, the
   views and sign-off read the flow platform's (0.1.3).
 * The layout flow's own extraction (``6_final.spef``) takes the platform's
@@ -402,24 +496,21 @@ and the ECO revision does not meet timing. These points are open:
 
 The views have limits of their own:
 
-* The timing models leave out the path exceptions that end on a clock, which
-  bound the paths of ``rst_core_n`` and of ``ahb_hresetn`` into ``clk_core``.
-  The models carry both inputs as ordinary setup arcs against both clocks,
-  and ``ahb_hresetn`` with a hold arc against ``clk_core`` as well. Time the
-  resets with the netlist, the SPEF and ``func.sdc``.
+* The timing models leave out the path exceptions that end on a clock. These
+  are the ``set_max_delay -ignore_clock_latency`` bounds of ``func.sdc`` on
+  the paths of ``rst_core_n`` into both clocks (6.25 ns) and of
+  ``ahb_hresetn`` into ``clk_core`` (12.5 ns). In their place the models of
+  all three corners carry ordinary arcs. ``rst_core_n`` has a setup arc
+  against ``clk_core`` and one against ``clk_fabric``, and no hold arc.
+  ``ahb_hresetn`` has a setup and a hold arc against each of the two clocks.
+  Time the resets with the netlist, the SPEF and ``func.sdc``.
 * There is no timing model of the ``shift`` mode. Time shift at the chip with
   the netlist, the SPEF and ``shift.sdc``.
 * Each sign-off session loads one corner and picks the reference register
   nearest the mean at that corner, while the stand-alone constraints name the
-  one nearest it at all three corners together. With one corner loaded, the
-  stand-alone ``func.sdc`` moves a port's slack by at most 0.13 ps at the slow
-  corner, 0.90 ps at the typical and 0.79 ps at the fast one, either way, and
-  the worst hold slack at the fast corner reads 0.0554 ns against sign-off's
-  0.0548 ns (run V1).
-* The abstract carries no antenna values, so nets that cross the block's edge
-  can break the antenna rule in the merged GDS while the chip's router sees
-  none. Put an ``sg13g2_antennanp`` beside each input pin of the block and
-  beside each chip gate that a block output drives, and check the antenna
-  rule on the merged GDS.
+  one nearest it at all three corners together. On release 1.0's views
+  (run V1), with one corner loaded, the stand-alone ``func.sdc`` moved a
+  port's slack by at most 0.13 ps at the slow corner, 0.90 ps at the typical
+  and 0.79 ps at the fast one. This has not been measured on runs V4 and V5.
 * The views hold no netlist with supplies (for example for the chip's LVS
   netlist). Write one from the final DEF if your LVS needs it.
