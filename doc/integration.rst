@@ -413,8 +413,8 @@ net, and a pin whose net has wire inside the block must carry a partial metal
 area. The check passed on all 460 signal pins in runs V4 and V5. ``make
 views-antenna-bad`` runs it on a copy of the abstract without its antenna
 lines and passes only if the check fails, which it did with 905 faults on
-the abstracts of V4 and V5. Check the antenna rule on the merged GDS all the same, since
-only there are the block's wires and the chip's seen together.
+the abstracts of V4 and V5. Check the antenna rule on the merged GDS all the
+same, since only there are the block's wires and the chip's seen together.
 
 Software
 --------
