@@ -767,3 +767,23 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``closure-1.1.rst``
+   * - V4: hand-off views of K19 with the antenna check
+     - ``2857ae1``
+     - views, 14 of 14
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``views.rst``
+   * - V5: hand-off views of U20
+     - ``9f31be2``
+     - views, 14 of 14 (antenna check failed before its fix)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``views.rst``

@@ -225,12 +225,48 @@ The netlist view has 157,110 instances and equals the netlist of C5's DEF.
 These views describe a layout that misses setup by 1.8 ns at the slow corner,
 and are likewise for integration trials only.
 
+Revision 1.1
+------------
+
+Run V4 is ``make views`` on run K19's final database (revision 1.1's
+netlist-frozen base, which the clean run H2 rebuilds byte for byte), with the
+files of commit ``2857ae1``. All 14 views and checks passed in 11 minutes,
+beside other runs: the 13 views of release 1.0 and the new check of the
+abstract's antenna values (``antenna.check``)::
+
+   parasitics 138.32 s      sdc-func 272.63 s      check-func 252.50 s
+   abstract     2.60 s      sdc-shift 265.33 s     check-shift 247.70 s
+   model-slow 12.65 s       model-typ 13.69 s      model-fast 13.17 s
+   antenna      1.38 s
+
+The netlist view has 170,539 instances and equals the netlist of K19's DEF.
+The abstract carries antenna values on every signal pin, and the check finds
+the gate and diffusion areas of 460 signal pins equal to the cells on their
+nets (9 AHB inputs that no cell reads carry only their wire). ``make
+views-antenna-bad`` runs the check on the abstract with its antenna lines
+removed, which fails with 905 faults, as it must.
+
+Run V5 is ``make views-eco`` on trial U20's final database (the late change
+on K19). Its first try failed the antenna check on two pins::
+
+   views-antenna: FAIL, 2 faults in the abstract's antenna values, such as:
+     ahb_hresetn: gate area 0.6396 in the abstract, 0.4264 in the layout
+     scan_mode: gate area 2.8704 in the abstract, 1.5418 in the layout
+
+A pin whose wire climbs layers is given one gate area for each layer, the
+gates seen from that layer, and the check had added them up. It now reads the
+largest (commit ``9f31be2``), and V5 passed all 14 views and checks in 9
+minutes; V4's abstract, whose pins have one entry each, passed again with
+the corrected check. The late change's views keep the cell name
+``mudskipper_cpr``. They describe a layout that misses setup by 0.470 ns at
+the slow corner and are for integration trials only.
+
 Not checked
 -----------
 
 * The LEF abstract and the timing models were not tried in a chip: no top
   level read them, and the models were not compared with flat timing of the
-  block.
+  block (release 1.0 and revision 1.1).
 * The layout tool's model writer warned that it leaves out path exceptions
   with ``-to`` or ``-through``, which bound the two resets (integration notes,
   section "Known limitations").
