@@ -1,5 +1,5 @@
-Release run record: H1
-======================
+Release run records: H1 and H2
+==============================
 
 Run H1 is the release run of both revisions: ``make signoff
 SIGNOFF_ARGS=--release`` in a fresh clone of commit ``345293c`` with an empty
@@ -171,3 +171,81 @@ What the release leaves open
 * The kit's extra DRC rules were not run, which the command does for a release
   of over 10,000 cells, and density was not checked, since the block carries
   no metal fill.
+
+
+Release 1.1 (run H2)
+--------------------
+
+Run H2 is revision 1.1's release run: ``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of commit ``2857ae1`` with an empty build folder and an empty
+home, on 2026-12-23, beside other runs. It took 119 minutes (exit 2, from the
+late change's failing items). Synthesis and layout gave run K19's routed and
+final DEFs byte for byte (``route.def`` SHA-256 ``259a8202591e5413…``), so
+the base of the release is the netlist-frozen layout, and tag
+``netlist-freeze-1.1`` stands on ``2857ae1``. ``make power-sources`` wrote
+the feed points anew from the final DEF (408 on ``VSS``, where the committed
+file of release 1.0's outline had 396), and the regenerated file was
+committed after the run (``8afab42``). The lock check was not applicable in
+the clone, which has no copy of the locked limits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict with the release bars
+     - Open or failing
+   * - ``mudskipper_cpr`` (base)
+     - ``SIGNOFF PASS``, 29 passed
+     - none in the command; the project's loop-1 report fails on the
+       provision (1.673 to 1.827 ns against 2.46 ns)
+   * - ``mudskipper_cpr_eco`` (late change)
+     - ``SIGNOFF FAIL``, 28 passed
+     - ``slack`` (setup -0.470 ns, slow corner) and ``record`` (no row
+       until a run passes); the project's ``eco-loop1-report`` fails on the
+       same miss
+
+Base::
+
+   PASS  slack        36 of 36 items passed, 726 s
+   PASS  gatesim      24 of 24 items passed, 894 s
+   PASS  ir           2 of 2 items passed, 1929 s
+   PASS  routing      6 of 6 items passed, 2193 s
+   PASS  lvs          11 of 11 items passed, 2248 s
+   PASS  drc          3 of 3 items passed, 2496 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mudskipper_cpr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.072 ns (``func``, slow), +1.125 ns typical, +1.428 ns fast; hold
++0.073 ns (fast); IR drop 0.110% on VDD and 0.089% on VSS from 396 and 408
+feed points; LVS 312,360 instances, 186,556 nets and 462 ports; DRC 590 main
+rules clean. The project's checks: floorplan and scan targets, clock report,
+reset check, scan shift and final equivalence (83 s) pass; ``loop1-report``
+fails on the listed provision.
+
+Late change::
+
+   PASS  equiv        6 of 6 items passed, 781 s
+   PASS  electrical   19 of 19 items passed, 940 s
+   FAIL  slack        35 of 36 items passed, 952 s
+           fail setup/func/slow_1p08V_125C: -0.47043 ns (at least 0), g_lane[1].u_lane.u_centroid.pending_error[14]$_DFF_PN0_/Q_N
+             to g_lane[1].u_lane.u_centroid.quarter_error[19]$_DFF_PN0_/D; 289 of 31360 endpoints miss, by 86.89 ns in all
+   PASS  frozen       8 of 8 items passed, 1367 s
+   PASS  ir           2 of 2 items passed, 2235 s
+   PASS  lvs          11 of 11 items passed, 2694 s
+   PASS  drc          3 of 3 items passed, 3058 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mudskipper_cpr_eco (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
+
+The change equals trial U20: 933 instances added, 30 moved, 76 resized; 64
+new registers, chains of 982 or 983 and 675 flops (``make eco-frozen``);
+``make eco-equiv`` proves the changed netlist equal to the changed RTL (96 s);
+``eco-scan-shift`` and ``eco-reset-check`` pass. Mutants 26 of 30 and 19 of
+20; LVS 312,694 instances and 187,545 nets; hold +0.071 ns.
+
+Release 1.0 stays buildable: a fresh clone of tag ``v1.0`` rebuilt with
+``make synth final gds`` on the same day gave H1's synthesized netlist
+(``01d45a0688813906…``) and final DEF (``b16b8d68aa229fea…``) byte for byte,
+in 9 minutes. Its sign-off was not run again.
+
+Not run in H2: the hand-off views (runs V4 and V5, ``views.rst``), and CI,
+which runs on landing.

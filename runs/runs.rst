@@ -787,3 +787,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``views.rst``
+   * - H2: release run of revision 1.1, both revisions
+     - ``2857ae1``
+     - make signoff with the release bars, clean clone; base ``SIGNOFF PASS``, late change ``SIGNOFF FAIL``
+     - +0.072 (base), -0.470 (late change)
+     - 0, -86.89
+     - +0.073, +0.071
+     - -
+     - kit's main rules clean
+     - 2.515
+     - ``release.rst``
