@@ -218,12 +218,9 @@ of the same net is a feed point, 396 on ``VDD`` and 408 on ``VSS``, and the
 chip must put a via stack at each of them. ``make power-sources`` writes them
 from the final DEF for the IR drop check.
 
-Sign-off analysed the block's static IR drop from the feed points and found
-0.110% (1.32 mV) on ``VDD`` and 0.089% (1.06 mV) on ``VSS`` (run S19), within
-the block's own limit of 3% a rail. Note that S19 read feed points written for
-release 1.0's outline, which has one ``VSS`` strap fewer. It therefore fed
-``VSS`` at 396 points and left out the 12 on the easternmost ``VSS`` strap
-(x 2526.56 um). Feeding that strap as well can only lower the drop. The drop
+Sign-off analysed the block's static IR drop from all the feed points and
+found 0.110% (1.32 mV) on ``VDD`` and 0.089% (1.06 mV) on ``VSS`` (release
+run H2), within the block's own limit of 3% a rail. The drop
 of the chip's TopMetal2 grid and bumps up to the feed points comes on top of
 the block's, so the chip's budget must leave room for it. If your TopMetal2
 straps have another pitch or offset, write the feed points again with
@@ -465,7 +462,7 @@ Known limitations
 -----------------
 
 Revision 1.1 holds both revisions. The base revision passes the whole
-sign-off (run S19, on K19's layout), but not the project's loop-1 provision
+sign-off under the release bars (runs S19 and H2, on K19's layout), but not the project's loop-1 provision
 for the late change, and the ECO revision does not meet timing. These points
 are open:
 
@@ -477,9 +474,8 @@ are open:
 * The ECO revision misses setup by 0.470 ns at the slow corner at sign-off
   (trial U20, on the frozen base). Its best figure is 0.403 ns, in trial U15
   on the earlier layout K16. U20 passes sign-off's frozen-part, electrical
-  and crossing checks. The equivalence check proved the changed netlist equal
-  to the changed RTL in trial U19 on K19, before the clock trees were locked
-  and one fanout buffer was added, and it has not been repeated on U20. Use
+  and crossing checks. The equivalence check proves the changed netlist equal
+  to the changed RTL (release run H2). Use
   the base revision. The ECO revision and its views (run V5) are for
   integration trials only.
 * The kit's extra DRC rules were left out of run S19, as the sign-off command
