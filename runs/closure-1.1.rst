@@ -305,7 +305,9 @@ rebuilt, levels and faults, and record, which the run wrote)::
      setup_slack_ns=0.072366 hold_slack_ns=0.072566 ...
    SIGNOFF PASS mudskipper_cpr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-IR drop 0.110% on VDD and 0.089% on VSS; LVS compared 312,360 instances,
+IR drop 0.110% on VDD and 0.089% on VSS (``VSS`` fed at the 396 points of the
+feed-point file of release 1.0's outline, which misses the 34th ``VSS`` strap;
+release run H2, fed at all 408, gives the same figures); LVS compared 312,360 instances,
 186,556 nets and 462 ports; DRC ran the kit's 590 main rules clean (extra
 rules and density left out, as at release 1.0); bench 16 of 16, lines 100%,
 branches 99.459%, mutants 27 of 30 and 19 of 20 in control logic. The
