@@ -1,5 +1,5 @@
-Release run records: H1 and H2
-==============================
+Release run records: H1, H2 and CI1
+===================================
 
 Run H1 is the release run of both revisions: ``make signoff
 SIGNOFF_ARGS=--release`` in a fresh clone of commit ``345293c`` with an empty
@@ -249,3 +249,27 @@ in 9 minutes. Its sign-off was not run again.
 
 Not run in H2: the hand-off views (runs V4 and V5, ``views.rst``), and CI,
 which runs on landing.
+
+CI run of release 1.1 (run CI1)
+-------------------------------
+
+Run CI1 is ``.ci/run`` in a fresh clone of commit ``09f6745`` (tag ``v1.1``)
+with an empty home and a bare environment, on 2026-12-23, on a replaced
+machine with nothing else running. All 13 steps passed in 1,795 s. The layout
+took 10 minutes, and its routed DEF equals run K19's and H2's byte for byte
+(``route.def`` SHA-256 ``259a8202591e5413…``), so the frozen base rebuilds on
+the new machine.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 486 s
+   figures: ... period_ns=6.25 setup_slack_ns=0.072366 hold_slack_ns=0.072566
+   loop1-report: FAIL, loop 1 misses: provision under 2.46 ns in lanes 0 (1.673 ns), 1 (1.762 ns), 2 (1.827 ns), 3 (1.753 ns)
+   ci: loop1-report failed and is listed in signoff/pending
+   PASS  routing      6 of 6 items passed, 1287 s
+   ci: 13 passed, 0 failed
+
+The lock check was not applicable in the clone, which has no copy of the
+locked limits beside it. The late change's steps (judgement with its bad
+forms, bench, change, frozen-part check and equivalence) passed as in H2, and
+the change again added 933 instances, moved 30 and resized 76, as trial U20.

@@ -797,3 +797,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - kit's main rules clean
      - 2.515
      - ``release.rst``
+   * - CI1: clean CI run of ``v1.1`` on a replaced machine
+     - ``09f6745``
+     - all 13 CI steps in 30 minutes; routed DEF equal to K19's
+     - +0.072
+     - 0
+     - +0.073
+     - -
+     - router rules clean
+     - 2.515
+     - ``release.rst``
