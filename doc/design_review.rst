@@ -486,8 +486,11 @@ V19. Cases that passed are listed after the table.
      - minor
      - The specification now says so; the software writes ``CTRL`` again
        after such a reset.
-     - No bench run resets one domain alone with a nonzero bound.
-     - open: untested
+     - Late-change bench, test ``fabric_reset_gate``: a fabric reset alone in
+       the middle of a gate pass with bounds 1, 3, 15 and 0, ``CTRL`` read
+       back as 0, the old bounds kept to the end of the frame, new bounds
+       followed once ``CTRL`` is written.
+     - passed: ``make eco-bench``, run ``fabric_reset,fabric_reset_gate`` (run B8), 0 mismatches in 119,304 lane-cycles; a lane copy cleared by the reset fails it with 20,913 output mismatches, a register copy kept through it with 3 ``CTRL`` read-back mismatches
    * - V18
      - The README called the ``a22oi`` outputs "the equal bits of ``e[11:8]``
        and ``~(B - 1)``", which inverts their sense.

@@ -95,7 +95,8 @@ synthesis and the checks of the patched copy read with its other files.
        compared with the value written; the test ``gate``, which ends with
        the bound changes in traffic of the test ``gate_change``; a ``CTRL``
        write timed to its capture edge, found by replaying the reference
-       over recorded traffic; a run takes a comma-separated list of tests
+       over recorded traffic; the test ``fabric_reset_gate``; a run takes a
+       comma-separated list of tests
    * -
      - ``cpr_bench_pkg``
      - the reference keeps the update of each data decision as formed, its
@@ -292,9 +293,10 @@ Sign-off's function checks read the same copies through
     signoff run signoff/mudskipper_cpr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
 
 The twelve runs are those of the base design, with ``loops`` and the new test
-``gate`` in one run (``+test=loops,gate``), since sign-off takes at most
-twelve. The base runs set ``GATE = 0``, apart from the last lane of ``loops``,
-which the base bench already sets to 3. The bench's reference takes the bound
+``gate`` in one run (``+test=loops,gate``), and ``fabric_reset`` with the new
+test ``fabric_reset_gate`` in another (``+test=fabric_reset,fabric_reset_gate``),
+since sign-off takes at most twelve. The base runs set ``GATE = 0``, apart
+from the last lane of ``loops``, which the base bench already sets to 3. The bench's reference takes the bound
 from the ``CTRL`` value read back, so in the base design that lane runs
 ungated and here gated.
 
@@ -382,6 +384,48 @@ reference counts the hits of each lane and direction and prints them, the
 test fails unless every lane has a hit in each direction, and the outputs
 must agree with the reference throughout. About a quarter of the changes
 were hits in run B6.
+
+Fabric reset with a bound in force
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test ``fabric_reset_gate`` checks the specification's rule for a reset of
+the fabric domain alone: the register block's copy of ``GATE`` is cleared and
+reads 0, while the lane keeps its bound until ``CTRL`` is written again. You
+can run it alone with ``ECO_RUN='+test=fabric_reset_gate'``. It runs the two
+passes of anchors and probes of the test ``gate`` with the same bounds, and
+pulses ``ahb_hresetn`` in the middle of the first pass while the core and the
+traffic run on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Check
+   * - first pass, lanes 0 to 3 at ``GATE`` 1, 3, 15 and 0, reset pulsed at
+       group 28 of the 80 groups
+     - every lane with a bound cancels updates before the reset, and has
+       anchors both written and cancelled from group 30 on; lane 3 cancels
+       none
+   * - reads straight after the reset
+     - ``CORE`` reads 0, and every ``CTRL`` reads 0 with ``GATE = 0``
+   * - rest of the first pass
+     - the reference keeps each lane's bound, the verdict on every anchor is
+       checked against the specification's rule with that bound, and the
+       outputs, the planned end of the frame and the written-back slot must
+       agree
+   * - ``CTRL`` written again, lanes disabled, ``GATE`` 0, 8, 2 and 5, then the
+       slot map
+     - ``CTRL`` reads back the new bound
+   * - second pass on the new bounds
+     - the checks of a pass, and some case of every lane decided differently
+       by the bound kept through the reset
+
+The reference is not told of the fabric reset, since the lanes keep their
+control through it, so an output that follows a cleared bound differs from
+it. The anchors from group 30 on are decided at least 15 ``clk_core`` cycles
+after ``ahb_hresetn`` falls, when ``CTRL`` already reads 0. ``CTRL`` is
+written before the slot map, because a ``SLOT_MAP`` write also hands the
+register block's ``CTRL`` to every lane.
 
 The record of the runs is ``runs/eco-bench.rst``.
 
