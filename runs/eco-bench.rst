@@ -606,3 +606,109 @@ Not checked in run B7
 * The held forms both reset to zero, which no bound gives. This is harmless
   only while the three qualified registers reset with them, which the reset
   check shows in simulation, not by proof.
+
+Fabric reset with a bound in force: run B8
+------------------------------------------
+
+Run B8 is ``make eco-bench`` on commit ``c6eeac0``, run on 2026-12-23, whose
+bench patch adds the test ``fabric_reset_gate`` (*Late change: centroid-update
+gate*, section "Fabric reset with a bound in force") and runs it behind
+``fabric_reset`` as one entry of ``design_eco.json``. The RTL patch is the one
+of run B7. It closes design review V17, which no bench run had covered.
+
+All twelve runs passed in 26.7 s on four threads, each with zero output
+mismatches. Every run but the new entry compared exactly as many lane-cycles
+as in run B7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Lane-cycles (run B7)
+     - Lane-cycles (run B8)
+     - Time in run B8 (s)
+   * - ``fabric_reset``, then ``fabric_reset,fabric_reset_gate``
+     - 49,376
+     - 119,304
+     - 2.7
+   * - the other eleven
+     - 1,340,748
+     - 1,340,748
+     - 23.3
+   * - ``fabric_reset_gate`` alone (``ECO_RUN``)
+     - -
+     - 70,160
+     - 1.7
+
+The fabric reset landed at symbol 294 of the gate frame, and ``CTRL`` read 0
+on every lane by symbol 327. Each lane with a bound went on cancelling through
+the reset, and lane 3 at ``GATE = 0`` cancelled nothing:
+
+::
+
+    PROGRESS fabric reset at cycle 16972, symbol 294 of the gate frame
+    PROGRESS CTRL reads 0 on every lane at symbol 327
+    PROGRESS lane 0 GATE=1: 38 updates cancelled before the fabric reset and 54 after, anchors from group 30 on 21 written and 29 cancelled
+    PROGRESS lane 1 GATE=3: 40 updates cancelled before the fabric reset and 57 after, anchors from group 30 on 15 written and 35 cancelled
+    PROGRESS lane 2 GATE=15: 31 updates cancelled before the fabric reset and 52 after, anchors from group 30 on 21 written and 29 cancelled
+    PROGRESS lane 3 GATE=0: 0 updates cancelled before the fabric reset and 0 after, anchors from group 30 on 50 written and 0 cancelled
+    PROGRESS gate pass 1 lane 0 GATE=0: 80 anchors, 80 written, 0 cancelled
+    PROGRESS cases decided differently by the kept bound: 47 30 41 49
+    SUMMARY test fabric_reset,fabric_reset_gate, 29832 clk_core cycles, 186.4 us
+    SUMMARY outputs: 119304 lane-cycles compared, 0 mismatches
+    BENCH PASS
+
+Sign-off's bench check on the same commit (``signoff run
+signoff/mudskipper_cpr_eco.toml --only bench -j 4``, in Verilator) passed 16
+of 16 items in 59 s. Its random draws differ, and the same entry gave 66, 56,
+51 and 0 updates cancelled after the reset with 0 mismatches.
+
+A first draft gave the new counter's start value in its declaration. That
+changed the simulator's random draws of the other runs, so ``gaps`` compared
+214,772 lane-cycles in place of 222,768. The value is now set at time zero
+with the bench's other counters, and the draws are those of run B7 again.
+
+Bad inputs
+~~~~~~~~~~
+
+Each bad input was a copy of the patched RTL in ``build/eco/rtl/`` with one
+change, run through ``make eco-bench ECO_RUN='+test=fabric_reset,fabric_reset_gate'``
+and alone. The copies were written again from ``rtl/`` and ``eco/rtl.patch``
+afterwards, and the entry passed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Change
+     - Outcome
+   * - D11, lane copy cleared by the fabric reset
+     - ``update_gate <= '0`` on ``fabric_reset`` in ``cpr_lane_ctrl``
+     - ``BENCH FAIL 20961 mismatches``: 20,913 output and 48 mailbox
+       mismatches, the first 13 cycles after the reset on lane 1
+       (``GATE = 3``); alone 24,844 output mismatches, the first 7 cycles after
+       the reset
+   * - D12, register copy kept through the fabric reset
+     - ``update_gate`` left out of the held-data clear in ``cpr_regs``
+     - ``BENCH FAIL 3 mismatches``: ``CTRL`` of lanes 0 to 2 reads the old
+       bound, with 0 output mismatches
+
+::
+
+    eco-bench: FAIL test=fabric_reset,fabric_reset_gate, exit 0, 'BENCH FAIL 20961 mismatches', log build/eco/bench/run.test=fabric_reset,fabric_reset_gate.log
+    eco-bench:   MISMATCH output at 106156.250 ns: cycle 16985 lane 1 dem_point expected 16 got 31
+    eco-bench: FAIL test=fabric_reset,fabric_reset_gate, exit 0, 'BENCH FAIL 3 mismatches', log build/eco/bench/run.test=fabric_reset,fabric_reset_gate.log
+    eco-bench:   MISMATCH register at 106201.688 ns: CTRL[0] reads GATE=1 after the fabric reset, 0 expected
+
+Not checked in run B8
+~~~~~~~~~~~~~~~~~~~~~
+
+* The fabric reset lands at one point of the frame, with no ``CTRL``
+  transfer in flight. A reset that meets a capture of a new bound is not
+  checked with a bound in force (the base run ``handshake_sweep`` sweeps such
+  resets with ``GATE = 0``).
+* Only a reset of the fabric domain alone is run with a bound in force. The
+  core reset, which clears the lane's copy, is run with ``GATE = 0`` alone
+  (``core_reset``).
+* Coverage and mutants of sign-off were not run again on this commit, and
+  the test was not run on the changed layout's netlist.

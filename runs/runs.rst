@@ -797,3 +797,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - kit's main rules clean
      - 2.515
      - ``release.rst``
+   * - B8: late-change bench with a fabric reset alone in a gate pass (``fabric_reset_gate``)
+     - ``c6eeac0``
+     - simulation, 12 of 12 runs; sign-off's bench 16 of 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``eco-bench.rst``
