@@ -1,5 +1,5 @@
-Release run records: H1, H2 and CI1
-===================================
+Release run records: H1, H2, CI1 and CI2
+=========================================
 
 Run H1 is the release run of both revisions: ``make signoff
 SIGNOFF_ARGS=--release`` in a fresh clone of commit ``345293c`` with an empty
@@ -273,3 +273,11 @@ The lock check was not applicable in the clone, which has no copy of the
 locked limits beside it. The late change's steps (judgement with its bad
 forms, bench, change, frozen-part check and equivalence) passed as in H2, and
 the change again added 933 instances, moved 30 and resized 76, as trial U20.
+
+Run CI2 is the same command on commit ``0b7c8a3``, which adds the late
+change's bench test ``fabric_reset_gate`` (run B8). All 13 steps passed in
+2,179 s, beside a DRC run of the kit's extra rules on the same machine, and
+the late change's bench passed 12 of 12 runs
+(``eco-bench: PASS test=fabric_reset,fabric_reset_gate (5.1 s)``). The routing
+check took 1,572 s and the routed layout's timing checks 561 s, with the same
+slacks and loop-1 figures as CI1.

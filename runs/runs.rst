@@ -817,3 +817,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``eco-bench.rst``
+   * - CI2: clean CI run with the bench test of B8
+     - ``0b7c8a3``
+     - all 13 CI steps in 36 minutes beside another run
+     - +0.072
+     - 0
+     - +0.073
+     - -
+     - router rules clean
+     - 2.515
+     - ``release.rst``
