@@ -24,7 +24,7 @@ include tools/synthesis.mk
 include tools/layout.mk
 include $(filter-out tools/synthesis.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
-.PHONY: floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report loop1-synth clock-report signoff clean \
+.PHONY: drc-extra floorplan place cts grt route eco final gds check-floorplan picture picture-routed power-sources loop1-report loop1-synth clock-report signoff clean \
 	views views-sdc-bad views-antenna-bad eco-frozen eco-reset-check eco-scan-shift eco-loop1-report signoff-eco views-eco
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
@@ -292,6 +292,23 @@ signoff-eco:
 	status=0; \
 	signoff run signoff/mudskipper_cpr_eco.toml --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) $$check || { status=1; echo "signoff-eco: $$check failed"; }; done; \
+	exit $$status
+
+# Run sign-off's drc check with the kit's extra rules, which a whole run leaves
+# out of a design this size, on the built GDS of both revisions. The copy of
+# each configuration differs only in that key and in a longer patience, since
+# the first part of the extra rules alone takes hours.
+DRC_EXTRA_DIR = build/drc-extra
+
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	status=0; \
+	for name in mudskipper_cpr mudskipper_cpr_eco; do \
+	  sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 4$$/patience = 12/' \
+	    signoff/$$name.toml > $(DRC_EXTRA_DIR)/$$name.toml; \
+	  grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$$name.toml || { echo "drc-extra: FAIL, signoff/$$name.toml has no extra_rules key to set"; exit 1; }; \
+	  signoff run $(DRC_EXTRA_DIR)/$$name.toml --only drc --out build/signoff-drc-extra/$$name || status=1; \
+	done; \
 	exit $$status
 
 clean:
