@@ -479,8 +479,10 @@ are open:
   the base revision. The ECO revision and its views (run V5) are for
   integration trials only.
 * The kit's extra DRC rules were left out of run S19, as the sign-off command
-  does for a design of over 10,000 cells, and density was not checked,
-  because the block has no metal fill. Fill and density are the chip's.
+  does for a design of over 10,000 cells. Run separately on release 1.1's
+  GDS, they are clean on both revisions (862 rules, runs X1 and X2). Density
+  was not checked, because the block has no metal fill. Fill and density are
+  the chip's.
 * Synthesis reads the kit's Liberty (revision 0.1.4), while the layout, the
   views and sign-off read the flow platform's (0.1.3).
 * The layout flow's own extraction (``6_final.spef``) takes the platform's

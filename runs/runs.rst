@@ -827,3 +827,23 @@ cells without fill. A dash means the stage did not produce the figure.
      - router rules clean
      - 2.515
      - ``release.rst``
+   * - X1: kit's extra DRC rules on the base of ``v1.1``
+     - ``09f6745``
+     - sign-off's drc check with the extra rules, 7,440 s
+     - -
+     - -
+     - -
+     - -
+     - 862 rules clean
+     - -
+     - ``drc-extra.rst``
+   * - X2: kit's extra DRC rules on the late change of ``v1.1``
+     - ``09f6745``
+     - sign-off's drc check with the extra rules, 7,824 s
+     - -
+     - -
+     - -
+     - -
+     - 862 rules clean
+     - -
+     - ``drc-extra.rst``

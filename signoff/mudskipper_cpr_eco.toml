@@ -84,8 +84,8 @@ figure = "eco_cells_touched"
 value = "cells_added + cells_moved"
 max = 1353
 
-# The kit's extra DRC rules are left out, as for the base design (Sign-off run
-# record: routed layout R7). Density is not checked: the layout has no metal
-# fill yet.
+# The kit's extra DRC rules are left out, as for the base design, and make
+# drc-extra runs them. Density is not checked, because the layout has no metal
+# fill.
 [decks]
 extra_rules = false
