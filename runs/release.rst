@@ -281,3 +281,7 @@ the late change's bench passed 12 of 12 runs
 (``eco-bench: PASS test=fabric_reset,fabric_reset_gate (5.1 s)``). The routing
 check took 1,572 s and the routed layout's timing checks 561 s, with the same
 slacks and loop-1 figures as CI1.
+
+Run CI3, the same command on commit ``87ea5e7`` with the target ``make
+drc-extra`` and the runs X1 and X2 recorded, passed all 13 steps in 1,941 s
+on an otherwise idle machine.

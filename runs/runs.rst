@@ -847,3 +847,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - 862 rules clean
      - -
      - ``drc-extra.rst``
+   * - CI3: clean CI run after runs X1 and X2
+     - ``87ea5e7``
+     - all 13 CI steps in 32 minutes
+     - +0.072
+     - 0
+     - +0.073
+     - -
+     - router rules clean
+     - 2.515
+     - ``release.rst``
