@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
---- a/rtl/cpr_centroid.sv	2026-12-23 01:24:18.551278705 +0000
-+++ b/rtl/cpr_centroid.sv	2026-12-23 01:24:25.916648913 +0000
+--- a/rtl/cpr_centroid.sv	2026-12-24 02:56:37.400005419 +0000
++++ b/rtl/cpr_centroid.sv	2026-12-24 02:56:37.407359938 +0000
 @@ -8,6 +8,7 @@
    input  logic         clear,
    input  logic         test_mode,
@@ -89,7 +89,7 @@ diff -ruN a/rtl/cpr_centroid.sv b/rtl/cpr_centroid.sv
        pending_entry <= winner;
 diff -ruN a/rtl/cpr_gate_judge.sv b/rtl/cpr_gate_judge.sv
 --- a/rtl/cpr_gate_judge.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cpr_gate_judge.sv	2026-12-23 01:26:47.914809947 +0000
++++ b/rtl/cpr_gate_judge.sv	2026-12-24 02:56:37.407709603 +0000
 @@ -0,0 +1,26 @@
 +// Centroid-update gate judgement
 +
@@ -118,9 +118,9 @@ diff -ruN a/rtl/cpr_gate_judge.sv b/rtl/cpr_gate_judge.sv
 +
 +endmodule
 diff -ruN a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
---- a/rtl/cpr_lane.sv	2026-12-23 01:24:18.551388240 +0000
-+++ b/rtl/cpr_lane.sv	2026-12-23 01:24:18.558949087 +0000
-@@ -40,6 +40,7 @@
+--- a/rtl/cpr_lane.sv	2026-12-24 02:56:37.400114954 +0000
++++ b/rtl/cpr_lane.sv	2026-12-24 02:56:37.407934144 +0000
+@@ -41,6 +41,7 @@
    logic [3:0]   kp;
    logic [3:0]   ki;
    logic [2:0]   learn;
@@ -128,7 +128,7 @@ diff -ruN a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
    logic [183:0] slot_map;
    logic         mb_request;
    logic         mb_write;
-@@ -76,6 +77,7 @@
+@@ -78,6 +79,7 @@
      .kp                 (kp),
      .ki                 (ki),
      .learn              (learn),
@@ -136,7 +136,7 @@ diff -ruN a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
      .slot_map           (slot_map),
      .mb_request         (mb_request),
      .mb_write           (mb_write),
-@@ -198,6 +200,7 @@
+@@ -201,6 +203,7 @@
      .clear         (lane_clear),
      .test_mode     (scan_mode),
      .learn         (learn),
@@ -145,9 +145,9 @@ diff -ruN a/rtl/cpr_lane.sv b/rtl/cpr_lane.sv
      .d_valid       (d_valid),
      .d_radius      (d_radius),
 diff -ruN a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
---- a/rtl/cpr_lane_ctrl.sv	2026-12-23 01:24:18.551435690 +0000
-+++ b/rtl/cpr_lane_ctrl.sv	2026-12-23 01:24:18.559193678 +0000
-@@ -27,6 +27,7 @@
+--- a/rtl/cpr_lane_ctrl.sv	2026-12-24 02:56:37.400163605 +0000
++++ b/rtl/cpr_lane_ctrl.sv	2026-12-24 02:56:37.566448145 +0000
+@@ -28,6 +28,7 @@
    output logic [3:0]   kp,
    output logic [3:0]   ki,
    output logic [2:0]   learn,
@@ -155,33 +155,34 @@ diff -ruN a/rtl/cpr_lane_ctrl.sv b/rtl/cpr_lane_ctrl.sv
    output logic [183:0] slot_map,
    output logic         mb_request,
    output logic         mb_write,
-@@ -87,12 +88,14 @@
+@@ -89,6 +90,7 @@
        kp <= '0;
        ki <= '0;
        learn <= '0;
 +      update_gate <= '0;
        slot_map <= '0;
      end else if (ctrl_capture) begin
-       lane_enable <= ctrl_data[0];
-       kp <= ctrl_data[4:1];
-       ki <= ctrl_data[8:5];
-       learn <= ctrl_data[11:9];
-+      update_gate <= ctrl_data[27:24];
-       slot_map <= slot_map_data;
-     end
-   end
+       if (ctrl_parts[0]) begin
+@@ -96,6 +98,7 @@
+         kp <= ctrl_data[4:1];
+         ki <= ctrl_data[8:5];
+         learn <= ctrl_data[11:9];
++        update_gate <= ctrl_data[27:24];
+       end
+       for (int s = 0; s < 8; s++) begin
+         if (ctrl_parts[1 + s]) begin
 diff -ruN a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
---- a/rtl/cpr_regs.sv	2026-12-23 01:24:18.551601727 +0000
-+++ b/rtl/cpr_regs.sv	2026-12-23 01:24:18.559427787 +0000
-@@ -92,6 +92,7 @@
+--- a/rtl/cpr_regs.sv	2026-12-24 02:56:37.400335608 +0000
++++ b/rtl/cpr_regs.sv	2026-12-24 02:56:37.408686914 +0000
+@@ -93,6 +93,7 @@
  
    // Hold the register contents and status snapshots
    logic [LANES-1:0][11:0] control;
 +  logic [LANES-1:0][3:0]  update_gate;
    logic [7:0][22:0]       slot_entry;
+   logic [LANES-1:0][8:0]  transfer_parts;
    logic [2:0]             mbox_lane;
-   logic                   mbox_busy;
-@@ -220,11 +221,13 @@
+@@ -222,11 +223,13 @@
    always_ff @(posedge clk_fabric) begin
      if (hold_reset) begin
        control <= '0;
@@ -195,8 +196,8 @@ diff -ruN a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
          end
        end
        for (int s = 0; s < 8; s++) begin
-@@ -260,7 +263,7 @@
-   // Drive the held control data
+@@ -285,7 +288,7 @@
+   // Drive the held control data and its parts
    always_comb begin
      for (int n = 0; n < LANES; n++) begin
 -      ctrl_data[32*n +: 32] = {20'd0, control[n]};
@@ -204,7 +205,7 @@ diff -ruN a/rtl/cpr_regs.sv b/rtl/cpr_regs.sv
      end
      for (int s = 0; s < 8; s++) begin
        slot_map_data[23*s +: 23] = slot_entry[s];
-@@ -503,7 +506,7 @@
+@@ -531,7 +534,7 @@
      for (int n = 0; n < LANES; n++) begin
        if (is_lane_register(phase_word) && phase_lane == 3'(n)) begin
          if (phase_word[2:0] == 3'd0) begin

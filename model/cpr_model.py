@@ -608,9 +608,10 @@ class MudskipperCpr:
             self.mbox_wdata[(address - MBOX_WDATA0) // 4] = data
             return True
         if SLOT_MAP <= address < SLOT_MAP + 4 * SLOTS:
-            self.slot_map[(address - SLOT_MAP) // 4] = data & 0x7FFFFF
+            slot = (address - SLOT_MAP) // 4
+            self.slot_map[slot] = data & 0x7FFFFF
             for lane in self.lanes:
-                lane.slot_map = list(self.slot_map)
+                lane.slot_map[slot] = self.slot_map[slot]
             return True
         lane, offset = divmod(address - CTRL, LANE_STRIDE)
         if address >= CTRL and lane < lanes and offset == 0:

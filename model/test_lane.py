@@ -506,3 +506,34 @@ def test_gate_changed_while_disabled(carried):
     print(f"\nbound changed {carried}: errors of n and n + 1 are {errors[n]} and {errors[n + 1]}")
     assert errors[n] == offset and offset >> 8 == 5
     assert errors[n + 1] == 0
+
+
+@pytest.mark.parametrize("gate_field", [False, True])
+def test_transfers_carry_only_the_written_part(gate_field):
+    model = MudskipperCpr(4, gate_field=gate_field)
+    word = control_word(gate=5 if gate_field else 0)
+    map_word = slot_map_word(0xC8, [4])
+    assert model.write(SLOT_MAP, map_word)
+    for lane in range(4):
+        assert model.write(CTRL + 0x20 * lane, word)
+
+    # A fabric reset clears the registers, and the lanes keep what they hold
+    model.fabric_reset()
+    assert model.read(CTRL)[1] == 0 and model.read(SLOT_MAP)[1] == 0
+    assert all(lane.control.enable and lane.slot_map[0] == map_word for lane in model.lanes)
+
+    # A SLOT_MAP write carries its own entry alone
+    assert model.write(SLOT_MAP + 4 * 5, slot_map_word(0xC9, [4]))
+    for lane in model.lanes:
+        assert lane.control.enable and lane.control.gate == (5 if gate_field else 0)
+        assert lane.slot_map[0] == map_word and lane.slot_map[5] == slot_map_word(0xC9, [4])
+
+    # A CTRL write carries its lane's control word alone
+    assert model.write(CTRL + 0x20, word & ~1)
+    assert not model.lanes[1].control.enable and model.lanes[1].slot_map[0] == map_word
+    assert model.lanes[0].control.enable
+
+    # A core reset resends what the registers hold, the cleared entries too
+    model.core_reset()
+    assert all(lane.slot_map[0] == 0 and lane.slot_map[5] == slot_map_word(0xC9, [4]) for lane in model.lanes)
+    assert not any(lane.control.enable for lane in model.lanes)

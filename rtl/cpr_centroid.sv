@@ -670,7 +670,7 @@ module cpr_centroid (
     assign phase_error[k] = d_angle - table_angle[k][15:0];
 
     // Check carry-save compare against the effective angles
-    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) d_valid |-> boundary_sign[k][low_carry][1] == ($signed(21'({5'd0, d_angle}) * 21'sd2 - 21'($signed(neighbour)) - 21'($signed(table_angle[k])) - (correction ? 21'($signed(pending_step)) + 21'(pending_round) : 21'sd0)) < 21'sd0));
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) d_valid |-> boundary_sign[k][low_carry][1] == ($signed(21'({5'd0, d_angle}) * 21'sd2 - 21'($signed(neighbour)) - 21'($signed(table_angle[k])) - (correction ? 21'($signed(pending_step)) + 21'(pending_round) : 21'sd0)) < 21'sd0));
   end
 
   // Bring each ring's closing boundary to the group that ends the ring
@@ -866,37 +866,37 @@ module cpr_centroid (
 
   // Check the pending write reaches the table one cycle later, unless the lane is disabled
   for (genvar k = 0; k < 32; k++) begin : bypass_check
-    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || clear) pending_hit[k] |=> table_radius[k] == $past(pending_new_radius) && table_angle[k] == $past(pending_new_angle));
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || clear || test_mode) pending_hit[k] |=> table_radius[k] == $past(pending_new_radius) && table_angle[k] == $past(pending_new_angle));
   end
 
   // Check pending write only for data symbols of a learning frame
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) pending_valid |-> $past(data_symbol && frame_learning));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) pending_valid |-> $past(data_symbol && frame_learning));
 
   // Check load has reached the table before the frame's data
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) data_symbol && frame_learning |-> !sequence_busy);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) data_symbol && frame_learning |-> !sequence_busy);
 
   // Check write-back starts after the pending write has reached the table
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) writeback_active |-> !pending_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) writeback_active |-> !pending_valid);
 
   // Check load and pending write never meet on the table
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) !(pending_valid && table_load_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) !(pending_valid && table_load_valid));
 
   // Check one winner, which needs the table in rising angle within each ring
-  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) decide |-> $onehot(winner));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) decide |-> $onehot(winner));
 
   // Check neighbour copies against the table for a decision
   for (genvar g = 0; g < 8; g++) begin : neighbour_check
     if (g > 0) begin : previous
-      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) decide && !group_first[g] |-> neighbour_angle[g] == {table_angle[4 * g - 1][17], table_angle[4 * g - 1]});
+      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) decide && !group_first[g] |-> neighbour_angle[g] == {table_angle[4 * g - 1][17], table_angle[4 * g - 1]});
     end
     for (genvar h = g; h < 8; h++) begin : closing
-      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) decide && closing_select[g][h] |-> neighbour_angle[g] == {table_angle[4 * h + 3][17], table_angle[4 * h + 3]} - 19'd65536);
+      assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) decide && closing_select[g][h] |-> neighbour_angle[g] == {table_angle[4 * h + 3][17], table_angle[4 * h + 3]} - 19'd65536);
     end
   end
 
   // Check quarter copies against the pending write
   for (genvar q = 0; q < 4; q++) begin : quarter_check
-    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
+    assert property (@(posedge clk) disable iff (!rst_n || !rst_sync_n || test_mode) quarter_error[q] == pending_error[15:3] && quarter_select[q] == pending_angle_select);
   end
 
 endmodule

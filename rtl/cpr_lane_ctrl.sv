@@ -11,6 +11,7 @@ module cpr_lane_ctrl (
   input  logic [31:0]  ctrl_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [183:0] slot_map_data,
+  input  logic [8:0]   ctrl_parts,
   input  logic         mbox_request,
   output logic         mbox_acknowledge,
   input  logic         mbox_write,
@@ -80,7 +81,8 @@ module cpr_lane_ctrl (
 
   assign ctrl_capture = ctrl_request_sync & ~ctrl_request_seen & ~fabric_reset;
 
-  // Capture the control word and the slot map
+  // Capture the parts of the transfer that ctrl_parts marks: the control
+  // word (bit 0) and each marked slot map entry (bit 1 + s)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= 1'b0;
@@ -89,11 +91,17 @@ module cpr_lane_ctrl (
       learn <= '0;
       slot_map <= '0;
     end else if (ctrl_capture) begin
-      lane_enable <= ctrl_data[0];
-      kp <= ctrl_data[4:1];
-      ki <= ctrl_data[8:5];
-      learn <= ctrl_data[11:9];
-      slot_map <= slot_map_data;
+      if (ctrl_parts[0]) begin
+        lane_enable <= ctrl_data[0];
+        kp <= ctrl_data[4:1];
+        ki <= ctrl_data[8:5];
+        learn <= ctrl_data[11:9];
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (ctrl_parts[1 + s]) begin
+          slot_map[23*s +: 23] <= slot_map_data[23*s +: 23];
+        end
+      end
     end
   end
 

@@ -4,6 +4,10 @@ module cpr_phase_loop (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  // Read only by the assertions, which judge in functional use alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]  kp,
   input  logic [3:0]  ki,
   input  logic        in_valid,
@@ -102,18 +106,18 @@ module cpr_phase_loop (
   // The lane clock stops through a core reset, so the first edges after it
   // still see older samples; lane_clear is high on the first of them.
   property correction_applied;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
     !clear && $past(c_valid && !clear, 2) && $past(!clear) |-> phi == $past(phi) + $past(acc) + $past(prop);
   endproperty
 
   property phase_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
     !clear && !$past(c_valid && !clear, 2) && $past(!clear) |-> phi == $past(phi);
   endproperty
 
   // Check that derotation uses phi as it stands
   property derotation_current;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
     !clear && $past(!clear) |-> d_angle == $past(in_angle) - $past(phi[23:8]);
   endproperty
 

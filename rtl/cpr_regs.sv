@@ -31,6 +31,7 @@ module cpr_regs #(
   input  logic [LANES-1:0]    ctrl_acknowledge,
   output logic [32*LANES-1:0] ctrl_data,
   output logic [183:0]        slot_map_data,
+  output logic [9*LANES-1:0]  ctrl_parts,
   output logic [LANES-1:0]    mbox_request,
   input  logic [LANES-1:0]    mbox_acknowledge,
   output logic                mbox_write,
@@ -93,6 +94,7 @@ module cpr_regs #(
   // Hold the register contents and status snapshots
   logic [LANES-1:0][11:0] control;
   logic [7:0][22:0]       slot_entry;
+  logic [LANES-1:0][8:0]  transfer_parts;
   logic [2:0]             mbox_lane;
   logic                   mbox_busy;
   logic                   mbox_done;
@@ -235,6 +237,29 @@ module cpr_regs #(
     end
   end
 
+  // Mark the parts that each lane's next transfer carries: bit 0 its control
+  // word, bit 1 + s slot map entry s. A CTRL write marks its lane's control, a
+  // SLOT_MAP write its entry in every lane, and a core reset everything for the
+  // resend at its release. Writes commit only while the lane's handshake is
+  // idle, so the marks never change under a capture, and the fabric reset
+  // clears them with the held data.
+  always_ff @(posedge clk_fabric) begin
+    if (hold_reset) begin
+      transfer_parts <= '0;
+    end else if (core_reset) begin
+      transfer_parts <= '1;
+    end else if (write_commit) begin
+      for (int n = 0; n < LANES; n++) begin
+        if (is_control(phase_word) && phase_lane == 3'(n)) begin
+          transfer_parts[n] <= 9'd1;
+        end
+        if (is_slot_map(phase_word)) begin
+          transfer_parts[n] <= {8'd1 << phase_word[2:0], 1'b0};
+        end
+      end
+    end
+  end
+
   // Write mailbox command and data
   always_ff @(posedge clk_fabric) begin
     if (hold_reset) begin
@@ -257,13 +282,16 @@ module cpr_regs #(
     end
   end
 
-  // Drive the held control data
+  // Drive the held control data and its parts
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       ctrl_data[32*n +: 32] = {20'd0, control[n]};
     end
     for (int s = 0; s < 8; s++) begin
       slot_map_data[23*s +: 23] = slot_entry[s];
+    end
+    for (int n = 0; n < LANES; n++) begin
+      ctrl_parts[9*n +: 9] = transfer_parts[n];
     end
   end
 

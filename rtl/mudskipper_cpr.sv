@@ -102,6 +102,7 @@ module mudskipper_cpr #(
   logic [LANES-1:0]    ctrl_acknowledge;
   logic [32*LANES-1:0] ctrl_data;
   logic [183:0]        slot_map_data;
+  logic [9*LANES-1:0]  ctrl_parts;
   logic [LANES-1:0]    mbox_request;
   logic [LANES-1:0]    mbox_acknowledge;
   logic                mbox_write;
@@ -136,6 +137,7 @@ module mudskipper_cpr #(
     .ctrl_acknowledge   (ctrl_acknowledge),
     .ctrl_data          (ctrl_data),
     .slot_map_data      (slot_map_data),
+    .ctrl_parts         (ctrl_parts),
     .mbox_request       (mbox_request),
     .mbox_acknowledge   (mbox_acknowledge),
     .mbox_write         (mbox_write),
@@ -172,6 +174,7 @@ module mudskipper_cpr #(
       .ctrl_acknowledge   (ctrl_acknowledge[n]),
       .ctrl_data          (ctrl_data[32*n +: 32]),
       .slot_map_data      (slot_map_data),
+      .ctrl_parts         (ctrl_parts[9*n +: 9]),
       .mbox_request       (mbox_request[n]),
       .mbox_acknowledge   (mbox_acknowledge[n]),
       .mbox_write         (mbox_write),

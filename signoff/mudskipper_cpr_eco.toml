@@ -51,7 +51,7 @@ reason = "each reset reaches the other logic only through cpr_reset_sync, assert
 # beside the rest of CTRL and captured by the lane with it.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.control", "u_regs.update_gate", "u_regs.slot_entry", "u_regs.mbox_write_data", "u_regs.mbox_write", "u_regs.mbox_address"]
+from = ["u_regs.control", "u_regs.update_gate", "u_regs.slot_entry", "u_regs.transfer_parts", "u_regs.mbox_write_data", "u_regs.mbox_write", "u_regs.mbox_address"]
 reason = "control with its update gate, slot map and mailbox command are held stable from before the request rises until the acknowledge returns, and the lane captures them only on the rising edge of its synchronized request"
 
 [[crossing]]
