@@ -18,6 +18,7 @@ module cpr_gate_patch #(
   input  logic [LANES-1:0][3:0]  lane_gate,
   input  logic [LANES-1:0]       ctrl_request_sync,
   input  logic [LANES-1:0]       ctrl_request_seen,
+  input  logic [LANES-1:0]       control_part,
   input  logic                   fabric_reset_stage,
   input  logic                   scan_mode,
   input  logic                   ahb_hresetn,
@@ -74,8 +75,8 @@ module cpr_gate_patch #(
       .open   (gate_open[n])
     );
 
-    // Capture GATE on the rising edge of the lane's synchronized request
-    assign ctrl_capture = ctrl_request_sync[n] & ~ctrl_request_seen[n] & fabric_reset_core_n;
+    // Capture GATE on the rising edge of the lane's synchronized request, when the transfer carries CTRL
+    assign ctrl_capture = ctrl_request_sync[n] & ~ctrl_request_seen[n] & fabric_reset_core_n & control_part[n];
     assign lane_gate_next[n] = ctrl_capture ? regs_gate[n] : lane_gate[n];
 
     // Write GATE with CTRL, and clear it with the held transfer data

@@ -42,6 +42,7 @@ module judge_tb;
     .lane_gate          (bound),
     .ctrl_request_sync  (1'b0),
     .ctrl_request_seen  (1'b0),
+    .control_part       (1'b0),
     .fabric_reset_stage (1'b0),
     .scan_mode          (1'b0),
     .ahb_hresetn        (1'b0),

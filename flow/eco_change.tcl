@@ -311,6 +311,9 @@ proc patch_net { port } {
     ctrl_request_seen {
       return [pin_net [register "g_lane\[$index\].u_lane.u_control.ctrl_request_seen"] Q]
     }
+    control_part {
+      return [pin_net [register "u_regs.transfer_parts\[[expr { 9 * $index }]\]"] Q]
+    }
     fabric_reset_stage {
       return [pin_net [register "u_fabric_reset_core_sync.second_stage"] Q]
     }
