@@ -230,14 +230,30 @@ ring to ring.
 Control transfers
 ~~~~~~~~~~~~~~~~~
 
-Each lane receives a copy of its ``CTRL`` register and of the whole slot map
-through a four-phase request and acknowledge. The lane captures the held
-registers only on a rising request. A write to ``CTRL[n]`` waits (with
-``ahb_hreadyout`` low) until lane ``n``'s transfer is idle, and a write to a
-``SLOT_MAP`` register waits until every lane's transfer is idle; each such write
-then starts a transfer to the lanes it concerns. The wait is at most about 12
-``clk_fabric`` cycles. A lane uses new values from the cycle after capture, so
-you change a slot's map entry only while no lane works in that slot.
+The register block hands the control registers to the lanes through a
+four-phase request and acknowledge, and a lane captures the held values only on
+a rising request. Each transfer carries only the parts that started it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Started by
+     - Carries
+   * - write to ``CTRL[n]``
+     - lane ``n``'s control word (``ENABLE``, ``KP``, ``KI`` and ``LEARN``,
+       and ``GATE`` in the late change), and no slot map entry
+   * - write to ``SLOT_MAP[s]``
+     - entry ``s`` to every lane, and nothing else
+   * - end of a core reset
+     - each lane's control word and all eight slot map entries, as the
+       registers hold them
+
+A lane keeps every part that it does not receive. A write to ``CTRL[n]`` waits
+(with ``ahb_hreadyout`` low) until lane ``n``'s transfer is idle, and a write
+to a ``SLOT_MAP`` register waits until every lane's transfer is idle. The wait
+is at most about 12 ``clk_fabric`` cycles. A lane uses new values from the
+cycle after capture, so you change a slot's map entry only while no lane works
+in that slot.
 
 Status transfers
 ~~~~~~~~~~~~~~~~
@@ -300,10 +316,11 @@ Resets
        ``clk_core`` cycle after release
      - keeps every register; ``MBOX_CMD`` writes and reads of ``STATUS`` and
        ``FRAMES`` get ERROR; ``CORE.IN_RESET`` reads 1; after release it
-       resends every lane's ``CTRL`` and the slot map
+       resends each lane's control word and all eight slot map entries
    * - ``ahb_hresetn`` low
-     - lanes keep running on the values they last received; a capture in
-       progress completes with the old values or is not made
+     - lanes keep running on the values they last received, until a transfer
+       carries new ones; a capture in progress completes with the old values
+       or is not made
      - every register returns to its reset value; no transfer is resent
    * - both
      - as for ``rst_core_n``
@@ -313,6 +330,9 @@ A lane enabled after a core reset waits for its next frame start, as after an
 enable. ``ahb_hresetn`` must stay low for at least two ``clk_fabric`` edges and
 ``rst_core_n`` for at least three ``clk_fabric`` cycles. ``STATUS`` and
 ``FRAMES`` keep their last snapshot through a core reset, so the first reads
-after it can return values from before it. The rule that held data never
+after it can return values from before it. After ``ahb_hresetn`` alone,
+``CTRL`` and ``SLOT_MAP`` read 0 while the lanes keep what they hold, and a
+later core reset resends the registers as they then stand, so write them all
+again. The rule that held data never
 changes under a capture relies on ``clk_core`` being at least as fast as
 ``clk_fabric``, as it is in both modes.
