@@ -423,9 +423,7 @@ traffic run on.
 The reference is not told of the fabric reset, since the lanes keep their
 control through it, so an output that follows a cleared bound differs from
 it. The anchors from group 30 on are decided at least 15 ``clk_core`` cycles
-after ``ahb_hresetn`` falls, when ``CTRL`` already reads 0. ``CTRL`` is
-written before the slot map, because a ``SLOT_MAP`` write also hands the
-register block's ``CTRL`` to every lane.
+after ``ahb_hresetn`` falls, when ``CTRL`` already reads 0.
 
 The record of the runs is ``runs/eco-bench.rst``.
 
