@@ -86,9 +86,12 @@ Clocks and port budgets
      - 40 ns (25 MHz)
      - 0.375 ns (1.2 ns in ``shift``) and 0.05 ns
 
-The two clocks are asynchronous to each other. ``clk_core`` must not be slower
-than ``clk_fabric``, because the crossing of the control registers relies on
-the lanes seeing a fabric reset before the registers clear.
+The two clocks are asynchronous to each other. The ``clk_fabric`` period must
+exceed 1.5 ``clk_core`` periods (the rated clocks keep one ``clk_core`` period
+in hand), because the register block clears the data held for the lanes two
+``clk_fabric`` edges after ``ahb_hresetn`` falls (specification, section "RTL
+structure"). The ``shift`` mode, with both clocks at 25 MHz, is exempt,
+because both resets are held released there.
 
 Every port budget counts from the mean arrival of the block's own clock at its
 registers, not from the clock pin. The stand-alone constraints of the views

@@ -333,6 +333,10 @@ enable. ``ahb_hresetn`` must stay low for at least two ``clk_fabric`` edges and
 after it can return values from before it. After ``ahb_hresetn`` alone,
 ``CTRL`` and ``SLOT_MAP`` read 0 while the lanes keep what they hold, and a
 later core reset resends the registers as they then stand, so write them all
-again. The rule that held data never
-changes under a capture relies on ``clk_core`` being at least as fast as
-``clk_fabric``, as it is in both modes.
+again.
+
+The ``clk_fabric`` period must exceed 1.5 ``clk_core`` periods (the rated
+clocks keep one ``clk_core`` period in hand), because the register block
+clears the data held for the lanes two ``clk_fabric`` edges after
+``ahb_hresetn`` falls. The ``shift`` mode, with both clocks at 25 MHz, is
+exempt, because both resets are held released there.

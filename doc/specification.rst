@@ -613,7 +613,18 @@ have fixed widths and no parameters; only the top has ``LANES``.
 
 Each crossing handshake is cleared by its own domain's reset and, through a
 synchronizer with synchronized assertion, by the other domain's reset, so that
-its state changes only on its own clock's edges. ``CTRL`` and ``SLOT_MAP``
-are reset synchronously two ``clk_fabric`` edges after ``ahb_hresetn`` falls
-(and released as soon as it rises), which is later than the lanes take to see
-that reset, so the held data never changes under a capture.
+its state changes only on its own clock's edges.
+
+The data held for the lanes (``CTRL``, ``SLOT_MAP``, the marks of the parts
+that each lane's next transfer carries, and the mailbox command) is cleared
+synchronously at the second ``clk_fabric`` edge after ``ahb_hresetn`` falls,
+and released as soon as it rises. A request that the lanes can still capture
+rose on a ``clk_fabric`` edge before the fall, so the clear comes at least two
+``clk_fabric`` periods after it. A lane sees the fabric reset through its
+synchronizer and can capture up to the third ``clk_core`` edge after its
+request rises. The held data therefore stays still under every capture only
+while 2 x Tfabric > 3 x Tcore, so the ``clk_fabric`` period must exceed 1.5
+``clk_core`` periods. The rated clocks keep one ``clk_core`` period in hand.
+The ``shift`` mode runs both clocks at 25 MHz, which is allowed, because both
+resets are held released there and ``scan_mode`` passes ``ahb_hresetn`` to the
+lanes without their synchronizer.
