@@ -529,14 +529,11 @@ mean register arrival. The delay SRAM runs on the lane's gated clock, so its
 chain starts in that gate's own subtree and the SRAM stops with the lane. The
 statistics SRAM runs on the ungated ``clk_core``.
 
-In the frozen base the delay SRAMs get 0.65 to 0.88 ns of advance at the slow
-corner, not 1.0 ns, and their inputs carry hold cells. Each lane's clock gate
-is placed among the registers it clocks, 700 to 1,400 um from its delay SRAM,
-and the chain over that distance takes 0.41 to 0.64 ns, so no tap of the gated
-subtree reaches 1.0 ns. In the trial, a gate fixed halfway towards its SRAM
-before the tree gave 0.97 to 1.06 ns at the final layout and removed all but
-4 of the 102 hold cells in front of the delay SRAMs. The plan of 1.0 ns stands
-for a later revision of the layout.
+Before the tree is built, each lane's clock gate is fixed halfway from the
+centre of its other loads towards its delay SRAM's clock pin
+(``LANE_GATE_SHARE``), so that a tap of the gated subtree lies near the SRAM.
+The delay SRAMs get 0.970 to 1.092 ns of advance at the slow corner in the
+delivered layout (run K19).
 
 Each lane has one clock gate for its enable, one for each table entry's write
 and one for each CORDIC stage's valid. Every gate is ``sg13g2_slgcp_1`` behind
