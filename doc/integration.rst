@@ -424,7 +424,10 @@ After reset every lane is disabled. To start a lane:
 1. Write the slot map (``SLOT_MAP``) for the MODCODs that the carrier uses.
 2. Seed each slot's ideal constellation through the mailbox while the lane is
    disabled: one word per table entry, in angular order within each decision
-   ring, with the ring radius in the first entry of each ring.
+   ring, with the ring radius in the first entry of each ring. Give the first
+   entry of every ring an angle in [0, 65536), so that the ring's closing
+   boundary lies within one turn of zero (specification, section "Angular
+   decision").
 3. Write ``CTRL`` with ``ENABLE``, the loop gains and the learning rate.
 
 The lane then waits for the next frame start. Choose ``KI`` large enough for

@@ -276,7 +276,9 @@ the symbol's copy in the window is ``theta_c + 65536 * m`` with ``m = +1`` if
 ``X[first] < 0``, ``m = -1`` if ``X[first] >= 131072``, and ``m = 0`` otherwise.
 Entry ``k`` (not the first) is reached when ``X[k] + 2 * 65536 * m >= 0``; the
 first entry is always reached. The winner is the highest entry of the ring that
-is reached.
+is reached. The window copy holds only while each ring's closing boundary,
+``(A[last] + A[first] - 65536) / 2``, lies within one turn of zero, so seed the
+first entry of every ring in [0, 65536).
 
 The phase error of entry ``k`` is ``e[k] = signed16(theta_c - A[k][15:0])``. It
 equals the distance from the symbol's window copy to ``A[k]`` for the winner,
