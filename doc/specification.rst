@@ -81,7 +81,7 @@ the edge that loads the input register (stage 0).
        event queue; stage 4 holds the symbol from 512 valid symbols earlier
    * - 5
      - ``cpr_align_delay``
-     - frame tracking: frame counter, symbol class, MODCOD slot look-up
+     - frame tracking: symbol counter, symbol class, MODCOD slot look-up
    * - 6
      - ``cpr_rect_to_polar``
      - pre-rotation
@@ -171,8 +171,9 @@ frame's first symbol leaves the delay is late, and the frame is counted as
 coasted whether the tag was late or unmapped. The tag's valid bit is cleared
 when it is used.
 
-A frame counter counts the valid symbols of the frame from 0 at the frame
-start. Each in-frame symbol gets one class:
+The frame's symbol counter counts the valid symbols of the frame from 0 at the
+frame start. It stops at 90, so it sets no limit on a frame's length. Each
+in-frame symbol gets one class:
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +182,10 @@ start. Each in-frame symbol gets one class:
      - Condition
      - Phase error
    * - header
-     - frame counter below 90 (the PLHEADER)
+     - symbol counter below 90 (the PLHEADER)
      - none; the NCO coasts
    * - pilot
-     - pilot flag set, counter 90 or more
+     - pilot flag set, counter at 90
      - ``signed16(theta_c - 8192)``, the known angle of a DVB-S2 pilot
    * - data
      - otherwise, in a learning frame
@@ -419,10 +420,10 @@ Lane enable
 
 Clearing ``ENABLE`` clears, synchronously and before the lane's clock gate
 closes, every valid flag, the output registers, the delay's pointers and event
-queue, the frame state, the frame counters, ``EVENT_OVERFLOW``, ``phi`` and
-``acc``; ``dem_valid`` goes low. The
-control receiver, the mailbox server and the statistics SRAM interface stay on
-the ungated clock. A lane that is enabled again starts as after reset and waits
+queue, the frame state, the frame's symbol counter, the ``FRAMES`` counts,
+``EVENT_OVERFLOW``, ``phi`` and ``acc``; ``dem_valid`` goes low. The control
+receiver, the mailbox server and the statistics SRAM interface stay on the
+ungated clock. A lane that is enabled again starts as after reset and waits
 for the next frame start. The statistics SRAM keeps its contents; the table of
 an interrupted frame is not written back, and a disable during a write-back
 stops it at a word boundary, so that slot is left partly written.
