@@ -151,8 +151,10 @@ that is not word-aligned or not in the map, and the cases marked ERROR below get
 the two-cycle ERROR response: one cycle with ``ahb_hreadyout`` low and
 ``ahb_hresp`` high, then one with both high. A write that ends with ERROR
 changes nothing. Unmapped bits read as zero and ignore writes, and a write to a
-read-only register ends OKAY and changes nothing. A write to ``MBOX_CMD`` takes
-one wait state, because its response depends on the data phase.
+read-only register ends OKAY and changes nothing. A word write to
+``MBOX_CMD`` takes one wait state (OKAY, ``ahb_hreadyout`` low) before its
+OKAY or two-cycle ERROR response, because that response depends on the data
+phase.
 
 While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 The first address phase after ``ahb_hresetn`` rises is accepted.
@@ -200,7 +202,8 @@ Register map
    * - 0x024
      - ``MBOX_STATUS``
      - RO
-     - [0] ``BUSY``, [1] ``DONE``, [2] ``ERROR``
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``ERROR``; ``GO`` clears ``DONE`` and
+       ``ERROR``
    * - 0x040 + 4 s
      - ``SLOT_MAP[s]``, s = 0 to 7
      - RW
@@ -216,16 +219,20 @@ Register map
      - ``STATUS[n]``
      - RO
      - [0] ``IN_FRAME``, [1] ``LEARNING``, [2] ``EVENT_OVERFLOW`` (sticky),
-       [3] ``ANGLE_LEARN``, [6:4] ``SLOT``, [31:16] frequency estimate
+       [3] ``ANGLE_LEARN``, [6:4] ``SLOT`` (the slot of a learning frame, 0
+       while ``LEARNING`` is 0), [31:16] frequency estimate
    * - 0x108 + 0x20 n
      - ``FRAMES[n]``
      - RO
      - [15:0] frames learned, [31:16] frames coasted (both wrap)
 
-Every RW field resets to 0. Ring ``j`` of a slot covers entries
-``4 * END(j-1)`` to ``4 * END(j) - 1`` with ``END(-1) = 0``; the slot has
-``RINGS`` rings and ``4 * END(RINGS-1)`` points. ``END`` values must rise from
-ring to ring.
+Every RW field resets to 0. After ``ahb_hresetn``, ``MBOX_STATUS``,
+``MBOX_RDATA0`` and ``MBOX_RDATA1`` read 0, and so do the ``STATUS`` and
+``FRAMES`` snapshots until the lane's next snapshot arrives.
+
+Ring ``j`` of a slot covers entries ``4 * END(j-1)`` to ``4 * END(j) - 1``
+with ``END(-1) = 0``; the slot has ``RINGS`` rings and ``4 * END(RINGS-1)``
+points. ``END`` values must rise from ring to ring.
 
 Control transfers
 ~~~~~~~~~~~~~~~~~
@@ -288,6 +295,8 @@ The mailbox reads or writes one word of one lane's statistics SRAM. You write
      - ERROR response, nothing changes
    * - ``MBOX_CMD`` write while the core is in reset
      - ERROR response
+   * - command issued after a ``CTRL`` write to its lane has ended
+     - sees that write's ``ENABLE``
    * - command in flight when ``rst_core_n`` asserts
      - ends with ``DONE`` and ``ERROR``; a write completes or never starts
    * - command in flight when ``ahb_hresetn`` asserts
