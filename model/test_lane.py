@@ -6,7 +6,7 @@ import numpy as np
 import pytest
 
 from channel import DATA, Carrier, Frame, LaneStream
-from constellations import QPSK
+from constellations import APSK16, APSK32, PSK8, QPSK
 from cpr_model import (HEADER_SYMBOLS, MBOX_CMD, MBOX_GO, MBOX_STATUS,
                        MBOX_RDATA0, MBOX_RDATA1, MBOX_WDATA0, MBOX_WDATA1,
                        MBOX_WRITE, CTRL, ID, SLOT_MAP, Lane, MudskipperCpr,
@@ -433,6 +433,35 @@ def test_pilotless_qpsk_holds_its_angle():
     assert max(windows) - min(windows) < 1.0
     assert abs(drift) < 2.0
     assert lane.centroid.angle[:4] == [8192 + 16384 * k for k in range(4)]
+
+
+@pytest.mark.parametrize("constellation, esn0_db", [
+    (QPSK, 6.0), (QPSK, 30.0), (PSK8, 20.0), (APSK16, 16.0), (APSK32, 24.0)])
+def test_frequency_estimate_settles_low(constellation, esn0_db):
+    symbols = 80000
+    settle = 30000
+    for seed, offset in enumerate((-31.7, 2.6, 18.3)):
+        lane = seeded_lane([(constellation.slot_map_word(), constellation.seeds(AMPLITUDE))],
+                           control_word())
+        rng = np.random.default_rng(40 + seed)
+        carrier = Carrier(rng, amplitude=AMPLITUDE, esn0_db=esn0_db,
+                          frequency=offset / 65536, phase=25.0)
+        stream = LaneStream(carrier, rng)
+        while stream.symbol_count() < symbols + 512:
+            stream.add_frame(Frame(constellation, 16, rng))
+
+        # Read freq_estimate as signed LSB a symbol once the loop has settled
+        estimates = []
+        for s in stream.samples[:symbols + 512]:
+            output = lane.step(s)
+            if output[0]:
+                estimates.append(output[4] - 65536 if output[4] & 0x8000 else output[4])
+        below = offset - np.mean(estimates[settle:])
+        print(f"\n{constellation.name} at {esn0_db:.0f} dB, offset {offset} LSB a symbol: "
+              f"freq_estimate settles {below:.3f} LSB below")
+
+        # Both the integrator's shift and the cut to acc[23:8] round down
+        assert 1.1 <= below <= 1.8
 
 
 def noisy_qpsk_samples(seed, frames=3):
