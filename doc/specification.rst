@@ -363,7 +363,13 @@ Loop gains are powers of two from the lane's control register (``KP`` and
 
 ``acc`` is the phase step per symbol in units of 1/256 LSB, so 2^24 is one turn
 and it wraps naturally. ``freq_estimate`` is ``acc[23:8]``, delayed by two
-registers (one halfway along the lane, one at the pin).
+registers (one halfway along the lane, one at the pin). With ``KP = 5`` and
+``KI = 14``, ``freq_estimate`` settles 1.1 to 1.8 LSB a symbol below the
+carrier's offset, 1.4 on average, because ``E >>> KI`` and the cut to
+``acc[23:8]`` both round down (about 1 and 0.5 LSB). These are means over a
+locked run of the reference model, QPSK to 32APSK at 6 to 30 dB Es/N0 (model
+test ``test_frequency_estimate_settles_low``), and single values scatter
+about them with the noise.
 
 The correction formed from symbol ``n`` in stage C changes ``phi`` on the third
 edge after it, so it reaches the derotation of symbol ``n + 4`` at full rate and
