@@ -151,8 +151,10 @@ that is not word-aligned or not in the map, and the cases marked ERROR below get
 the two-cycle ERROR response: one cycle with ``ahb_hreadyout`` low and
 ``ahb_hresp`` high, then one with both high. A write that ends with ERROR
 changes nothing. Unmapped bits read as zero and ignore writes, and a write to a
-read-only register ends OKAY and changes nothing. A write to ``MBOX_CMD`` takes
-one wait state, because its response depends on the data phase.
+read-only register ends OKAY and changes nothing. A word write to
+``MBOX_CMD`` takes one wait state (OKAY, ``ahb_hreadyout`` low) before its
+OKAY or two-cycle ERROR response, because that response depends on the data
+phase.
 
 While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 The first address phase after ``ahb_hresetn`` rises is accepted.
@@ -200,7 +202,8 @@ Register map
    * - 0x024
      - ``MBOX_STATUS``
      - RO
-     - [0] ``BUSY``, [1] ``DONE``, [2] ``ERROR``
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``ERROR``; ``GO`` clears ``DONE`` and
+       ``ERROR``
    * - 0x040 + 4 s
      - ``SLOT_MAP[s]``, s = 0 to 7
      - RW
@@ -216,28 +219,48 @@ Register map
      - ``STATUS[n]``
      - RO
      - [0] ``IN_FRAME``, [1] ``LEARNING``, [2] ``EVENT_OVERFLOW`` (sticky),
-       [3] ``ANGLE_LEARN``, [6:4] ``SLOT``, [31:16] frequency estimate
+       [3] ``ANGLE_LEARN``, [6:4] ``SLOT`` (the slot of a learning frame, 0
+       while ``LEARNING`` is 0), [31:16] frequency estimate
    * - 0x108 + 0x20 n
      - ``FRAMES[n]``
      - RO
      - [15:0] frames learned, [31:16] frames coasted (both wrap)
 
-Every RW field resets to 0. Ring ``j`` of a slot covers entries
-``4 * END(j-1)`` to ``4 * END(j) - 1`` with ``END(-1) = 0``; the slot has
-``RINGS`` rings and ``4 * END(RINGS-1)`` points. ``END`` values must rise from
-ring to ring.
+Every RW field resets to 0. After ``ahb_hresetn``, ``MBOX_STATUS``,
+``MBOX_RDATA0`` and ``MBOX_RDATA1`` read 0, and so do the ``STATUS`` and
+``FRAMES`` snapshots until the lane's next snapshot arrives.
+
+Ring ``j`` of a slot covers entries ``4 * END(j-1)`` to ``4 * END(j) - 1``
+with ``END(-1) = 0``; the slot has ``RINGS`` rings and ``4 * END(RINGS-1)``
+points. ``END`` values must rise from ring to ring.
 
 Control transfers
 ~~~~~~~~~~~~~~~~~
 
-Each lane receives a copy of its ``CTRL`` register and of the whole slot map
-through a four-phase request and acknowledge. The lane captures the held
-registers only on a rising request. A write to ``CTRL[n]`` waits (with
-``ahb_hreadyout`` low) until lane ``n``'s transfer is idle, and a write to a
-``SLOT_MAP`` register waits until every lane's transfer is idle; each such write
-then starts a transfer to the lanes it concerns. The wait is at most about 12
-``clk_fabric`` cycles. A lane uses new values from the cycle after capture, so
-you change a slot's map entry only while no lane works in that slot.
+The register block hands the control registers to the lanes through a
+four-phase request and acknowledge, and a lane captures the held values only on
+a rising request. Each transfer carries only the parts that started it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Started by
+     - Carries
+   * - write to ``CTRL[n]``
+     - lane ``n``'s control word (``ENABLE``, ``KP``, ``KI`` and ``LEARN``,
+       and ``GATE`` in the late change), and no slot map entry
+   * - write to ``SLOT_MAP[s]``
+     - entry ``s`` to every lane, and nothing else
+   * - end of a core reset
+     - each lane's control word and all eight slot map entries, as the
+       registers hold them
+
+A lane keeps every part that it does not receive. A write to ``CTRL[n]`` waits
+(with ``ahb_hreadyout`` low) until lane ``n``'s transfer is idle, and a write
+to a ``SLOT_MAP`` register waits until every lane's transfer is idle. The wait
+is at most about 12 ``clk_fabric`` cycles. A lane uses new values from the
+cycle after capture, so you change a slot's map entry only while no lane works
+in that slot.
 
 Status transfers
 ~~~~~~~~~~~~~~~~
@@ -272,6 +295,8 @@ The mailbox reads or writes one word of one lane's statistics SRAM. You write
      - ERROR response, nothing changes
    * - ``MBOX_CMD`` write while the core is in reset
      - ERROR response
+   * - command issued after a ``CTRL`` write to its lane has ended
+     - sees that write's ``ENABLE``
    * - command in flight when ``rst_core_n`` asserts
      - ends with ``DONE`` and ``ERROR``; a write completes or never starts
    * - command in flight when ``ahb_hresetn`` asserts
@@ -300,10 +325,11 @@ Resets
        ``clk_core`` cycle after release
      - keeps every register; ``MBOX_CMD`` writes and reads of ``STATUS`` and
        ``FRAMES`` get ERROR; ``CORE.IN_RESET`` reads 1; after release it
-       resends every lane's ``CTRL`` and the slot map
+       resends each lane's control word and all eight slot map entries
    * - ``ahb_hresetn`` low
-     - lanes keep running on the values they last received; a capture in
-       progress completes with the old values or is not made
+     - lanes keep running on the values they last received, until a transfer
+       carries new ones; a capture in progress completes with the old values
+       or is not made
      - every register returns to its reset value; no transfer is resent
    * - both
      - as for ``rst_core_n``
@@ -313,6 +339,13 @@ A lane enabled after a core reset waits for its next frame start, as after an
 enable. ``ahb_hresetn`` must stay low for at least two ``clk_fabric`` edges and
 ``rst_core_n`` for at least three ``clk_fabric`` cycles. ``STATUS`` and
 ``FRAMES`` keep their last snapshot through a core reset, so the first reads
-after it can return values from before it. The rule that held data never
-changes under a capture relies on ``clk_core`` being at least as fast as
-``clk_fabric``, as it is in both modes.
+after it can return values from before it. After ``ahb_hresetn`` alone,
+``CTRL`` and ``SLOT_MAP`` read 0 while the lanes keep what they hold, and a
+later core reset resends the registers as they then stand, so write them all
+again.
+
+The ``clk_fabric`` period must exceed 1.5 ``clk_core`` periods (the rated
+clocks keep one ``clk_core`` period in hand), because the register block
+clears the data held for the lanes two ``clk_fabric`` edges after
+``ahb_hresetn`` falls. The ``shift`` mode, with both clocks at 25 MHz, is
+exempt, because both resets are held released there.

@@ -81,7 +81,7 @@ the edge that loads the input register (stage 0).
        event queue; stage 4 holds the symbol from 512 valid symbols earlier
    * - 5
      - ``cpr_align_delay``
-     - frame tracking: frame counter, symbol class, MODCOD slot look-up
+     - frame tracking: symbol counter, symbol class, MODCOD slot look-up
    * - 6
      - ``cpr_rect_to_polar``
      - pre-rotation
@@ -171,8 +171,9 @@ frame's first symbol leaves the delay is late, and the frame is counted as
 coasted whether the tag was late or unmapped. The tag's valid bit is cleared
 when it is used.
 
-A frame counter counts the valid symbols of the frame from 0 at the frame
-start. Each in-frame symbol gets one class:
+The frame's symbol counter counts the valid symbols of the frame from 0 at the
+frame start. It stops at 90, so it sets no limit on a frame's length. Each
+in-frame symbol gets one class:
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +182,10 @@ start. Each in-frame symbol gets one class:
      - Condition
      - Phase error
    * - header
-     - frame counter below 90 (the PLHEADER)
+     - symbol counter below 90 (the PLHEADER)
      - none; the NCO coasts
    * - pilot
-     - pilot flag set, counter 90 or more
+     - pilot flag set, counter at 90
      - ``signed16(theta_c - 8192)``, the known angle of a DVB-S2 pilot
    * - data
      - otherwise, in a learning frame
@@ -276,7 +277,9 @@ the symbol's copy in the window is ``theta_c + 65536 * m`` with ``m = +1`` if
 ``X[first] < 0``, ``m = -1`` if ``X[first] >= 131072``, and ``m = 0`` otherwise.
 Entry ``k`` (not the first) is reached when ``X[k] + 2 * 65536 * m >= 0``; the
 first entry is always reached. The winner is the highest entry of the ring that
-is reached.
+is reached. The window copy holds only while each ring's closing boundary,
+``(A[last] + A[first] - 65536) / 2``, lies within one turn of zero, so seed the
+first entry of every ring in [0, 65536).
 
 The phase error of entry ``k`` is ``e[k] = signed16(theta_c - A[k][15:0])``. It
 equals the distance from the symbol's window copy to ``A[k]`` for the winner,
@@ -360,7 +363,13 @@ Loop gains are powers of two from the lane's control register (``KP`` and
 
 ``acc`` is the phase step per symbol in units of 1/256 LSB, so 2^24 is one turn
 and it wraps naturally. ``freq_estimate`` is ``acc[23:8]``, delayed by two
-registers (one halfway along the lane, one at the pin).
+registers (one halfway along the lane, one at the pin). With ``KP = 5`` and
+``KI = 14``, ``freq_estimate`` settles 1.1 to 1.8 LSB a symbol below the
+carrier's offset, 1.4 on average, because ``E >>> KI`` and the cut to
+``acc[23:8]`` both round down (about 1 and 0.5 LSB). These are means over a
+locked run of the reference model, QPSK to 32APSK at 6 to 30 dB Es/N0 (model
+test ``test_frequency_estimate_settles_low``), and single values scatter
+about them with the noise.
 
 The correction formed from symbol ``n`` in stage C changes ``phi`` on the third
 edge after it, so it reaches the derotation of symbol ``n + 4`` at full rate and
@@ -417,10 +426,10 @@ Lane enable
 
 Clearing ``ENABLE`` clears, synchronously and before the lane's clock gate
 closes, every valid flag, the output registers, the delay's pointers and event
-queue, the frame state, the frame counters, ``EVENT_OVERFLOW``, ``phi`` and
-``acc``; ``dem_valid`` goes low. The
-control receiver, the mailbox server and the statistics SRAM interface stay on
-the ungated clock. A lane that is enabled again starts as after reset and waits
+queue, the frame state, the frame's symbol counter, the ``FRAMES`` counts,
+``EVENT_OVERFLOW``, ``phi`` and ``acc``; ``dem_valid`` goes low. The control
+receiver, the mailbox server and the statistics SRAM interface stay on the
+ungated clock. A lane that is enabled again starts as after reset and waits
 for the next frame start. The statistics SRAM keeps its contents; the table of
 an interrupted frame is not written back, and a disable during a write-back
 stops it at a word boundary, so that slot is left partly written.
@@ -529,14 +538,11 @@ mean register arrival. The delay SRAM runs on the lane's gated clock, so its
 chain starts in that gate's own subtree and the SRAM stops with the lane. The
 statistics SRAM runs on the ungated ``clk_core``.
 
-In the frozen base the delay SRAMs get 0.65 to 0.88 ns of advance at the slow
-corner, not 1.0 ns, and their inputs carry hold cells. Each lane's clock gate
-is placed among the registers it clocks, 700 to 1,400 um from its delay SRAM,
-and the chain over that distance takes 0.41 to 0.64 ns, so no tap of the gated
-subtree reaches 1.0 ns. In the trial, a gate fixed halfway towards its SRAM
-before the tree gave 0.97 to 1.06 ns at the final layout and removed all but
-4 of the 102 hold cells in front of the delay SRAMs. The plan of 1.0 ns stands
-for a later revision of the layout.
+Before the tree is built, each lane's clock gate is fixed halfway from the
+centre of its other loads towards its delay SRAM's clock pin
+(``LANE_GATE_SHARE``), so that a tap of the gated subtree lies near the SRAM.
+The delay SRAMs get 0.970 to 1.092 ns of advance at the slow corner in the
+delivered layout (run K19).
 
 Each lane has one clock gate for its enable, one for each table entry's write
 and one for each CORDIC stage's valid. Every gate is ``sg13g2_slgcp_1`` behind
@@ -613,7 +619,18 @@ have fixed widths and no parameters; only the top has ``LANES``.
 
 Each crossing handshake is cleared by its own domain's reset and, through a
 synchronizer with synchronized assertion, by the other domain's reset, so that
-its state changes only on its own clock's edges. ``CTRL`` and ``SLOT_MAP``
-are reset synchronously two ``clk_fabric`` edges after ``ahb_hresetn`` falls
-(and released as soon as it rises), which is later than the lanes take to see
-that reset, so the held data never changes under a capture.
+its state changes only on its own clock's edges.
+
+The data held for the lanes (``CTRL``, ``SLOT_MAP``, the marks of the parts
+that each lane's next transfer carries, and the mailbox command) is cleared
+synchronously at the second ``clk_fabric`` edge after ``ahb_hresetn`` falls,
+and released as soon as it rises. A request that the lanes can still capture
+rose on a ``clk_fabric`` edge before the fall, so the clear comes at least two
+``clk_fabric`` periods after it. A lane sees the fabric reset through its
+synchronizer and can capture up to the third ``clk_core`` edge after its
+request rises. The held data therefore stays still under every capture only
+while 2 x Tfabric > 3 x Tcore, so the ``clk_fabric`` period must exceed 1.5
+``clk_core`` periods. The rated clocks keep one ``clk_core`` period in hand.
+The ``shift`` mode runs both clocks at 25 MHz, which is allowed, because both
+resets are held released there and ``scan_mode`` passes ``ahb_hresetn`` to the
+lanes without their synchronizer.
