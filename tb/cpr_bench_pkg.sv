@@ -456,6 +456,11 @@ package cpr_bench_pkg;
     function void core_reset();
       clear();
       enabled = 0;
+      kp = 0;
+      ki = 0;
+      learn = 0;
+      gate = 0;
+      foreach (map_word[s]) map_word[s] = 0;
       counters_known = 1;
     endfunction
 
@@ -464,13 +469,15 @@ package cpr_bench_pkg;
       enabled = 0;
     endfunction
 
-    // Control and slot map as captured by the lane
-    function void set_control(bit [31:0] control, bit [31:0] map [8]);
+    // Capture the parts of a transfer: the control word where parts[0] is set, and slot map entry s where
+    // parts[1 + s] is. The lane keeps what the transfer does not carry.
+    function void set_control(bit [31:0] control, bit [31:0] map [8], bit [8:0] parts);
+      foreach (map_word[s]) if (parts[1 + s]) map_word[s] = map[s];
+      if (!parts[0]) return;
       kp = int'(control[4:1]);
       ki = int'(control[8:5]);
       learn = int'(control[11:9]);
       gate = int'(control[27:24]);
-      foreach (map_word[s]) map_word[s] = map[s];
       if (!control[0] && enabled) disable_now();
       enabled = control[0];
     endfunction

@@ -247,8 +247,12 @@ module mudskipper_cpr_tb;
   int          core_cycle;
   bit          compare_enabled;
   bit          model_in_reset;
+  // Parts of the control that a transfer carries: bit 0 the control word, bit 1 + s slot map entry s.
+  // parts_written collects them from the writes and the core reset until a lane's reference takes them.
   bit          control_request [LANES];
   bit [31:0]   control_value [LANES];
+  bit [8:0]    control_parts [LANES];
+  bit [8:0]    parts_written [LANES];
   bit [31:0]   control_map [8];
   bit          disable_watch [LANES];
   bit          disable_optional [LANES];
@@ -335,12 +339,13 @@ module mudskipper_cpr_tb;
     lane_input_t  next_input;
     bit           all_valid;
 
-    // Follow the asynchronous core reset
+    // Follow the asynchronous core reset, after which every lane is sent all of its control again
     if (rst_core_n !== 1'b1) begin
       if (!model_in_reset) begin
         for (int n = 0; n < LANES; n++) begin
           model[n].core_reset();
           disable_watch[n] = 0;
+          parts_written[n] = '1;
         end
         model_in_reset = 1;
       end
@@ -351,7 +356,7 @@ module mudskipper_cpr_tb;
     // Apply control that the test threads declare taken
     for (int n = 0; n < LANES; n++) begin
       if (control_request[n]) begin
-        model[n].set_control(control_value[n], control_map);
+        model[n].set_control(control_value[n], control_map, control_parts[n]);
         control_request[n] = 0;
       end
     end
@@ -580,9 +585,18 @@ module mudskipper_cpr_tb;
   endfunction
 
   function automatic void shadow_write(bit [11:0] address, bit [31:0] data);
-    if (int'(address) >= 'h100 && int'(address) < 'h100 + 32 * LANES && address[4:0] == 5'h00)
-      shadow_ctrl[(int'(address) - 'h100) / 32] = data & CTRL_MASK;
-    if (address >= 12'h040 && address < 12'h060) shadow_map[(address - 12'h040) / 4] = data & SLOT_MAP_MASK;
+    int lane;
+    int slot;
+    if (int'(address) >= 'h100 && int'(address) < 'h100 + 32 * LANES && address[4:0] == 5'h00) begin
+      lane = (int'(address) - 'h100) / 32;
+      shadow_ctrl[lane] = data & CTRL_MASK;
+      parts_written[lane][0] = 1'b1;
+    end
+    if (address >= 12'h040 && address < 12'h060) begin
+      slot = (int'(address) - 'h040) / 4;
+      shadow_map[slot] = data & SLOT_MAP_MASK;
+      foreach (parts_written[n]) parts_written[n][1 + slot] = 1'b1;
+    end
     if (address == ADDRESS_MBOX_WDATA0) shadow_wdata0 = data;
     if (address == ADDRESS_MBOX_WDATA1) shadow_wdata1 = data;
     if (address == ADDRESS_MBOX_CMD) shadow_cmd = data & MBOX_CMD_MASK;
@@ -915,8 +929,9 @@ module mudskipper_cpr_tb;
       repeat (cycles) @(posedge clk_fabric);
     endtask
 
-    // Hand CTRL and the slot map, as read back, to the reference of the lanes in mask once CONTROL_SETTLE
-    // cycles have passed. The inputs of those lanes must be idle from before the writes until then.
+    // Hand the parts of CTRL and the slot map that each lane in mask was sent since its last hand-over, as
+    // read back, to its reference once CONTROL_SETTLE cycles have passed. The inputs of those lanes must be
+    // idle from before the writes until then, unless the parts change nothing that the lane uses.
     task apply_control(bit [LANES-1:0] mask);
       bit [31:0] value;
       wait_fabric(CONTROL_SETTLE);
@@ -931,6 +946,8 @@ module mudskipper_cpr_tb;
         if ((value & CTRL_MASK) != shadow_ctrl[n] || (value & ~32'h0F00_0FFF) != 0)
           fail("register", $sformatf("CTRL[%0d] reads 0x%08h after writing 0x%08h", n, value, shadow_ctrl[n]));
         control_value[n] = value;
+        control_parts[n] = parts_written[n];
+        parts_written[n] = '0;
         control_request[n] = 1;
       end
       wait_core(2);
@@ -1636,7 +1653,7 @@ module mudskipper_cpr_tb;
       $display("PROGRESS lane %0d kept %0d written-back words of slot %0d", lane, landed, slot);
     endtask
 
-    // Write back what the lanes hold, CTRL before the slot map so that no transfer carries a cleared ENABLE
+    // Write back what the lanes hold
     task restore_registers();
       for (int n = 0; n < LANES; n++) write_control(n, running_control(n));
       for (int s = 0; s < 8; s++) reg_write(slot_map_address(s), control_map[s]);
@@ -2607,6 +2624,8 @@ module mudskipper_cpr_tb;
       source[n] = new(n);
       control_request[n] = 0;
       control_value[n] = 0;
+      control_parts[n] = '0;
+      parts_written[n] = '0;
       disable_watch[n] = 0;
       disable_optional[n] = 0;
       disable_deadline[n] = 0;
