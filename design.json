@@ -57,11 +57,11 @@
       "+test=constellations",
       "+test=loops",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,transfer_slot_map,transfer_ctrl",
       "+test=disable",
       "+test=mailbox",
       "+test=tags",
-      "+test=ahb",
+      "+test=ahb,shift_stretch",
       "+test=handshake_sweep",
       "+test=capture_race"
     ]

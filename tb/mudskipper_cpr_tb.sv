@@ -48,6 +48,19 @@ module mudskipper_cpr_tb;
   localparam int PROBE_FRAME_LENGTH = PROBE_START + 2 * PROBE_PAIRS + 512 + 40;
   localparam int PROBE_OFFSET [8] = '{300, -300, 150, -600, 700, -150, 600, -1100};
 
+  // Transfers after a fabric reset: QPSK in slot 0 under MODCOD 0xC8, and an entry that no lane uses
+  localparam bit [31:0] TRANSFER_CONTROL = 32'h0000_05CB;
+  localparam bit [31:0] TRANSFER_MAP = 32'h0000_01C8;
+  localparam bit [31:0] TRANSFER_UNUSED_MAP = 32'h0000_01C9;
+  localparam int TRANSFER_UNUSED_SLOT = 5;
+  localparam int TRANSFER_FRAME_LENGTH = 900;
+  localparam int TRANSFER_RESET_CYCLE = 2500;
+  localparam int TRANSFER_WRITE_DELAY = 300;
+
+  // Shift mode runs both clocks at 25 MHz
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam int SHIFT_CYCLES = 400;
+
   // Fabric reset times of the capture race, from the MBOX_CMD address phase
   localparam real CAPTURE_START = 3.0;
   localparam real CAPTURE_STEP = 0.5;
@@ -86,6 +99,19 @@ module mudskipper_cpr_tb;
     return 8'(8'h11 + 8'(slot * 23));
   endfunction
 
+  // Split a comma-separated list of tests, which one run takes in turn
+  function automatic void split_tests(string names, ref string parts [$]);
+    int start;
+    parts.delete();
+    start = 0;
+    for (int k = 0; k <= names.len(); k++) begin
+      if (k == names.len() || names.getc(k) == ",") begin
+        parts.push_back(names.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
   // Clocks
   string test_name;
   real   core_period;
@@ -95,14 +121,17 @@ module mudskipper_cpr_tb;
   logic  clk_fabric;
 
   function automatic void read_clock_settings();
+    string parts [$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 6.25;
+    split_tests(test_name, parts);
 
-    // Runs that cross handshakes let the two clocks drift by 0.56% a cycle. The capture race runs clk_fabric
-    // nearly as fast as clk_core, the fastest that the crossings allow.
-    if (test_name == "handshake_sweep" || test_name == "core_reset" || test_name == "disable" || test_name == "gaps")
+    // Set the clocks by the first test of the run. Runs that cross handshakes let the two clocks drift by
+    // 0.56% a cycle. The capture race runs clk_fabric nearly as fast as clk_core, the fastest that the
+    // crossings allow.
+    if (parts[0] == "handshake_sweep" || parts[0] == "core_reset" || parts[0] == "disable" || parts[0] == "gaps")
       fabric_period = core_period * 2.0112;
-    else if (test_name == "capture_race")
+    else if (parts[0] == "capture_race")
       fabric_period = core_period * 1.0037;
     else
       fabric_period = core_period * 2.0;
@@ -710,6 +739,18 @@ module mudskipper_cpr_tb;
 
   // Run control
   real watchdog_us;
+
+  function automatic real test_watchdog_us(string name);
+    case (name)
+      "workload": return 500.0;
+      "gaps": return 500.0;
+      "constellations": return 400.0;
+      "handshake_sweep": return 300.0;
+      "loops": return 400.0;
+      "tags": return 400.0;
+      default: return 200.0;
+    endcase
+  endfunction
 
   // Timed procedures stand in a class, whose methods the C++ build compiles once instead of copying
   // them into every caller
@@ -2460,6 +2501,159 @@ module mudskipper_cpr_tb;
       mailbox_read(lane, 0);
     endtask
 
+    // Assert both resets with idle inputs, compare the lanes from then on and release the resets as at
+    // the start of a run
+    task reset_both();
+      for (int n = 0; n < LANES; n++) source[n].stop();
+      wait_core(24);
+      @(negedge clk_core);
+      #(core_period * 0.37);
+      rst_core_n = 1'b0;
+      ahb_hresetn = 1'b0;
+      shadow_reset();
+      @(negedge clk_core);
+      compare_enabled = 1;
+      wait_fabric(4);
+      release_resets();
+    endtask
+
+    // Reset, then map MODCOD 0xC8 to QPSK in slot 0, seed it in every lane and enable every lane. Each
+    // lane is sent frames of that MODCOD with a symbol in every cycle.
+    task transfer_setup(int frames);
+      frame_plan_t plan;
+      reset_both();
+      reg_write(slot_map_address(0), TRANSFER_MAP);
+      for (int n = 0; n < LANES; n++) seed_slot(n, 0, 0);
+      for (int n = 0; n < LANES; n++) write_control(n, TRANSFER_CONTROL);
+      apply_control('1);
+      for (int n = 0; n < LANES; n++) begin
+        carrier(n, 90.0, (n - (LANES - 1) / 2.0) * 1.0e-5, 0.03 * n);
+        source[n].gap_mode = GAP_NONE;
+        for (int f = 0; f < frames; f++) begin
+          plan = learning_frame(TRANSFER_FRAME_LENGTH, 0, 40 + 10 * n, 300);
+          plan.modcod = TRANSFER_MAP[7:0];
+          source[n].add_frame(plan);
+        end
+      end
+    endtask
+
+    // Pulse ahb_hresetn alone in the traffic
+    task transfer_fabric_reset();
+      int start;
+      start = core_cycle;
+      wait_core(TRANSFER_RESET_CYCLE);
+      fabric_reset_pulse(fabric_period * 0.41);
+      ahb_hresetn = 1'b1;
+      $display("PROGRESS fabric reset alone released at cycle %0d, %0d cycles into the traffic", core_cycle, core_cycle - start);
+    endtask
+
+    // Finish the traffic and check that every lane learned in every frame
+    task transfer_finish(int frames);
+      while (sources_busy(ALL_LANES)) wait_core(200);
+      stop_lanes('1);
+      for (int n = 0; n < LANES; n++) begin
+        check_status(n);
+        checks_directed++;
+        if (!model[n].enabled || model[n].frames_learned != frames || model[n].frames_coasted != 0)
+          fail("directed", $sformatf("lane %0d: the reference is %s and learned %0d frames and coasted %0d, expected %0d learned",
+                                     n, model[n].enabled ? "enabled" : "disabled", model[n].frames_learned,
+                                     model[n].frames_coasted, frames));
+      end
+    endtask
+
+    // A SLOT_MAP write after a fabric reset alone, to a slot that no lane uses, must leave every lane's
+    // control and map alone while the lanes track
+    task test_transfer_slot_map();
+      transfer_setup(4);
+      transfer_fabric_reset();
+      wait_core(TRANSFER_WRITE_DELAY);
+      reg_write(slot_map_address(TRANSFER_UNUSED_SLOT), TRANSFER_UNUSED_MAP);
+      $display("PROGRESS SLOT_MAP[%0d] written at cycle %0d", TRANSFER_UNUSED_SLOT, core_cycle);
+      apply_control('1);
+      transfer_finish(4);
+    endtask
+
+    // A CTRL write after a fabric reset alone, with the value that the lane holds, must leave the lane's
+    // slot map alone, so that every later frame still learns
+    task test_transfer_ctrl();
+      transfer_setup(5);
+      transfer_fabric_reset();
+      wait_core(TRANSFER_WRITE_DELAY);
+      for (int n = 0; n < LANES; n++) write_control(n, TRANSFER_CONTROL);
+      $display("PROGRESS CTRL written again at cycle %0d", core_cycle);
+      for (int n = 0; n < LANES; n++) expect_read(ctrl_address(n), TRANSFER_CONTROL, CTRL_MASK, "CTRL written again after the fabric reset");
+      apply_control('1);
+      transfer_finish(5);
+    endtask
+
+    // Stop the traffic in mid-frame, shift with both clocks at 25 MHz and the resets released, then reset,
+    // configure again and run traffic once more. The shift starts with the last symbols still in the
+    // pipeline, so that the lanes decide them with every entry clock gate open. Only scan_out is specified
+    // in the shift mode, so no lane output is compared from the shift until the resets.
+    task test_shift_stretch();
+      real core_functional;
+      real fabric_functional;
+      int decided [LANES];
+      reset_both();
+      shift_setup();
+      for (int n = 0; n < LANES; n++) begin
+        carrier(n, 30.0, 1.0e-5, 0.02 * n);
+        source[n].gap_mode = GAP_NONE;
+        for (int f = 0; f < 3; f++) source[n].add_frame(learning_frame(FRAME_LENGTH, 4, 30 + 20 * n, 250));
+      end
+      wait_core(FRAME_LENGTH + 600);
+      wait_mid_frame('1, FRAME_LENGTH);
+
+      // Shift
+      for (int n = 0; n < LANES; n++) begin
+        source[n].stop();
+        decided[n] = model[n].data_symbols;
+      end
+      core_functional = core_period;
+      fabric_functional = fabric_period;
+      @(negedge clk_core);
+      compare_enabled = 0;
+      scan_en = 1'b1;
+      scan_mode = 1'b1;
+      core_period = SHIFT_PERIOD;
+      fabric_period = SHIFT_PERIOD;
+      $display("PROGRESS shift mode at cycle %0d", core_cycle);
+      for (int k = 0; k < SHIFT_CYCLES; k++) begin
+        @(negedge clk_core);
+        scan_in = 16'($urandom);
+      end
+      scan_en = 1'b0;
+      scan_mode = 1'b0;
+      scan_in = '0;
+      core_period = core_functional;
+      fabric_period = fabric_functional;
+      for (int n = 0; n < LANES; n++) begin
+        decided[n] = model[n].data_symbols - decided[n];
+        checks_directed++;
+        if (decided[n] == 0) fail("directed", $sformatf("lane %0d decided no symbol in the shift mode", n));
+      end
+      $display("PROGRESS functional mode again at cycle %0d, after %0d %0d %0d %0d decisions in the shift mode", core_cycle,
+               decided[0], decided[1], decided[2], decided[LANES - 1]);
+
+      // Configure again after both resets, since the shift leaves the statistics undefined
+      reset_both();
+      shift_setup();
+      for (int n = 0; n < LANES; n++) begin
+        for (int f = 0; f < 2; f++) source[n].add_frame(learning_frame(FRAME_LENGTH, 4, 30 + 20 * n, 250));
+      end
+      while (sources_busy(ALL_LANES)) wait_core(200);
+      stop_lanes('1);
+      for (int n = 0; n < LANES; n++) check_status(n);
+    endtask
+
+    // Seed slot 4 (32APSK, whose middle ring runs from entry 4 to 15) in every lane, write the map and enable
+    task shift_setup();
+      write_standard_map();
+      for (int n = 0; n < LANES; n++) seed_slot(n, 4, 4);
+      for (int n = 0; n < LANES; n++) write_control(n, control_word(1, 3, 11, 1 + n % 3, 0));
+      apply_control('1);
+    endtask
+
     task finish_run();
       int total;
       int loop1_checked;
@@ -2519,26 +2713,33 @@ module mudskipper_cpr_tb;
     endtask
 
     task run(string name);
+      string parts [$];
       wait_core(6);
       compare_enabled = 1;
       release_resets();
       expect_read(ADDRESS_ID, ID_VALUE, '1, "ID");
 
-      case (name)
-        "workload": test_workload();
-        "gaps": test_gaps();
-        "constellations": test_constellations();
-        "loops": test_loops();
-        "core_reset": test_core_reset();
-        "fabric_reset": test_fabric_reset();
-        "disable": test_disable();
-        "mailbox": test_mailbox();
-        "tags": test_tags();
-        "ahb": test_ahb();
-        "handshake_sweep": test_handshake_sweep();
-        "capture_race": test_capture_race();
-        default: fail("sequence", {"unknown test ", name});
-      endcase
+      split_tests(name, parts);
+      foreach (parts[p]) begin
+        case (parts[p])
+          "workload": test_workload();
+          "gaps": test_gaps();
+          "constellations": test_constellations();
+          "loops": test_loops();
+          "core_reset": test_core_reset();
+          "fabric_reset": test_fabric_reset();
+          "disable": test_disable();
+          "mailbox": test_mailbox();
+          "tags": test_tags();
+          "ahb": test_ahb();
+          "handshake_sweep": test_handshake_sweep();
+          "capture_race": test_capture_race();
+          "transfer_slot_map": test_transfer_slot_map();
+          "transfer_ctrl": test_transfer_ctrl();
+          "shift_stretch": test_shift_stretch();
+          default: fail("sequence", {"unknown test ", parts[p]});
+        endcase
+      end
       finish_run();
     endtask
   endclass
@@ -2636,15 +2837,12 @@ module mudskipper_cpr_tb;
       measure_valid[n] = 0;
     end
 
-    case (test_name)
-      "workload": watchdog_us = 500.0;
-      "gaps": watchdog_us = 500.0;
-      "constellations": watchdog_us = 400.0;
-      "handshake_sweep": watchdog_us = 300.0;
-      "loops": watchdog_us = 400.0;
-      "tags": watchdog_us = 400.0;
-      default: watchdog_us = 200.0;
-    endcase
+    begin
+      string parts [$];
+      split_tests(test_name, parts);
+      watchdog_us = 0.0;
+      foreach (parts[p]) watchdog_us += test_watchdog_us(parts[p]);
+    end
     fork
       begin
         #(watchdog_us * 1000.0);
