@@ -95,8 +95,10 @@ synthesis and the checks of the patched copy read with its other files.
        compared with the value written; the test ``gate``, which ends with
        the bound changes in traffic of the test ``gate_change``; a ``CTRL``
        write timed to its capture edge, found by replaying the reference
-       over recorded traffic; the test ``fabric_reset_gate``; a run takes a
-       comma-separated list of tests
+       over recorded traffic; the test ``fabric_reset_gate``; ``GATE = 5`` in
+       the control word of the tests ``transfer_slot_map`` and
+       ``transfer_ctrl``, with a check that every lane keeps cancelling on it
+       after the write that follows the fabric reset
    * -
      - ``cpr_bench_pkg``
      - the reference keeps the update of each data decision as formed, its
@@ -292,11 +294,13 @@ Sign-off's function checks read the same copies through
     make eco-sources
     signoff run signoff/mudskipper_cpr_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
 
-The twelve runs are those of the base design, with ``loops`` and the new test
-``gate`` in one run (``+test=loops,gate``), and ``fabric_reset`` with the new
-test ``fabric_reset_gate`` in another (``+test=fabric_reset,fabric_reset_gate``),
+The twelve runs are those of the base design, with the new test ``gate``
+behind ``loops`` (``+test=loops,gate``) and the new test ``fabric_reset_gate``
+behind ``fabric_reset``
+(``+test=fabric_reset,fabric_reset_gate,transfer_slot_map,transfer_ctrl``),
 since sign-off takes at most twelve. The base runs set ``GATE = 0``, apart
-from the last lane of ``loops``, which the base bench already sets to 3. The bench's reference takes the bound
+from the last lane of ``loops``, which the base bench already sets to 3, and
+the transfer tests, which set 5 here. The bench's reference takes the bound
 from the ``CTRL`` value read back, so in the base design that lane runs
 ungated and here gated.
 
@@ -423,9 +427,7 @@ traffic run on.
 The reference is not told of the fabric reset, since the lanes keep their
 control through it, so an output that follows a cleared bound differs from
 it. The anchors from group 30 on are decided at least 15 ``clk_core`` cycles
-after ``ahb_hresetn`` falls, when ``CTRL`` already reads 0. ``CTRL`` is
-written before the slot map, because a ``SLOT_MAP`` write also hands the
-register block's ``CTRL`` to every lane.
+after ``ahb_hresetn`` falls, when ``CTRL`` already reads 0.
 
 The record of the runs is ``runs/eco-bench.rst``.
 
