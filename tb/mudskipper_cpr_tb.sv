@@ -127,8 +127,10 @@ module mudskipper_cpr_tb;
     split_tests(test_name, parts);
 
     // Set the clocks by the first test of the run. Runs that cross handshakes let the two clocks drift by
-    // 0.56% a cycle. The capture race runs clk_fabric nearly as fast as clk_core, the fastest that the
-    // crossings allow.
+    // 0.56% a cycle. The capture race runs clk_fabric nearly as fast as clk_core, which is faster than the
+    // held data allows. The register block clears it two clk_fabric edges after ahb_hresetn falls, and a
+    // lane can still capture on the third clk_core edge after its request rises, so the data is stable
+    // under every capture only with a clk_fabric period above 1.5 clk_core periods.
     if (parts[0] == "handshake_sweep" || parts[0] == "core_reset" || parts[0] == "disable" || parts[0] == "gaps")
       fabric_period = core_period * 2.0112;
     else if (parts[0] == "capture_race")
@@ -2455,8 +2457,10 @@ module mudskipper_cpr_tb;
       for (int n = 0; n < LANES; n++) read_slot(n, 7);
     endtask
 
-    // The fabric reset clears the held mailbox address two clk_fabric edges after it falls, so a write
+    // The fabric reset clears the held mailbox command two clk_fabric edges after it falls, so a write
     // that the lane has taken must still land at its own word, or not at all, and word 0 must keep its value.
+    // At this clock ratio some resets clear the command before the lane takes it, which the lane then
+    // takes as a read of word 0.
     task sweep_mailbox_capture(int lane, int point);
       bit [31:0] status;
       bit [63:0] old_word;
