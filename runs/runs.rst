@@ -857,3 +857,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - router rules clean
      - 2.515
      - ``release.rst``
+   * - B9: bench tests of control transfers after a fabric reset alone and of the shift mode
+     - ``7949aa1``
+     - simulation, 12 of 12 runs and the late change's 12 of 12; sign-off's bench 16 of 16, lines 100%, branches 99.738%, mutants 27 of 30 and 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``transfers-bench.rst``
