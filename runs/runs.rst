@@ -867,3 +867,53 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``transfers-bench.rst``
+   * - K20: revision 1.2's RTL through the committed layout flow
+     - ``557ac8b``
+     - routed, timing ECO, GDS; sign-off's layout and slack checks, loop-1 report
+     - +0.117
+     - 0
+     - +0.066
+     - 8,223 first, 40 last
+     - router rules clean
+     - 2.555
+     - ``revision-1.2.rst``
+   * - S20: whole sign-off of K20, recorded
+     - ``210ba41``
+     - whole sign-off, ``SIGNOFF PASS``
+     - +0.117
+     - 0
+     - +0.066
+     - -
+     - kit's main rules clean
+     - 2.555
+     - ``revision-1.2.rst``
+   * - U21: late change on K20
+     - ``557ac8b``
+     - routed change, frozen-part check, sign-off's slack check under the narrowed open item
+     - -0.395
+     - -47.74
+     - +0.066
+     - -
+     - -
+     - -
+     - ``revision-1.2.rst``
+   * - V6: hand-off views of K20
+     - ``0247e1b``
+     - views, 14 of 14
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revision-1.2.rst``
+   * - V7: hand-off views of U21
+     - ``0247e1b``
+     - views, 14 of 14
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``revision-1.2.rst``
