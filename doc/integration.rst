@@ -2,19 +2,18 @@ Integration notes
 =================
 
 Mudskipper-CPR is delivered as one hardened block, ``mudskipper_cpr``, with
-``LANES = 4``. In revision 1.1 its die is 2554.56 x 1837.08 um, its signal
+``LANES = 4``. In revision 1.2 its die is 2554.56 x 1837.08 um, its signal
 pins lie on the west, east and south edges, and its supplies are TopMetal1
 straps. This page tells you what the chip must provide around the block and
 how to build the views that you integrate. The ports and registers are in the
 interface description and the behaviour in the specification.
 
-The base layout of revision 1.1 is run K19, the netlist-frozen layout, and its
-whole sign-off, run S19, passed. The late change, revision
-``mudskipper_cpr_eco``, is trial U20 on K19 (*Run record: closure of revision
-1.1, runs K11 to K14*, sections "Whole sign-off of K19 (run S19)" and "Late
-change on the frozen base (trials U19 and U20)"). Run V4 built the base's
-views from K19's final DEF, and run V5 those of the late change from U20. Each
-figure below names the run that made it.
+The base layout of revision 1.2 is run K20, synthesized from the revision's
+RTL and laid out with the flow and settings of release 1.1 in the same
+outline, and its whole sign-off, run S20, passed. The late change, revision
+``mudskipper_cpr_eco``, is trial U21, made on K20's routed database. Run V6
+built the base's views from K20's final DEF, and run V7 those of the late
+change from U21. Each figure below names the run that made it.
 
 Pins and edges
 --------------
@@ -26,7 +25,7 @@ and ``freq_`` pins lie on the west edge within that lane's strip and its
 ``dem_`` pins on the east edge within the same strip, so you can route every
 lane straight across. Every pin is 0.20 um wide and 0.72 um deep and touches
 the die edge. The positions below are the pin centres in the abstract of run
-V4. The ECO revision's abstract (run V5) has the same pins at the same
+V6. The ECO revision's abstract (run V7) has the same pins at the same
 places.
 
 .. list-table::
@@ -96,17 +95,16 @@ because both resets are held released there.
 Every port budget counts from the mean arrival of the block's own clock at its
 registers, not from the clock pin. The stand-alone constraints of the views
 name the register nearest that mean at the slow, typical and fast corners as
-``-reference_pin``. In the base's views (run V4) these are
-``g_lane[2].u_lane.u_centroid.neighbour_angle[144]$_DFFE_PN0P_/CLK`` for
-``clk_core`` and ``u_regs.control[31]$_DFFE_PP_/CLK`` for ``clk_fabric``. The
-ECO revision's views (run V5) name
-``g_lane[2].u_lane.u_centroid.neighbour_angle[119]$_DFFE_PN0P_/CLK`` and
-``u_regs.slot_entry[60]$_DFFE_PP_/CLK``, so use the constraints of the
-revision that you integrate.
+``-reference_pin``. In the base's views (run V6) these are
+``g_lane[1].u_lane.u_polar.out_angle[0]$_DFF_PN0_/CLK`` for ``clk_core`` and
+``u_regs.control[27]$_DFFE_PP_/CLK`` for ``clk_fabric``. The ECO revision's
+views (run V7) name ``g_lane[0].u_lane.u_align.s1_address[6]$_DFF_PN0_/CLK``
+and ``u_regs.g_lane[3].pending$_DFFE_PN0P_/CLK``, so use the constraints of
+the revision that you integrate.
 
 Balance ``clk_core`` between this block and its two neighbours so that their
 leaf clocks arrive together, and allow for the block's own clock arrival. The
-layout flow's clock report of run K19 gives it from the clock pin, derates
+layout flow's clock report of run K20 gives it from the clock pin, derates
 included, late at the slow corner and early at the fast corner (ns):
 
 .. list-table::
@@ -116,30 +114,30 @@ included, late at the slow corner and early at the fast corner (ns):
      - Slow (1.08 V, 125 C), late
      - Fast (1.32 V, -40 C), early
    * - ``clk_core`` registers (14,690)
-     - 1.805 to 2.168, mean 1.949
-     - 0.709 to 0.850, mean 0.764
+     - 1.665 to 2.014, mean 1.857
+     - 0.676 to 0.807, mean 0.741
    * - ``clk_core`` port registers (328)
-     - 1.849 to 2.003
-     - 0.737 to 0.796
+     - 1.822 to 1.959
+     - 0.721 to 0.781
    * - ``clk_core`` SRAM clock pins (8), fed ahead of the registers
-     - 0.827 to 0.980
-     - 0.334 to 0.386
-   * - ``clk_fabric`` registers (659)
-     - 0.717 to 0.744, mean 0.732
-     - 0.292 to 0.309, mean 0.299
+     - 0.779 to 0.848
+     - 0.317 to 0.348
+   * - ``clk_fabric`` registers (695)
+     - 0.581 to 0.599, mean 0.589
+     - 0.241 to 0.251, mean 0.249
    * - ``clk_fabric`` port registers (326)
-     - 0.727 to 0.743
-     - 0.295 to 0.306
+     - 0.583 to 0.599
+     - 0.245 to 0.251
 
-Sign-off puts the late mean arrival of ``clk_core`` at 1.979, 1.256 and
-0.842 ns at the slow, typical and fast corners, and that of ``clk_fabric`` at
-0.758, 0.495 and 0.343 ns (run S19). At the slow corner no port register lies
-more than 0.171 ns from the mean on ``clk_core`` or 0.031 ns on
-``clk_fabric`` (run S19).
+Sign-off puts the mean arrival of ``clk_core`` at 1.905, 1.228 and 0.840 ns
+at the slow, typical and fast corners, and that of ``clk_fabric`` at 0.627,
+0.421 and 0.306 ns (run S20). At the slow corner no port register lies more
+than 0.122 ns from the mean on ``clk_core`` or 0.010 ns on ``clk_fabric``
+(run S20).
 
-The delay SRAMs get 0.970 to 1.092 ns of clock advance on the mean at the slow
-corner and the statistics SRAMs 1.017 to 1.122 ns, against the planned 1.0 ns
-(run K19). Lane 0's delay SRAM is the one below the plan, by 0.030 ns.
+The delay SRAMs get 1.010 to 1.075 ns of clock advance on the mean at the slow
+corner and the statistics SRAMs 1.025 to 1.078 ns, so every SRAM gets at least
+the planned 1.0 ns (run K20).
 
 The budgets of the functional mode ``func`` leave the share of the period
 below to the chip. Minimum delays are hold budgets.
@@ -211,21 +209,21 @@ Power
 -----
 
 The block's supplies are its TopMetal1 straps, 2.2 um wide, 33 for ``VDD`` and
-34 for ``VSS`` (run K19). They run north to south over the full core height,
+34 for ``VSS`` (run K20). They run north to south over the full core height,
 ``VDD`` and ``VSS`` in turn, with 75.6 um between two straps of one net. The
 chip feeds them from TopMetal2 straps that run east to west, ``VDD`` and
 ``VSS`` in turn, with 151.2 um between two straps of one net, the first ``VDD``
 strap 37.8 um above the die's south edge and each ``VSS`` strap half a pitch
 above a ``VDD`` one. Every crossing of a TopMetal2 strap with a TopMetal1 strap
-of the same net is a feed point, 396 on ``VDD`` and 408 on ``VSS``, and the
-chip must put a via stack at each of them. ``make power-sources`` writes them
-from the final DEF for the IR drop check.
+of the same net is a feed point, 396 on ``VDD`` and 408 on ``VSS`` (run K20),
+and the chip must put a via stack at each of them. ``make power-sources``
+writes them from the final DEF for the IR drop check.
 
 Sign-off analysed the block's static IR drop from all the feed points and
-found 0.110% (1.32 mV) on ``VDD`` and 0.089% (1.06 mV) on ``VSS`` (release
-run H2), within the block's own limit of 3% a rail. The drop
-of the chip's TopMetal2 grid and bumps up to the feed points comes on top of
-the block's, so the chip's budget must leave room for it. If your TopMetal2
+found 0.174% (2.09 mV) on ``VDD`` and 0.092% (1.10 mV) on ``VSS`` (run S20),
+within the block's own limit of 3% a rail. The drop of the chip's TopMetal2
+grid and bumps up to the feed points comes on top of the block's, so the
+chip's budget must leave room for it. If your TopMetal2
 straps have another pitch or offset, write the feed points again with
 ``scripts/power_sources.py`` (``--pitch`` and ``--offset``) and run the IR
 drop check again.
@@ -260,13 +258,14 @@ no chain has a lockup latch.
      - 980
    * - 15
      - ``clk_fabric``
-     - 659
+     - 695
 
-These lengths are those of K19 (15,349 flops), traced from its final DEF by
+These lengths are those of K20 (15,385 flops), traced from its final DEF by
 ``scripts/scan_chains.py``, and the scan shift check passed on all 16 chains
-(run K19). The late change adds 64 registers to the existing chains. In trial
-U20 chains 0, 1, 5, 6, 11, 12 and 14 hold 982 flops, the other ``clk_core``
-chains 983, and chain 15 holds 675 (``make eco-frozen``).
+(run K20). The late change adds 64 registers to the existing chains, 48 on
+``clk_core`` and 16 on ``clk_fabric``. In trial U21 chains 0, 1, 7, 8, 9, 11
+and 12 hold 982 flops, the other ``clk_core`` chains 983, and chain 15 holds
+711, as traced from U21's final DEF.
 
 The modes are set at the ports:
 
@@ -342,8 +341,8 @@ from the late change's final database. Its layout keeps the top cell name
 them in separate libraries.
 
 The target runs two steps at a time, each with 4 threads, and fails when any
-view or check fails. It took 11 minutes in run V4 and 9 minutes in run V5,
-most of it in the four timing sessions of the constraints.
+view or check fails. It took about 8 minutes in run V6 and 9 minutes in run
+V7, most of it in the four timing sessions of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +361,8 @@ most of it in the four timing sessions of the constraints.
        without its driving cells
    * - ``mudskipper_cpr.v``
      - the final netlist, without supply pins, fill cells and antenna diodes,
-       checked equal to the DEF's netlist (170,539 instances in run V4 and
-       171,464 in run V5)
+       checked equal to the DEF's netlist (173,113 instances in run V6 and
+       174,028 in run V7)
    * - ``mudskipper_cpr_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
        ``_fast_1p32V_m40C.spef``
      - wires extracted as sign-off extracts them, with the technology LEF's via
@@ -402,7 +401,7 @@ diodes on its net (``ANTENNADIFFAREA``), and for an input the gate area that
 it reaches and the largest ratios that the block's own wire gives
 (``ANTENNAGATEAREA``, ``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
 ``ANTENNAMAXCUTCAR``). The chip's router can therefore judge the wires that it
-adds to each pin. In runs V4 and V5, 451 of the 460 signal pins carry them.
+adds to each pin. In runs V6 and V7, 451 of the 460 signal pins carry them.
 The other nine are inputs that no cell reads and that have no wire inside the
 block, the AHB attributes ``ahb_hburst[2:0]``, ``ahb_hmastlock``,
 ``ahb_hprot[3:0]`` and ``ahb_htrans[0]``, which the block ignores.
@@ -410,11 +409,11 @@ block, the AHB attributes ``ahb_hburst[2:0]``, ``ahb_hmastlock``,
 ``scripts/views_antenna.tcl`` checks the values against the routed layout.
 The gate and diffusion areas of each pin must equal those of the cells on its
 net, and a pin whose net has wire inside the block must carry a partial metal
-area. The check passed on all 460 signal pins in runs V4 and V5. ``make
+area. The check passed on all 460 signal pins in runs V6 and V7. ``make
 views-antenna-bad`` runs it on a copy of the abstract without its antenna
-lines and passes only if the check fails, which it did with 905 faults on
-the abstracts of V4 and V5. Check the antenna rule on the merged GDS all the
-same, since only there are the block's wires and the chip's seen together.
+lines and passes only if the check fails. Check the antenna rule on the merged
+GDS all the same, since only there are the block's wires and the chip's seen
+together.
 
 Software
 --------
@@ -515,6 +514,6 @@ The views have limits of their own:
   one nearest it at all three corners together. On release 1.0's views
   (run V1), with one corner loaded, the stand-alone ``func.sdc`` moved a
   port's slack by at most 0.13 ps at the slow corner, 0.90 ps at the typical
-  and 0.79 ps at the fast one. This has not been measured on runs V4 and V5.
+  and 0.79 ps at the fast one. This has not been measured on runs V6 and V7.
 * The views hold no netlist with supplies (for example for the chip's LVS
   netlist). Write one from the final DEF if your LVS needs it.
