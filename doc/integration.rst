@@ -435,32 +435,92 @@ coasts: the reference model's carriers lock with ``KP = 5``, ``KI = 14`` and
 ``LEARN = 2``, and went unstable across 720-symbol gaps with ``KI`` of 11 or
 less.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Revision 1.1 restructures loop 1 in ``cpr_centroid`` for the late change,
-with no change of function or latency, so software and the register map stay
-as they were. For the chip, the following changed:
+Revision 1.2 changes what a control transfer hands the lanes, and the change
+is visible to software (interface description, section "Control
+transfers"). For a driver, the following changed:
+
+* A transfer carries only the parts that started it. A write to ``CTRL[n]``
+  hands lane ``n`` its control word and no slot map entry, and a write to
+  ``SLOT_MAP[s]`` hands every lane entry ``s`` and nothing else. The release
+  of a core reset still resends each lane's control word and all eight
+  entries. In release 1.1 every transfer carried the lane's whole ``CTRL``
+  register and the whole slot map.
+* After a reset of the fabric domain alone, a ``SLOT_MAP`` or ``CTRL`` write
+  no longer disturbs the other parts that the lanes hold. In release 1.1 the
+  first ``SLOT_MAP`` write after such a reset handed every lane the cleared
+  ``CTRL`` and so disabled it in mid-frame, and a ``CTRL`` write handed its
+  lane the cleared slot map, so that every later frame coasted until the
+  whole map was written again.
+* ``CTRL`` and ``SLOT_MAP`` still read 0 after ``ahb_hresetn`` alone, and a
+  later core reset resends them as they then stand. Write both again after
+  such a reset, as with release 1.1. A driver that already does so needs no
+  change.
+* In the ECO revision ``GATE`` travels with the control word, so only a
+  ``CTRL`` write changes a lane's bound.
+* The register map and the reset values are unchanged. The version field of
+  ``ID`` still reads 0x01, so software cannot tell revision 1.2 from release
+  1.1 by reading it.
+* The interface description and the specification now also state rules that
+  release 1.1 already had, among them the seed rule for the first angle of
+  each ring (section "Software" above), the wait state of an ``MBOX_CMD``
+  write, and the values that the read-only registers return after
+  ``ahb_hresetn``.
+
+For the chip, the following changed:
+
+* The outline, the pins, the supply straps and the feed points are those of
+  release 1.1. The layout placed all 460 signal pins of K20 where it placed
+  those of K19, and the abstracts of runs V6 and V7 give them the same
+  layer and size as before.
+* ``func.sdc`` and ``shift.sdc`` are those of release 1.1, so every period,
+  uncertainty, port budget, driver and load is unchanged. The clock arrivals
+  and the reference registers of the stand-alone constraints are new.
+* The ``clk_fabric`` period must exceed 1.5 ``clk_core`` periods (section
+  "Clocks and port budgets"). Release 1.1's notes asked only that
+  ``clk_core`` be no slower than ``clk_fabric``, which left out the clearing
+  of the held data at a fabric reset. The rated clocks meet both rules.
+* The register block has 36 more ``clk_fabric`` flops
+  (``u_regs.transfer_parts``, 9 a lane), 15,385 in all (run K20). They join
+  chain 15, which grows from 659 flops (run K19) to 695. The ``clk_core``
+  chains keep their lengths, so the longest chain still holds 980 flops. In
+  the ECO revision chain 15 holds 711 flops (trial U21).
+* No RTL assertion of the block judges while ``scan_mode`` is high. With
+  release 1.1's RTL, the assertions of ``cpr_centroid`` fired when the
+  ``shift`` mode began with symbols still in a lane's pipeline, because the
+  open clock gates load every table entry, and an RTL simulation stopped
+  there.
+* Every SRAM gets at least the planned 1.0 ns of clock advance at the slow
+  corner (run K20). In release 1.1, lane 0's delay SRAM got 0.970 ns (run
+  K19).
+* The static IR drop on ``VDD`` is 0.174% (run S20), where release 1.1 had
+  0.110% (release run H2).
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 restructured loop 1 in ``cpr_centroid`` for the late change,
+with no change of function or latency, so software and the register map
+stayed as they were. For the chip, the following changed:
 
 * The die grew from 2519.52 x 1821.96 um to 2554.56 x 1837.08 um to hold the
   restructured logic (*Mudskipper-CPR*, section "Outline of revision 1.1").
-  The east edge lies 35.04 um further east and the north edge 15.12 um
+  The east edge moved 35.04 um further east and the north edge 15.12 um
   further north.
-* Every port keeps its edge, layer, size and order. The lane strips grew with
-  the core, so the west and east pins of each lane lie up to 15.2 um higher
-  (lane 3 the most), ``clk_core`` and ``rst_core_n`` about 7.6 um higher, and
-  the south group 17.4 um further east. The spread scan pins now reach from
-  x 93.60 to 2460.96 um.
+* Every port kept its edge, layer, size and order. The lane strips grew with
+  the core, so the west and east pins of each lane moved up by as much as
+  15.2 um (lane 3 the most), ``clk_core`` and ``rst_core_n`` about 7.6 um,
+  and the south group moved 17.4 um further east.
 * The wider die has one more ``VSS`` strap at its east edge, so the chip
   feeds ``VSS`` at 408 points instead of 396.
-* ``func.sdc`` and ``shift.sdc`` are those of release 1.0, so every period,
-  uncertainty, port budget, driver and load is unchanged. The clock arrivals
-  and the reference registers of the stand-alone constraints are new.
-* The SRAM clock pins get about 1 ns of advance at the slow corner, where
+* The constraints stayed those of release 1.0.
+* The SRAM clock pins got about 1 ns of advance at the slow corner, where
   release 1.0's delay SRAMs got 0.65 to 0.88 ns.
-* Each lane has one more flop (``pending_step_valid``), 15,349 in all, so
-  chains 2, 5, 8 and 11 now hold 980 flops.
-* The abstract carries antenna values, and ``make views`` checks them against
+* Each lane got one more flop (``pending_step_valid``), 15,349 in all, so
+  chains 2, 5, 8 and 11 grew to 980 flops.
+* The abstract gained antenna values, and ``make views`` checks them against
   the routed layout (``antenna.check``).
 
 Known limitations
