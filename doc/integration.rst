@@ -526,28 +526,29 @@ stayed as they were. For the chip, the following changed:
 Known limitations
 -----------------
 
-Revision 1.1 holds both revisions. The base revision passes the whole
-sign-off under the release bars (runs S19 and H2, on K19's layout), but not the project's loop-1 provision
-for the late change, and the ECO revision does not meet timing. These points
-are open:
+Revision 1.2 holds both revisions. The base revision passes the whole
+sign-off (run S20, on K20's layout), but not the project's loop-1 provision
+for the late change, and the ECO revision does not meet timing. Neither the
+release run of revision 1.2 nor a whole sign-off of the late change has been
+run. These points are open:
 
 * The registers that the late change qualifies (``pending_valid``,
   ``pending_correct`` and ``pending_step_valid``) must keep 2.46 ns on every
-  path for the change's judgement and its tree. They keep 1.673 to 1.827 ns.
-  The rest of loop 1 keeps positive slack, 0.072 to 0.290 ns in the decision
-  and 0.221 to 0.327 ns in the update (run K19).
-* The ECO revision misses setup by 0.470 ns at the slow corner at sign-off
-  (trial U20, on the frozen base). Its best figure is 0.403 ns, in trial U15
-  on the earlier layout K16. U20 passes sign-off's frozen-part, electrical
-  and crossing checks. The equivalence check proves the changed netlist equal
-  to the changed RTL (release run H2). Use
-  the base revision. The ECO revision and its views (run V5) are for
-  integration trials only.
-* The kit's extra DRC rules were left out of run S19, as the sign-off command
-  does for a design of over 10,000 cells. Run separately on release 1.1's
-  GDS, they are clean on both revisions (862 rules, runs X1 and X2). Density
-  was not checked, because the block has no metal fill. Fill and density are
-  the chip's.
+  path for the change's judgement and its tree. They keep 1.697 to 1.789 ns.
+  The rest of loop 1 keeps positive slack, 0.231 to 0.327 ns in the decision
+  and 0.384 to 0.474 ns in the update (run K20).
+* The ECO revision misses setup by 0.395 ns at the slow corner in sign-off's
+  slack check, with 220 of 31,432 endpoints missing, all of them in loop 1,
+  and meets hold with 0.066 ns to spare (trial U21). After the change's
+  repair in U21 the judgement takes 0.96 to 1.24 ns and its tree 1.02 to
+  1.20 ns, 2.00 to 2.35 ns together. Sign-off's other checks have not been
+  run on U21. Use the base revision. The ECO revision and its views (run V7)
+  are for integration trials only.
+* The kit's extra DRC rules were left out of run S20, as the sign-off command
+  does for a design of over 10,000 cells. They were clean on both revisions
+  of release 1.1 (862 rules, runs X1 and X2) but have not been run on the GDS
+  of revision 1.2. Density was not checked, because the block has no metal
+  fill. Fill and density are the chip's.
 * Synthesis reads the kit's Liberty (revision 0.1.4), while the layout, the
   views and sign-off read the flow platform's (0.1.3).
 * The layout flow's own extraction (``6_final.spef``) takes the platform's
