@@ -417,7 +417,7 @@ V19. Cases that passed are listed after the table.
        from them.
      - ``make eco-budget`` per lane; ``make loop1-report`` at the restated
        provision; the routed trial.
-     - open: placed on K9 the two parts take 1.88 to 2.26 ns (run J5), the provision is restated at 2.46 ns, and K9 keeps 1.573 to 1.665 ns, so ``make loop1-report`` fails and trial U14 misses by 0.577 ns at sign-off; on run K16 the base keeps 1.768 to 1.823 ns and trial U15 misses by 0.403 ns; on the frozen base (run K19) it keeps 1.673 to 1.827 ns and trial U20 misses by 0.470 ns (release run H2)
+     - open: placed on K9 the two parts take 1.88 to 2.26 ns (run J5), the provision is restated at 2.46 ns, and K9 keeps 1.573 to 1.665 ns, so ``make loop1-report`` fails and trial U14 misses by 0.577 ns at sign-off; on run K16 the base keeps 1.768 to 1.823 ns and trial U15 misses by 0.403 ns; on the frozen base (run K19) it keeps 1.673 to 1.827 ns and trial U20 misses by 0.470 ns (release run H2); on revision 1.2's base (run K20) it keeps 1.697 to 1.789 ns and trial U21 misses by 0.395 ns at sign-off's slack check
    * - R20
      - The tree was sized for 34 cut gates, but there is one AND for the
        loads of ``Q`` and one NAND for those of ``Q_N`` of each qualified
@@ -441,7 +441,7 @@ V19. Cases that passed are listed after the table.
        them only as fast as loop 1's estimated miss (runs Z7 and Z8); no RTL
        form helped (runs Z1 to Z6).
      - Sign-off's slack check on the base.
-     - passed: no CORDIC endpoint misses at sign-off on run K9; with the bound extended to the phase loop (run K16) sign-off's slack check meets setup (+0.117 ns) and hold (+0.042 ns); the frozen base passes the whole sign-off (run S19: setup +0.072 ns, hold +0.073 ns)
+     - passed: no CORDIC endpoint misses at sign-off on run K9; with the bound extended to the phase loop (run K16) sign-off's slack check meets setup (+0.117 ns) and hold (+0.042 ns); the frozen base passes the whole sign-off (run S19: setup +0.072 ns, hold +0.073 ns), and so does revision 1.2's base (run S20: setup +0.117 ns, hold +0.066 ns)
    * - V13
      - Bit 0 of ``B - 1`` is always the inverse of bit 0 of ``B``, so
        ``pending_bound_less[0]`` equals ``pending_bound_not[0]``.
@@ -469,7 +469,7 @@ V19. Cases that passed are listed after the table.
        the judgement, the bound flops and the tree's roots (about 46 cells);
        the cut gates and branch buffers stand at the qualified registers.
      - Change's report: added and moved instances against 0.8%.
-     - passed: U14 added 914 and moved 7 instances (0.55%); U20 on the frozen base added 933 and moved 30 (0.56% of 170,542 without fill); the judgement stands 0 to 11 um from the upper byte
+     - passed: U14 added 914 and moved 7 instances (0.55%); U20 on the frozen base added 933 and moved 30 (0.56% of 170,542 without fill); the judgement stands 0 to 11 um from the upper byte; U21 on revision 1.2's base added 940 and moved 14 (0.55% of 173,121 without fill), its judgement 3 to 16 um from the upper byte
    * - V16
      - The bound flops take ``sg13g2_sdfrbp_2``, where the specification
        names ``sg13g2_sdfrbp_1`` for every flop.
@@ -505,7 +505,7 @@ V19. Cases that passed are listed after the table.
      - None needed: the capture enable comes from the lane's request
        synchronizer as in the base.
      - Sign-off's crossing check on the changed layout.
-     - passed: sign-off's crossing check passes on the changed layout of trials U19 and U20 (6 of 6 items)
+     - passed: sign-off's crossing check passes on the changed layout of trials U19 and U20 (6 of 6 items); not yet run on trial U21
    * - R23
      - Synthesis merged the test bypass of the fabric reset's synchronizer
        (``scan_mode ? ahb_hresetn : second_stage``) into the lanes' ``CTRL``
@@ -517,7 +517,7 @@ V19. Cases that passed are listed after the table.
        ``mux2`` cell selected by ``scan_mode``.
      - Sign-off's crossing check on the base and the changed layout; a timer
        probe of the synthesized netlist (705 endpoints before, 1 after).
-     - passed: crossings 6 of 6 on K17, K19 (S19) and U20
+     - passed: crossings 6 of 6 on K17, K19 (S19), U20 and K20 (S20); not yet run on U21
    * - R24
      - The setup repair behind the clock tree rebuilt the port buffers of
        ``ahb_hrdata[12]`` and ``[13]`` into ``nand2`` gates that drove the
@@ -526,7 +526,7 @@ V19. Cases that passed are listed after the table.
      - The layout's repairs hold every port buffer ``dont_touch`` and fail
        the stage if a buffered port meets logic after a repair.
      - Sign-off's ``port_buffers`` item; ``make port-buffers-bad``.
-     - passed: electrical 19 of 19 on K19; the guard fails on the bad input
+     - passed: electrical 19 of 19 on K19 and K20 (S20); the guard fails on the bad input
    * - R25
      - The late change moved a clock leaf buffer by one site, and the
        judgement took one register over the fanout limit of 8 (trial U19).
@@ -534,7 +534,7 @@ V19. Cases that passed are listed after the table.
      - The change locks every clock driver for its whole length, and hangs
        the base's loads of such a register on a buffer of their own.
      - Sign-off's ``frozen`` and ``electrical`` checks on the changed layout.
-     - passed: frozen 8 of 8 and electrical 19 of 19 on U20
+     - passed: frozen 8 of 8 and electrical 19 of 19 on U20; not yet run on U21
 
 The reviewer also confirmed by simulation, with its own testbenches: both
 forms of the judgement against the rule over all 1,048,576 cases, and the
