@@ -541,8 +541,8 @@ statistics SRAM runs on the ungated ``clk_core``.
 Before the tree is built, each lane's clock gate is fixed halfway from the
 centre of its other loads towards its delay SRAM's clock pin
 (``LANE_GATE_SHARE``), so that a tap of the gated subtree lies near the SRAM.
-The delay SRAMs get 0.970 to 1.092 ns of advance at the slow corner in the
-delivered layout (run K19).
+The delay SRAMs get 1.010 to 1.075 ns of advance at the slow corner in the
+layout of revision 1.2 (run K20).
 
 Each lane has one clock gate for its enable, one for each table entry's write
 and one for each CORDIC stage's valid. Every gate is ``sg13g2_slgcp_1`` behind
