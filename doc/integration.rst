@@ -456,7 +456,7 @@ transfers"). For a driver, the following changed:
   whole map was written again.
 * ``CTRL`` and ``SLOT_MAP`` still read 0 after ``ahb_hresetn`` alone, and a
   later core reset resends them as they then stand. Write both again after
-  such a reset, as with release 1.1. A driver that already does so needs no
+  such a reset. A driver for release 1.1 that already rewrites both needs no
   change.
 * In the ECO revision ``GATE`` travels with the control word, so only a
   ``CTRL`` write changes a lane's bound.
@@ -464,7 +464,7 @@ transfers"). For a driver, the following changed:
   ``ID`` still reads 0x01, so software cannot tell revision 1.2 from release
   1.1 by reading it.
 * The interface description and the specification now also state rules that
-  release 1.1 already had, among them the seed rule for the first angle of
+  release 1.1 already followed, among them the seed rule for the first angle of
   each ring (section "Software" above), the wait state of an ``MBOX_CMD``
   write, and the values that the read-only registers return after
   ``ahb_hresetn``.
