@@ -506,7 +506,7 @@ with no change of function or latency, so software and the register map
 stayed as they were. For the chip, the following changed:
 
 * The die grew from 2519.52 x 1821.96 um to 2554.56 x 1837.08 um to hold the
-  restructured logic (*Mudskipper-CPR*, section "Outline of revision 1.1").
+  restructured logic (*Mudskipper-CPR*, section "Outline of revisions 1.1 and 1.2").
   The east edge moved 35.04 um further east and the north edge 15.12 um
   further north.
 * Every port kept its edge, layer, size and order. The lane strips grew with

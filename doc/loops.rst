@@ -223,9 +223,13 @@ equals run K19's) the qualified registers keep 1.673 to 1.827 ns against the
 provision of 2.46 ns, while the decision keeps 0.072 to 0.290 ns and the
 update 0.221 to 0.327 ns in every lane, so loop 1 closes at 160 MHz with the
 restructuring and only the provision is short. The late change made on that
-database misses setup by 0.470 ns (trial U20): its judgement takes 0.99 to
-1.14 ns and its tree 1.03 to 1.25 ns after the held error, 2.12 to 2.34 ns in
-all, against the 1.67 to 1.83 ns that the base keeps. In both releases the
+database misses setup by 0.470 ns (trial U20). Revision 1.2, whose RTL differs
+only in the register block's transfers, the lanes' capture and the assertions,
+was laid out again (run K20): the qualified registers keep 1.697 to 1.789 ns,
+the decision 0.231 to 0.327 ns and the update 0.384 to 0.474 ns, and the late
+change misses by 0.395 ns (trial U21). Its judgement takes 0.96 to 1.24 ns and
+its tree 1.02 to 1.20 ns after the held error, 2.00 to 2.35 ns in all, against
+the 1.70 to 1.79 ns that the base keeps. In both releases the
 restructuring of loop 1 is what the base's timing rests on: release 1.0 moved
 the decision and the table update into one cycle around the pending write, and
 revision 1.1 moved the qualified registers out of the head of the decision,
