@@ -263,19 +263,40 @@ cut write lands whole or not at all in RTL simulation. It does not show the
 held-data rule, which this ratio breaks, and RTL simulation cannot show a
 capture that takes some bits before the clear and some after.
 
+Seven lanes
+-----------
+
+The bench is written for ``LANES = 4``. The cases were also run with seven
+lanes, in a scratch copy of the bench of ``7949aa1`` with ``LANES = 7`` that
+passes the parameter to the design (the bench itself leaves the design's
+default of 4), in the simulator with ``--seed 1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``v1.1``'s RTL
+     - Mended RTL (``7729ea8``)
+   * - ``+test=fabric_reset,transfer_slot_map,transfer_ctrl``
+     - ``BENCH FAIL 72616 mismatches``, first ``cycle 26420 lane 0
+       dem_valid expected 1 got 0``
+     - ``BENCH PASS``
+   * - ``+test=ahb,shift_stretch``
+     - exit code 1, failed assertions at ``cpr_centroid.sv`` lines 893 and
+       890
+     - ``BENCH PASS``
+
+The late change's bench was not run with seven lanes.
+
 Open and unchecked
 ------------------
 
-* The interface description (section "Control transfers") still says that
-  each lane receives a copy of its ``CTRL`` and of the whole slot map, and
-  both documents give the held-data rule as needing ``clk_core`` at least
-  as fast as ``clk_fabric`` (interface description, section "Resets";
-  specification, section "RTL structure"). The shift mode runs both clocks
-  at 25 MHz, under the 1.5 ratio. The documents were not changed here.
-* The new tests were not run on a synthesized or routed netlist, and
-  sign-off's ``gatesim`` check was not run. The late change's coverage and
-  mutants were not run on this commit.
+* Sign-off's ``gatesim`` check ran the new tests on the synthesized and the
+  final netlist of layout K20 in its whole sign-off S20, and passed 24 of 24
+  (``revision-1.2.rst``).
 * The reference takes the ``SLOT_MAP[5]`` entry of ``transfer_slot_map`` some
   40 ``clk_fabric`` cycles after the write, while the lanes run. That is
   exact only because no lane uses slot 5.
-* The model tests were not run again, since the model did not change.
+* The bench instantiates the design without passing ``LANES``, so a bench
+  built with another lane count checks a four-lane design unless the
+  instance is changed as above.
