@@ -505,7 +505,7 @@ V19. Cases that passed are listed after the table.
      - None needed: the capture enable comes from the lane's request
        synchronizer as in the base.
      - Sign-off's crossing check on the changed layout.
-     - passed: sign-off's crossing check passes on the changed layout of trials U19 and U20 (6 of 6 items); not yet run on trial U21
+     - passed: sign-off's crossing check passes on the changed layout of trials U19 and U20 (6 of 6 items) and of trial U21 (release run H3)
    * - R23
      - Synthesis merged the test bypass of the fabric reset's synchronizer
        (``scan_mode ? ahb_hresetn : second_stage``) into the lanes' ``CTRL``
@@ -517,7 +517,7 @@ V19. Cases that passed are listed after the table.
        ``mux2`` cell selected by ``scan_mode``.
      - Sign-off's crossing check on the base and the changed layout; a timer
        probe of the synthesized netlist (705 endpoints before, 1 after).
-     - passed: crossings 6 of 6 on K17, K19 (S19), U20 and K20 (S20); not yet run on U21
+     - passed: crossings 6 of 6 on K17, K19 (S19), U20, K20 (S20) and U21 (H3)
    * - R24
      - The setup repair behind the clock tree rebuilt the port buffers of
        ``ahb_hrdata[12]`` and ``[13]`` into ``nand2`` gates that drove the
@@ -534,7 +534,7 @@ V19. Cases that passed are listed after the table.
      - The change locks every clock driver for its whole length, and hangs
        the base's loads of such a register on a buffer of their own.
      - Sign-off's ``frozen`` and ``electrical`` checks on the changed layout.
-     - passed: frozen 8 of 8 and electrical 19 of 19 on U20; not yet run on U21
+     - passed: frozen 8 of 8 and electrical 19 of 19 on U20 and on U21 (H3)
 
 The reviewer also confirmed by simulation, with its own testbenches: both
 forms of the judgement against the rule over all 1,048,576 cases, and the

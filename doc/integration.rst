@@ -10,8 +10,11 @@ interface description and the behaviour in the specification.
 
 The base layout of revision 1.2 is run K20, synthesized from the revision's
 RTL and laid out with the flow and settings of release 1.1 in the same
-outline, and its whole sign-off, run S20, passed. The late change, revision
-``mudskipper_cpr_eco``, is trial U21, made on K20's routed database. Run V6
+outline, and its whole sign-off, run S20, passed. The release run H3 rebuilt
+K20 byte for byte from a clean checkout and passed the base's whole sign-off
+under the release bars. The late change, revision
+``mudskipper_cpr_eco``, is trial U21, made on K20's routed database, which H3
+also rebuilt byte for byte. Run V6
 built the base's views from K20's final DEF, and run V7 those of the late
 change from U21. Each figure below names the run that made it.
 
@@ -541,8 +544,10 @@ run. These points are open:
   slack check, with 220 of 31,432 endpoints missing, all of them in loop 1,
   and meets hold with 0.066 ns to spare (trial U21). After the change's
   repair in U21 the judgement takes 0.96 to 1.24 ns and its tree 1.02 to
-  1.20 ns, 2.00 to 2.35 ns together. Sign-off's other checks have not been
-  run on U21. Use the base revision. The ECO revision and its views (run V7)
+  1.20 ns, 2.00 to 2.35 ns together. In the release run H3 every other check
+  of its whole sign-off passes, among them the frozen-part, electrical,
+  crossing, IR drop, LVS and DRC checks, and the equivalence check proves the
+  changed netlist equal to the changed RTL. Use the base revision. The ECO revision and its views (run V7)
   are for integration trials only.
 * The kit's extra DRC rules were left out of run S20, as the sign-off command
   does for a design of over 10,000 cells. They were clean on both revisions

@@ -1,5 +1,5 @@
-Release run records: H1, H2, CI1 and CI2
-=========================================
+Release run records: H1, H2, H3, CI1 to CI3
+===========================================
 
 Run H1 is the release run of both revisions: ``make signoff
 SIGNOFF_ARGS=--release`` in a fresh clone of commit ``345293c`` with an empty
@@ -285,3 +285,74 @@ slacks and loop-1 figures as CI1.
 Run CI3, the same command on commit ``87ea5e7`` with the target ``make
 drc-extra`` and the runs X1 and X2 recorded, passed all 13 steps in 1,941 s
 on an otherwise idle machine.
+
+
+Release 1.2 (run H3)
+--------------------
+
+Run H3 is revision 1.2's release run: ``make signoff SIGNOFF_ARGS=--release``
+in a fresh clone of commit ``a083568`` with an empty build folder, on
+2026-12-24, beside a few short bench runs at its start. It took 70 minutes (exit 2, from the
+late change's failing items) and at most 16 GB. Synthesis and layout gave run
+K20's netlist, routed and final DEFs byte for byte (``route.def`` SHA-256
+``023141e88a42491d…``, final DEF ``3e910029da95667f…``), and the late change
+U21's final DEF (``93aa0eb679d0f07b…``), so tag ``netlist-freeze-1.2`` stands
+on ``a083568``. ``make power-sources`` wrote the committed feed points again.
+The lock check was not applicable in the clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict with the release bars
+     - Open or failing
+   * - ``mudskipper_cpr`` (base)
+     - ``SIGNOFF PASS``, 29 passed
+     - none in the command; the project's loop-1 report fails on the
+       provision (1.697 to 1.789 ns against 2.46 ns)
+   * - ``mudskipper_cpr_eco`` (late change)
+     - ``SIGNOFF FAIL``, 28 passed
+     - ``slack``, on its one listed item ``setup/func/slow_1p08V_125C``
+       (-0.395 ns), which the release bars fail, and ``record`` (no row until
+       a run passes); the project's ``eco-loop1-report`` fails on the same
+       miss
+
+The base's figures equal run S20's, and its record check holds all 16
+recorded figures. The project's checks pass: floorplan and scan targets
+(61.75% at the floorplan, 67.49% placed), clock report, reset check, scan
+shift and final equivalence (55 s); ``loop1-report`` fails on the listed
+provision.
+
+Late change::
+
+   PASS  crossings    6 of 6 items passed, 321 s
+   PASS  mutants      2 of 2 items passed, 464 s
+   PASS  electrical   19 of 19 items passed, 544 s
+   FAIL  slack        35 of 36 items passed, 578 s
+           fail setup/func/slow_1p08V_125C: -0.3947 ns (at least 0), g_lane[1].u_lane.u_centroid.pending_error[2]$_DFF_PN0_/Q
+             to g_lane[1].u_lane.u_centroid.quarter_error[4]$_DFF_PN0_/D; 220 of 31432 endpoints miss, by 47.74 ns in all [open: ...]
+   PASS  frozen       8 of 8 items passed, 804 s
+   PASS  ir           2 of 2 items passed, 1372 s
+   PASS  lvs          11 of 11 items passed, 1636 s
+   PASS  drc          3 of 3 items passed, 1701 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mudskipper_cpr_eco (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
+
+Of the 36 slack items only the listed one fails, so the narrowed open item
+covers nothing more. The goal check counts 965 cells touched, at most 1,353.
+Coverage is 100% of lines and 99.738% of branches, mutants 26 of 30 and 19 of
+20, IR drop 0.174% on ``VDD`` and 0.092% on ``VSS``, LVS 305,373 instances and
+190,145 nets. ``make eco-frozen`` (64 new registers, chains of 982 or 983 and
+711 flops), ``eco-equiv`` (EQUIVALENT, 57 s), ``eco-scan-shift`` and
+``eco-reset-check`` pass.
+
+An earlier attempt at commit ``ab58dbb`` (run H3a) rebuilt the same netlist
+and layouts byte for byte, but the kernel stopped both whole sign-offs for
+want of memory, because a run of the kit's extra DRC rules on K20 went on
+beside it. That DRC run was stopped unfinished, and the extra rules were not
+run on revision 1.2.
+
+Not run in H3: the hand-off views (runs V6 and V7, ``revision-1.2.rst``), and
+CI, which runs on landing.
+

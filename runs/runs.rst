@@ -917,3 +917,23 @@ cells without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``revision-1.2.rst``
+   * - H3a: first release run of revision 1.2
+     - ``ab58dbb``
+     - netlist and layouts equal to K20's and U21's; both whole sign-offs stopped by the kernel for want of memory beside a DRC run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release.rst``
+   * - H3: release run of revision 1.2, both revisions
+     - ``a083568``
+     - make signoff with the release bars, clean clone; base ``SIGNOFF PASS``, late change ``SIGNOFF FAIL`` on its listed slack item and record
+     - +0.117 (base), -0.395 (late change)
+     - 0, -47.74
+     - +0.066, +0.066
+     - -
+     - kit's main rules clean
+     - 2.555
+     - ``release.rst``
