@@ -1,4 +1,4 @@
-Release run records: H1, H2, H3, CI1 to CI3
+Release run records: H1, H2, H3, CI1 to CI4
 ===========================================
 
 Run H1 is the release run of both revisions: ``make signoff
@@ -355,4 +355,14 @@ run on revision 1.2.
 
 Not run in H3: the hand-off views (runs V6 and V7, ``revision-1.2.rst``), and
 CI, which runs on landing.
+
+Run CI4 is ``.ci/run`` in a fresh clone of commit ``64d6f21`` (revision
+1.2's records after H3) with an empty home and a bare environment, on
+2026-12-24 with nothing else running. All 13 steps passed in 1,402 s. The
+routed DEF equals K20's and the late change's final DEF U21's byte for byte,
+the routed layout's checks gave setup +0.117 ns and hold +0.066 ns, and the
+late change's bench passed 12 of 12 runs
+(``eco-bench: PASS test=fabric_reset,fabric_reset_gate,transfer_slot_map,transfer_ctrl (3.4 s)``).
+The routing check took 1,025 s, and the loop-1 step passed on the listed
+``loop1-report`` row.
 

@@ -937,3 +937,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - kit's main rules clean
      - 2.555
      - ``release.rst``
+   * - CI4: clean CI run of revision 1.2
+     - ``64d6f21``
+     - all 13 CI steps in 23 minutes; routed DEF equal to K20's
+     - +0.117
+     - 0
+     - +0.066
+     - -
+     - router rules clean
+     - 2.555
+     - ``release.rst``
