@@ -132,6 +132,30 @@ and both modes. The miss is 8 ps better than trial U15's, the best of
 revision 1.1, and has the same cause: the judgement and tree need 2.00 to
 2.35 ns where the base keeps 1.70 to 1.79 ns.
 
+Whole sign-off of U21 (run E21)
+-------------------------------
+
+``signoff run signoff/mudskipper_cpr_eco.toml`` on U21 without the release
+bars, after release run H3 (commit ``cf6a4eb``), 24 minutes::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  crossings    6 of 6 items passed, 290 s
+   PASS  equiv        6 of 6 items passed, 360 s
+   PASS  electrical   19 of 19 items passed, 423 s
+   OPEN  slack        35 of 36 items passed, 431 s
+           fail setup/func/slow_1p08V_125C: -0.3947 ns (at least 0), ...
+   PASS  frozen       8 of 8 items passed, 624 s
+   PASS  lvs          11 of 11 items passed, 1332 s
+   PASS  drc          3 of 3 items passed, 1411 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN mudskipper_cpr_eco (not signed off): 29 passed; open: slack, record; not applicable: rebuilt, levels, faults
+
+Under the narrowed open item only ``setup/func/slow_1p08V_125C`` stands open
+in the slack check, and every other check passes. The ``equiv`` check notes
+that 5 of its 48,497 compare points rest on 20,000 random cycles rather than
+a proof; ``make eco-equiv`` proves the whole changed netlist equal to the
+changed RTL (H3).
+
 Views V6 and V7
 ---------------
 
@@ -143,6 +167,6 @@ constraints of each mode (178 and 174 s) and their checks (201 and 194 s).
 Not run here
 ------------
 
-The late change's whole sign-off and its own checks (equivalence with the
-changed RTL, scan shift, reset check) run in the release run of revision 1.2.
-The kit's extra DRC rules (``make drc-extra``) were not run on K20 or U21.
+The late change's own checks (equivalence with the changed RTL, scan shift,
+reset check) ran in the release run H3 (``release.rst``). The kit's extra DRC
+rules (``make drc-extra``) were not run on K20 or U21.

@@ -947,3 +947,13 @@ cells without fill. A dash means the stage did not produce the figure.
      - router rules clean
      - 2.555
      - ``release.rst``
+   * - E21: whole sign-off of U21 without the release bars
+     - ``cf6a4eb``
+     - whole sign-off, ``SIGNOFF OPEN`` on the listed slack item and record
+     - -0.395
+     - -47.74
+     - +0.066
+     - -
+     - kit's main rules clean
+     - -
+     - ``revision-1.2.rst``
