@@ -531,9 +531,8 @@ Known limitations
 
 Revision 1.2 holds both revisions. The base revision passes the whole
 sign-off (run S20, on K20's layout), but not the project's loop-1 provision
-for the late change, and the ECO revision does not meet timing. Neither the
-release run of revision 1.2 nor a whole sign-off of the late change has been
-run. These points are open:
+for the late change, and the ECO revision does not meet timing. These points
+are open:
 
 * The registers that the late change qualifies (``pending_valid``,
   ``pending_correct`` and ``pending_step_valid``) must keep 2.46 ns on every
